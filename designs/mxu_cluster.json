@@ -1,0 +1,108 @@
+{
+  "top": "mxu_cluster",
+  "files": [
+    "rtl/mxu_sync.v",
+    "rtl/mxu_reset_sync.v",
+    "rtl/mxu_clock_gate.v",
+    "rtl/mxu_sram_256x128.v",
+    "rtl/mxu_sram_256x64.v",
+    "rtl/mxu_bist_engine.v",
+    "rtl/mxu_tile.v",
+    "rtl/mxu_tile_column_queue.v",
+    "rtl/mxu_tile_command.v",
+    "rtl/mxu_tile_crossbar.v",
+    "rtl/mxu_tile_fill.v",
+    "rtl/mxu_tile_index_reader.v",
+    "rtl/mxu_tile_lane.v",
+    "rtl/mxu_tile_operand_buffer.v",
+    "rtl/mxu_tile_result.v",
+    "rtl/mxu_tile_scheduler.v",
+    "rtl/mxu_tile_unpacker.v",
+    "rtl/mxu_cluster.v",
+    "rtl/mxu_cluster_arbiter.v",
+    "rtl/mxu_cluster_bist.v",
+    "rtl/mxu_cluster_crossbar.v",
+    "rtl/mxu_cluster_dispatch.v",
+    "rtl/mxu_cluster_egress.v",
+    "rtl/mxu_cluster_fill_queue.v",
+    "rtl/mxu_cluster_gated_register.v",
+    "rtl/mxu_cluster_ingress.v",
+    "rtl/mxu_cluster_regfile.v",
+    "rtl/mxu_cluster_regport.v",
+    "rtl/mxu_cluster_result_queue.v",
+    "rtl/mxu_cluster_return.v",
+    "rtl/mxu_cluster_staging.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mxu_cluster_tb",
+    "files": [
+      "tb/mxu_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=virus_workload",
+      "+test=dense",
+      "+test=sparse +seed=1",
+      "+test=sparse +seed=2",
+      "+test=contention",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=ordering"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mxu_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "mxu_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mxu_cluster/config.mk",
+    "sdc": [
+      "constraints/mxu_cluster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_group_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
