@@ -4,6 +4,7 @@
     "rtl/mxu_sync.v",
     "rtl/mxu_reset_sync.v",
     "rtl/mxu_clock_gate.v",
+    "rtl/mxu_sram_collar.v",
     "rtl/mxu_sram_256x128.v",
     "rtl/mxu_sram_256x64.v",
     "rtl/mxu_bist_engine.v",
@@ -56,7 +57,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_tile0",
-    "seconds": 40,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=virus_workload",

@@ -18,7 +18,7 @@ module mxu_bist_engine (
     reg [2:0] element;
     reg       second;
     reg [7:0] row;
-    reg       drain;
+    reg [1:0] drain;
     reg       busy_reg;
     reg       done_reg;
 
@@ -57,7 +57,7 @@ module mxu_bist_engine (
             element <= 3'd0;
             second <= 1'b0;
             row <= 8'd0;
-            drain <= 1'b0;
+            drain <= 2'd0;
             busy_reg <= 1'b0;
             done_reg <= 1'b0;
         end else if (accept) begin
@@ -65,7 +65,7 @@ module mxu_bist_engine (
             element <= 3'd0;
             second <= 1'b0;
             row <= 8'd0;
-            drain <= 1'b0;
+            drain <= 2'd0;
             busy_reg <= 1'b1;
             done_reg <= 1'b0;
         end else if (running) begin
@@ -75,7 +75,7 @@ module mxu_bist_engine (
                 second <= 1'b0;
                 if (last_row && element == 3'd5) begin
                     running <= 1'b0;
-                    drain <= 1'b1;
+                    drain <= 2'd2;
                 end else begin
                     if (last_row) begin
                         element <= element + 3'd1;
@@ -89,8 +89,8 @@ module mxu_bist_engine (
             end
         end else if (busy_reg) begin
             // hold busy until the last read has been compared in the collars
-            if (drain) begin
-                drain <= 1'b0;
+            if (drain != 2'd0) begin
+                drain <= drain - 2'd1;
             end else begin
                 busy_reg <= 1'b0;
                 done_reg <= 1'b1;

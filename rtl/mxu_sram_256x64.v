@@ -28,21 +28,32 @@ module mxu_sram_256x64 (
     wire [63:0]  macro_wdata;
     wire [63:0]  macro_rdata;
 
-    reg          check_pending;
-    reg          check_expect;
-    reg  [7:0]   check_addr;
-    reg          fail;
-    reg  [7:0]   fail_addr;
-
-    wire         all_ones;
-    wire         any_one;
-    wire         mismatch;
-
-    // pin mux
-    assign macro_ce = (bist_active ? bist_ce : ce) & rst_n & ~scan_en;
-    assign macro_we = bist_active ? bist_we : we;
-    assign macro_addr = bist_active ? bist_addr : addr;
-    assign macro_wdata = bist_active ? {64{bist_data}} : wdata;
+    mxu_sram_collar #(
+        .WIDTH(64)
+    ) u_collar (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .ce            (ce),
+        .we            (we),
+        .addr          (addr),
+        .wdata         (wdata),
+        .bist_active   (bist_active),
+        .bist_ce       (bist_ce),
+        .bist_we       (bist_we),
+        .bist_addr     (bist_addr),
+        .bist_data     (bist_data),
+        .bist_check    (bist_check),
+        .bist_expect   (bist_expect),
+        .bist_clear    (bist_clear),
+        .bist_fail     (bist_fail),
+        .bist_fail_addr(bist_fail_addr),
+        .scan_en       (scan_en),
+        .macro_ce      (macro_ce),
+        .macro_we      (macro_we),
+        .macro_addr    (macro_addr),
+        .macro_wdata   (macro_wdata),
+        .macro_rdata   (macro_rdata)
+    );
 
     fakeram_256x64 u_macro (
         .rd_out (macro_rdata),
@@ -54,43 +65,5 @@ module mxu_sram_256x64 (
     );
 
     assign rdata = macro_rdata;
-
-    // read compare
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            check_pending <= 1'b0;
-            check_expect <= 1'b0;
-            check_addr <= 8'd0;
-        end else begin
-            check_pending <= bist_check;
-            check_expect <= bist_expect;
-            check_addr <= bist_addr;
-        end
-    end
-
-    assign all_ones = &macro_rdata;
-    assign any_one = |macro_rdata;
-    assign mismatch = check_pending & (check_expect ? ~all_ones : any_one);
-
-    // fail record
-    // the flag is an OR rather than an if, so that an unknown read shows as an unknown flag in simulation
-    always @(posedge clk) begin
-        if (!rst_n || bist_clear) begin
-            fail <= 1'b0;
-        end else begin
-            fail <= fail | mismatch;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n || bist_clear) begin
-            fail_addr <= 8'd0;
-        end else if (mismatch && !fail) begin
-            fail_addr <= check_addr;
-        end
-    end
-
-    assign bist_fail = fail;
-    assign bist_fail_addr = fail_addr;
 
 endmodule
