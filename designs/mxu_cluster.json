@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 6,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=virus_workload",

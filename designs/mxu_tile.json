@@ -57,7 +57,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_tile0",
-    "seconds": 6,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=virus_workload",

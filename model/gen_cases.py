@@ -33,6 +33,8 @@ HOOK_RESET_WRITE = 7
 HOOK_STATUS_BUSY = 10
 HOOK_DROPPED_SATURATE = 11
 HOOK_STATUS_PARTIAL = 12
+HOOK_BIST_CLEARED = 13
+HOOK_SETTLE = 14
 
 # figures printed from the spacing of job records
 FIGURE_GROUP = 1
@@ -85,11 +87,6 @@ class Case:
                 if self.rng.random() < 0.3:
                     head |= 1 << bit
         return head
-
-    def barrier_all(self):
-        self.control(BARRIER_ALL)
-        for tile in range(mxu.TILES):
-            self.cleared[tile] = len(self.entries)
 
     def hook(self, number, data=0, wait_all=True):
         self.control(HOOK | number << 8 | (BARRIER_ALL if wait_all else 0), data)
@@ -146,8 +143,8 @@ class Case:
         for data in payload:
             self.expected.append((base, data))
 
-    def index_fill(self, tile, source, words, tag=None):
-        tag = self.rng.randrange(256) if tag is None else tag
+    def index_fill(self, tile, source, words):
+        tag = self.rng.randrange(256)
         head = mxu.command_head(tile, mxu.OP_INDEX_FILL, tag, source, words - 1)
         index, tile, kind, record, payload = self.command(head, [])
         for k in range(words):
@@ -156,8 +153,8 @@ class Case:
         self.expect(index, tile, kind, record, payload)
         return index
 
-    def activation_fill(self, tile, source, groups, destination, tag=None):
-        tag = self.rng.randrange(256) if tag is None else tag
+    def activation_fill(self, tile, source, groups, destination):
+        tag = self.rng.randrange(256)
         head = mxu.command_head(tile, mxu.OP_ACTIVATION_FILL, tag, source, groups - 1, destination)
         index, tile, kind, record, payload = self.command(head, [(24, 25)])
         for k in range(groups):
@@ -166,12 +163,11 @@ class Case:
         self.expect(index, tile, kind, record, payload)
         return index
 
-    def job(self, tile, base, groups, last, tag=None, figure=None):
-        tag = self.rng.randrange(256) if tag is None else tag
+    def job(self, tile, base, groups, last):
+        tag = self.rng.randrange(256)
         head = mxu.command_head(tile, mxu.OP_JOB, tag, base, groups - 1, 0, last)
         index, tile, kind, record, payload = self.command(head, [(24, 25), (37, 39)])
-        figure = self.figure if figure is None else figure
-        self.expect(index, tile, kind, record, payload, self.fills[tile], groups, figure)
+        self.expect(index, tile, kind, record, payload, self.fills[tile], groups, self.figure)
         return index
 
     # errors and resets
@@ -322,13 +318,13 @@ class Rings:
         return start
 
 
-def job_with_activations(case, rings, tile, groups, last, figure=None, rows=None):
+def job_with_activations(case, rings, tile, groups, last, rows=None):
     words = activation_groups(case.rng, groups)
     source = rings.staging_groups(groups)
     case.write_activations(source, words)
     rows = rings.tile_rows(tile, groups) if rows is None else rows
     case.activation_fill(tile, source, groups, rows)
-    return case.job(tile, rows, groups, last, figure=figure)
+    return case.job(tile, rows, groups, last)
 
 
 def load_block(case, tile, address, weights):
@@ -431,9 +427,7 @@ def sparse(seed, junk_bits):
             groups = rng.randint(1, 6)
             plan.append((groups, rng.randint(1, 4)))
         plans.append(plan)
-    region_of = [0] * mxu.TILES
     position = [0] * mxu.TILES
-    loaded = [None] * mxu.TILES
     while any(position[tile] < len(plans[tile]) for tile in range(mxu.TILES)):
         tile = rng.randrange(mxu.TILES)
         if position[tile] >= len(plans[tile]):
@@ -441,10 +435,7 @@ def sparse(seed, junk_bits):
         groups, reuse = plans[tile][position[tile]]
         position[tile] += 1
         weights = sparse_weights(rng, groups)
-        address = 256 * rng.randrange(4)
-        region_of[tile] = address
-        length = load_block(case, tile, address, weights)
-        loaded[tile] = (groups, length)
+        load_block(case, tile, 256 * rng.randrange(4), weights)
         for number in range(reuse):
             job_groups = groups
             roll = rng.random()
@@ -575,6 +566,14 @@ def bist():
     traffic(2)
     case.bist(HOOK_BIST_TRAFFIC)
     traffic(2)
+
+    # a core reset clears the BIST results
+    case.hook(HOOK_SETTLE)
+    load_block(case, 0, 0, sparse_weights(rng, 1))
+    case.mark_core_reset()
+    rings = Rings()
+    traffic(1)
+    case.hook(HOOK_BIST_CLEARED)
     case.end()
     return case
 

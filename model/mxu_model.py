@@ -41,11 +41,6 @@ def signed8(value):
     return value - 256 if value & 0x80 else value
 
 
-def signed24(value):
-    value &= RESULT_MASK
-    return value - (1 << RESULT_BITS) if value >> (RESULT_BITS - 1) else value
-
-
 # column and block encoding
 
 def plane_bits(weights, plane):
@@ -64,10 +59,6 @@ def encode_column(column):
         assert len(zeros) <= 7
         return [len(zeros), 1] + zeros
     return [len(ones), 0] + ones
-
-
-def column_number(group, plane, lane, lanes=LANES):
-    return 8 * lanes * group + lanes * (7 - plane) + lane
 
 
 def encode_block(weights, lanes=LANES):

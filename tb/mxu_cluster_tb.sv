@@ -9,6 +9,7 @@ module mxu_cluster_tb;
     localparam int FIGURES = 5;
     localparam real REG_HALF = 2.5;
     localparam int BIST_MIN_CYCLES = 2560;
+    localparam int BIST_MAX_CYCLES = 3000;
 
     localparam logic [7:0] REG_ID = 8'h00;
     localparam logic [7:0] REG_SCRATCH = 8'h01;
@@ -90,7 +91,6 @@ module mxu_cluster_tb;
     int fills_received [TILES];
     int flits_sent = 0;
     int records_seen = 0;
-    bit stream_done = 1'b0;
     bit finished = 1'b0;
     bit monitor_on = 1'b0;
 
@@ -124,6 +124,9 @@ module mxu_cluster_tb;
     bit reg_access_write = 1'b0;
     logic [31:0] scratch_value = '0;
     int background = 0;
+    int reg_accesses = 0;
+    int reg_wait_most = 0;
+    int reg_wait_least = 1000;
 
     task automatic fail(input string message);
         $display("BENCH FAIL %s: %s at %0t ps, cycle %0d", test_name, message, $time, cycle);
@@ -453,6 +456,14 @@ module mxu_cluster_tb;
         end while (!reg_ack);
         data = reg_rdata;
         ack_edge = reg_edge;
+        if (rst_n && reg_rst_n && clk_edges_high >= 100) begin
+            if (waited > 6) begin
+                fail($sformatf("reg_ack for address %02x after %0d reg_clk edges, an access takes about six", reg_addr, waited));
+            end
+            reg_accesses++;
+            reg_wait_most = waited > reg_wait_most ? waited : reg_wait_most;
+            reg_wait_least = waited < reg_wait_least ? waited : reg_wait_least;
+        end
         #0.1;
         reg_req = 1'b0;
         waited = 0;
@@ -649,13 +660,18 @@ module mxu_cluster_tb;
         if (cycle - started < BIST_MIN_CYCLES) begin
             fail($sformatf("BIST done after %0d cycles, March C- needs %0d", cycle - started, BIST_MIN_CYCLES));
         end
+
+        // the bound holds from an idle start, and takes in the register accesses around it
+        if (idle_start && cycle - started > BIST_MAX_CYCLES) begin
+            fail($sformatf("BIST done after %0d cycles from an idle start", cycle - started));
+        end
         if (idle_start ? status !== 32'h0000_021F : status[31:8] !== 24'h000002) begin
             fail($sformatf("STATUS %08x after BIST", status));
         end
+        $display("bench: BIST done within %0d cycles", cycle - started);
         bist_done_expected = 1'b1;
         reg_read_check(REG_BIST_CTRL, 32'd0);
         bist_results();
-        $display("bench: BIST done in about %0d cycles", cycle - started);
     endtask
 
     task automatic bist_idle();
@@ -663,6 +679,10 @@ module mxu_cluster_tb;
         started = cycle;
         reg_write_only(REG_BIST_CTRL, 32'd1);
         reg_read_check(REG_BIST_CTRL, 32'd1);
+
+        // a second start in mid-run must not restart the march
+        repeat (1000) @(posedge clk);
+        reg_write_only(REG_BIST_CTRL, 32'd1);
         bist_wait(started, 1'b1);
     endtask
 
@@ -732,6 +752,17 @@ module mxu_cluster_tb;
                 join_none
             end
             11: saturate_dropped(65540);
+            14: begin
+                while (background > 0) begin
+                    idle_cycle();
+                end
+            end
+            13: begin
+                reg_read_check(REG_STATUS, 32'h0000_001F);
+                for (int m = 0; m < MACROS; m++) begin
+                    reg_read_check(REG_BIST_RESULT + 8'(m), 32'd0);
+                end
+            end
             12: begin
                 repeat (16) @(posedge clk);
                 // the interface leaves ingress idle open while a packet waits for payload
@@ -968,6 +999,7 @@ module mxu_cluster_tb;
         finished = 1'b1;
         print_figures();
         $display("bench: %0d flits sent, %0d records checked", flits_sent, records_seen);
+        $display("bench: %0d register accesses, reg_ack after %0d to %0d reg_clk edges", reg_accesses, reg_wait_least, reg_wait_most);
         $display("BENCH PASS");
         $finish;
     end
