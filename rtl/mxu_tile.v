@@ -51,17 +51,17 @@ module mxu_tile #(
     wire        fill_busy;
     wire        fill_done;
     wire        fill_done_activation;
-    wire        fill_done_buffer;
     wire [7:0]  fill_done_tag;
     wire        fill_record_free;
 
     wire [1:0]  job_tail;
-    wire [15:0] job_tag;
-    wire [15:0] job_base;
-    wire [9:0]  job_groups;
-    wire [1:0]  job_buffer;
-    wire [15:0] job_words;
-    wire [1:0]  job_last;
+    wire [31:0] job_tag;
+    wire [31:0] job_base;
+    wire [19:0] job_groups;
+    wire [3:0]  job_buffer;
+    wire [31:0] job_words;
+    wire [3:0]  job_last;
+    wire [1:0]  read_seq;
     wire        job_retire;
     wire        release_valid;
     wire        release_buffer;
@@ -82,7 +82,6 @@ module mxu_tile #(
         .fill_tag        (fill_tag),
         .fill_busy       (fill_busy),
         .fill_done       (fill_done),
-        .fill_record_free(fill_record_free),
         .job_tail        (job_tail),
         .job_tag         (job_tag),
         .job_base        (job_base),
@@ -91,6 +90,7 @@ module mxu_tile #(
         .job_words       (job_words),
         .job_last        (job_last),
         .job_retire      (job_retire),
+        .read_seq        (read_seq),
         .release_valid   (release_valid),
         .release_buffer  (release_buffer),
         .empty           (command_empty)
@@ -113,10 +113,10 @@ module mxu_tile #(
         .count           (fill_count),
         .destination     (fill_destination),
         .tag             (fill_tag),
+        .record_free     (fill_record_free),
         .busy            (fill_busy),
         .done            (fill_done),
         .done_activation (fill_done_activation),
-        .done_buffer     (fill_done_buffer),
         .done_tag        (fill_done_tag),
         .fill_req_valid  (fill_req_valid),
         .fill_req_target (fill_req_target),
@@ -153,6 +153,7 @@ module mxu_tile #(
         .job_words     (job_words),
         .job_last      (job_last),
         .unpack_seq    (unpack_seq),
+        .read_seq      (read_seq),
         .read_enable   (read_enable),
         .read_buffer   (read_buffer),
         .read_row      (read_row),
@@ -198,6 +199,7 @@ module mxu_tile #(
     wire [7:0]          job_end_tag;
     wire                capture;
     wire [LANES-1:0]    step_valid;
+    wire [LANES-1:0]    step_fresh;
     wire [LANES-1:0]    step_first;
     wire [LANES-1:0]    step_inverted;
     wire [LANES*3-1:0]  step_plane;
@@ -215,7 +217,6 @@ module mxu_tile #(
         .queue_write  (queue_write),
         .queue_data   (queue_data),
         .queue_pop    (queue_pop),
-        .job_tail     (job_tail),
         .job_groups   (job_groups),
         .job_tag      (job_tag),
         .job_retire   (job_retire),
@@ -226,6 +227,7 @@ module mxu_tile #(
         .job_end_tag  (job_end_tag),
         .capture      (capture),
         .step_valid   (step_valid),
+        .step_fresh   (step_fresh),
         .step_first   (step_first),
         .step_inverted(step_inverted),
         .step_plane   (step_plane),
@@ -263,12 +265,13 @@ module mxu_tile #(
 
     // operand selects
     wire [LANES-1:0]    select_valid;
-    wire [LANES-1:0]    select_first;
-    wire [LANES-1:0]    select_inverted;
+    wire [LANES-1:0]    select_fresh;
+    wire [LANES-1:0]    select_negate_pair;
+    wire [LANES-1:0]    select_use_sum;
+    wire [LANES-1:0]    select_negate_sum;
     wire [LANES*3-1:0]  select_plane;
-    wire [LANES*8-1:0]  select_a;
-    wire [LANES*8-1:0]  select_b;
-    wire [11:0]         select_sum;
+    wire [LANES*9-1:0]  select_pair;
+    wire [25:0]         select_sum;
 
     mxu_tile_crossbar #(
         .LANES(LANES)
@@ -278,6 +281,7 @@ module mxu_tile #(
         .current        (current),
         .current_sum    (current_sum),
         .step_valid     (step_valid),
+        .step_fresh     (step_fresh),
         .step_first     (step_first),
         .step_inverted  (step_inverted),
         .step_plane     (step_plane),
@@ -285,12 +289,13 @@ module mxu_tile #(
         .step_use_b     (step_use_b),
         .step_index_a   (step_index_a),
         .step_index_b   (step_index_b),
-        .select_valid   (select_valid),
-        .select_first   (select_first),
-        .select_inverted(select_inverted),
+        .select_valid      (select_valid),
+        .select_fresh      (select_fresh),
+        .select_negate_pair(select_negate_pair),
+        .select_use_sum    (select_use_sum),
+        .select_negate_sum (select_negate_sum),
         .select_plane   (select_plane),
-        .select_a       (select_a),
-        .select_b       (select_b),
+        .select_pair       (select_pair),
         .select_sum     (select_sum)
     );
 
@@ -304,14 +309,14 @@ module mxu_tile #(
                 .clk     (clk),
                 .rst_n   (tile_rst_n),
                 .scan_en (scan_en),
-                .valid   (select_valid[l]),
-                .first   (select_first[l]),
-                .inverted(select_inverted[l]),
+                .valid      (select_valid[l]),
+                .fresh      (select_fresh[l]),
+                .negate_pair(select_negate_pair[l]),
+                .use_sum    (select_use_sum[l]),
+                .negate_sum (select_negate_sum[l]),
                 .plane   (select_plane[3*l +: 3]),
-                .a       (select_a[8*l +: 8]),
-                .b       (select_b[8*l +: 8]),
+                .pair       (select_pair[9*l +: 9]),
                 .sum     (select_sum),
-                .clear   (capture),
                 .total   (totals[24*l +: 24])
             );
         end

@@ -8,10 +8,12 @@ module mxu_tile_column_queue (
 
     input         run,
     input         restart,
+    input         fresh,
     output        pop,
     output        done,
 
     output        step_valid,
+    output        step_fresh,
     output        step_first,
     output        step_inverted,
     output [2:0]  step_plane,
@@ -25,8 +27,10 @@ module mxu_tile_column_queue (
     reg  [2:0]   read_pointer;
     reg  [3:0]   column;
     reg  [1:0]   step;
+    reg          fresh_pending;
 
     reg          valid_q;
+    reg          fresh_q;
     reg          first_q;
     reg          inverted_q;
     reg  [2:0]   plane_q;
@@ -80,7 +84,7 @@ module mxu_tile_column_queue (
                 | ({8{step == 2'd1}} & pairs[15:8])
                 | ({8{step == 2'd2}} & pairs[23:16])
                 | ({8{step == 2'd3}} & pairs[31:24]);
-    assign used = {step, 1'b0};
+    assign used = {1'b0, step, 1'b0};
     assign last_step = ({1'b0, used} + 5'd2 >= {1'b0, count});
 
     assign filled = (write_pointer != read_pointer);
@@ -93,7 +97,9 @@ module mxu_tile_column_queue (
             read_pointer <= 3'd0;
             column <= 4'd0;
             step <= 2'd0;
+            fresh_pending <= 1'b0;
         end else begin
+            fresh_pending <= (fresh | fresh_pending) & ~issue;
             if (write) begin
                 write_pointer <= write_pointer + 3'd1;
             end
@@ -119,7 +125,9 @@ module mxu_tile_column_queue (
         end
     end
 
+    // the lane's first step of a job clears its accumulator
     always @(posedge clk) begin
+        fresh_q <= fresh | fresh_pending;
         first_q <= (step == 2'd0);
         inverted_q <= head[4];
         plane_q <= 3'd7 - base_column[2:0];
@@ -133,6 +141,7 @@ module mxu_tile_column_queue (
     assign done = column[3];
 
     assign step_valid = valid_q;
+    assign step_fresh = fresh_q;
     assign step_first = first_q;
     assign step_inverted = inverted_q;
     assign step_plane = plane_q;

@@ -15,16 +15,16 @@ module mxu_tile_command (
     output [7:0]  fill_tag,
     input         fill_busy,
     input         fill_done,
-    input         fill_record_free,
 
     output [1:0]  job_tail,
-    output [15:0] job_tag,
-    output [15:0] job_base,
-    output [9:0]  job_groups,
-    output [1:0]  job_buffer,
-    output [15:0] job_words,
-    output [1:0]  job_last,
+    output [31:0] job_tag,
+    output [31:0] job_base,
+    output [19:0] job_groups,
+    output [3:0]  job_buffer,
+    output [31:0] job_words,
+    output [3:0]  job_last,
     input         job_retire,
+    input  [1:0]  read_seq,
 
     input         release_valid,
     input         release_buffer,
@@ -34,7 +34,7 @@ module mxu_tile_command (
 
     reg          valid_q;
     reg  [36:0]  data_q;
-    reg          ready_q;
+    reg          port_ready_q;
     reg          offered_q;
 
     reg  [2:0]   write_pointer;
@@ -51,12 +51,12 @@ module mxu_tile_command (
 
     reg  [1:0]   tail;
     reg  [1:0]   head;
-    reg  [15:0]  tags;
-    reg  [15:0]  bases;
-    reg  [9:0]   groups;
-    reg  [1:0]   buffers;
-    reg  [15:0]  words;
-    reg  [1:0]   lasts;
+    reg  [31:0]  tags;
+    reg  [31:0]  bases;
+    reg  [19:0]  groups;
+    reg  [3:0]   buffers;
+    reg  [31:0]  words;
+    reg  [3:0]   lasts;
 
     wire         accept;
     wire [2:0]   queued;
@@ -69,8 +69,9 @@ module mxu_tile_command (
     wire [7:0]   count;
     wire [7:0]   destination;
     wire [1:0]   jobs;
-    wire [1:0]   holds;
-    wire [1:0]   overlap;
+    wire [1:0]   unread;
+    wire [3:0]   holds;
+    wire [3:0]   overlap;
     wire         fill_idle;
     wire         index_go;
     wire         activation_go;
@@ -86,12 +87,12 @@ module mxu_tile_command (
     always @(posedge clk) begin
         if (!rst_n) begin
             valid_q <= 1'b0;
-            ready_q <= 1'b0;
+            port_ready_q <= 1'b0;
             offered_q <= 1'b0;
         end else begin
             valid_q <= job_valid;
-            offered_q <= ready_q;
-            ready_q <= (queued_next + {2'd0, ready_q}) < 3'd4;
+            offered_q <= port_ready_q;
+            port_ready_q <= (queued_next + {2'd0, port_ready_q}) < 3'd4;
         end
     end
 
@@ -139,28 +140,50 @@ module mxu_tile_command (
     assign count = command[27:20];
     assign destination = command[35:28];
 
-    // activation rows held by a running or waiting job
+    // a job runs while its index words are read and waits before that; after its
+    // last read it only finishes in the lanes and no longer counts
     assign jobs = tail - head;
-    assign holds[0] = (jobs == 2'd2) | ((jobs == 2'd1) & ~head[0]);
-    assign holds[1] = (jobs == 2'd2) | ((jobs == 2'd1) & head[0]);
+    assign unread = tail - read_seq;
 
+    // activation rows held by any job in the table
     generate
-        for (e = 0; e < 2; e = e + 1) begin : g_overlap
+        for (e = 0; e < 4; e = e + 1) begin : g_overlap
+            wire [1:0] place;
             wire [7:0] into_job;
             wire [7:0] into_fill;
 
+            assign place = e - head;
+            assign holds[e] = (place < jobs);
             assign into_job = bases[8*e +: 8] - destination;
             assign into_fill = destination - bases[8*e +: 8];
             assign overlap[e] = holds[e] & ((into_job <= count) | (into_fill <= {3'd0, groups[5*e +: 5]}));
         end
     endgenerate
 
-    // dispatch in order
-    assign fill_idle = ~fill_busy & fill_record_free;
-    assign index_go = queue_valid & (op == 2'd0) & fill_idle & free[fill_pointer];
-    assign activation_go = queue_valid & (op == 2'd1) & fill_idle & ~(|overlap);
-    assign job_go = queue_valid & (op == 2'd2) & ~fill_busy & full[job_pointer] & (jobs != 2'd2);
-    assign drop = queue_valid & (op == 2'd3);
+    // dispatch in order, decided a cycle ahead; only a dispatch can make a
+    // ready condition false again, so the cycle after one is skipped
+    reg  [3:0]   ready_q;
+    reg          dispatched_q;
+
+    assign fill_idle = ~fill_busy;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready_q <= 4'd0;
+            dispatched_q <= 1'b0;
+        end else begin
+            ready_q[0] <= queue_valid & (op == 2'd0) & fill_idle & free[fill_pointer];
+            ready_q[1] <= queue_valid & (op == 2'd1) & fill_idle & ~(|overlap);
+            ready_q[2] <= queue_valid & (op == 2'd2) & ~fill_busy & full[job_pointer] & (unread != 2'd2) & (jobs != 2'd3);
+            ready_q[3] <= queue_valid & (op == 2'd3);
+            dispatched_q <= dispatch;
+        end
+    end
+
+    assign index_go = ready_q[0] & ~dispatched_q;
+    assign activation_go = ready_q[1] & ~dispatched_q;
+    assign job_go = ready_q[2] & ~dispatched_q;
+    assign drop = ready_q[3] & ~dispatched_q;
     assign dispatch = index_go | activation_go | job_go | drop;
 
     assign fill_start = index_go | activation_go;
@@ -183,8 +206,13 @@ module mxu_tile_command (
             running_count <= 8'd0;
             length <= 16'd0;
         end else begin
+            if (index_go && fill_pointer) begin
+                free[1] <= 1'b0;
+            end
+            if (index_go && !fill_pointer) begin
+                free[0] <= 1'b0;
+            end
             if (index_go) begin
-                free[fill_pointer] <= 1'b0;
                 fill_pointer <= ~fill_pointer;
             end
             if (fill_start) begin
@@ -192,13 +220,21 @@ module mxu_tile_command (
                 running_buffer <= fill_pointer;
                 running_count <= count;
             end
-            if (fill_done && running_index) begin
-                full[running_buffer] <= 1'b1;
-                length[8*running_buffer +: 8] <= running_count;
+            if (fill_done && running_index && running_buffer) begin
+                full[1] <= 1'b1;
+                length[15:8] <= running_count;
             end
-            if (release_valid) begin
-                free[release_buffer] <= 1'b1;
-                full[release_buffer] <= 1'b0;
+            if (fill_done && running_index && !running_buffer) begin
+                full[0] <= 1'b1;
+                length[7:0] <= running_count;
+            end
+            if (release_valid && release_buffer) begin
+                free[1] <= 1'b1;
+                full[1] <= 1'b0;
+            end
+            if (release_valid && !release_buffer) begin
+                free[0] <= 1'b1;
+                full[0] <= 1'b0;
             end
             if (job_go && command[36]) begin
                 job_pointer <= ~job_pointer;
@@ -221,16 +257,20 @@ module mxu_tile_command (
         end
     end
 
-    always @(posedge clk) begin
-        if (job_go) begin
-            tags[8*tail[0] +: 8] <= command[9:2];
-            bases[8*tail[0] +: 8] <= address[7:0];
-            groups[5*tail[0] +: 5] <= count[4:0];
-            buffers[tail[0]] <= job_pointer;
-            words[8*tail[0] +: 8] <= length[8*job_pointer +: 8];
-            lasts[tail[0]] <= command[36];
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_job
+            always @(posedge clk) begin
+                if (job_go && tail == e) begin
+                    tags[8*e +: 8] <= command[9:2];
+                    bases[8*e +: 8] <= address[7:0];
+                    groups[5*e +: 5] <= count[4:0];
+                    buffers[e] <= job_pointer;
+                    words[8*e +: 8] <= job_pointer ? length[15:8] : length[7:0];
+                    lasts[e] <= command[36];
+                end
+            end
         end
-    end
+    endgenerate
 
     assign job_tail = tail;
     assign job_tag = tags;
@@ -240,7 +280,7 @@ module mxu_tile_command (
     assign job_words = words;
     assign job_last = lasts;
 
-    assign job_ready = ready_q;
+    assign job_ready = port_ready_q;
     assign empty = ~valid_q & ~queue_valid & ~fill_busy & (jobs == 2'd0);
 
 endmodule

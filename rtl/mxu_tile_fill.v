@@ -9,10 +9,10 @@ module mxu_tile_fill (
     input  [7:0]   count,
     input  [7:0]   destination,
     input  [7:0]   tag,
+    input          record_free,
     output         busy,
     output         done,
     output         done_activation,
-    output         done_buffer,
     output [7:0]   done_tag,
 
     output         fill_req_valid,
@@ -55,7 +55,6 @@ module mxu_tile_fill (
     wire [3:0]   available;
     wire [1:0]   credit;
     wire         response;
-    wire [31:0]  rows_turned;
     wire         last_response;
 
     // requests, lowest free credit first; a returning credit is reused at once
@@ -64,7 +63,8 @@ module mxu_tile_fill (
     assign credit = available[0] ? 2'd0 : available[1] ? 2'd1 : available[2] ? 2'd2 : 2'd3;
     assign issue = running & (requests_left != 9'd0) & (|available);
     assign response = running & response_valid_q;
-    assign last_response = response & (responses_left == 9'd1);
+    // the fill completes once every word is written and its record can be queued
+    assign last_response = running & record_free & (((responses_left == 9'd1) & response_valid_q) | (responses_left == 9'd0));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -151,17 +151,18 @@ module mxu_tile_fill (
     assign fill_req_tag = request_tag_q;
 
     // buffer writes
-    assign rows_turned = rows >> {response_tag_q, 3'b000};
     assign write_index = response & ~kind;
     assign write_activation = response & kind;
     assign write_buffer = target_buffer;
-    assign write_row = rows_turned[7:0];
+    assign write_row = ({8{response_tag_q == 2'd0}} & rows[7:0])
+                     | ({8{response_tag_q == 2'd1}} & rows[15:8])
+                     | ({8{response_tag_q == 2'd2}} & rows[23:16])
+                     | ({8{response_tag_q == 2'd3}} & rows[31:24]);
     assign write_data = response_data_q;
 
     assign busy = running;
     assign done = last_response;
     assign done_activation = kind;
-    assign done_buffer = target_buffer;
     assign done_tag = record_tag;
 
 endmodule

@@ -4,10 +4,11 @@ module mxu_tile_index_reader (
     input          scan_en,
 
     input  [1:0]   job_tail,
-    input  [1:0]   job_buffer,
-    input  [15:0]  job_words,
-    input  [1:0]   job_last,
+    input  [3:0]   job_buffer,
+    input  [31:0]  job_words,
+    input  [3:0]   job_last,
     input  [1:0]   unpack_seq,
+    output [1:0]   read_seq,
 
     output         read_enable,
     output         read_buffer,
@@ -42,7 +43,7 @@ module mxu_tile_index_reader (
     reg  [2:0]   write_pointer;
     reg  [2:0]   read_pointer;
     wire [519:0] entries;
-    wire [129:0] head_entry;
+    wire [127:0] head_entry;
 
     wire [1:0]   ahead;
     wire         begin_job;
@@ -53,7 +54,7 @@ module mxu_tile_index_reader (
 
     // job order, at most one job ahead of the unpacker
     assign ahead = seq - unpack_seq;
-    assign begin_job = ~active & (seq != job_tail) & (ahead[1] == 1'b0);
+    assign begin_job = ~active & (seq != job_tail) & (ahead < 2'd2);
 
     // four words of credit cover the read latency
     assign filled = write_pointer - read_pointer;
@@ -81,9 +82,9 @@ module mxu_tile_index_reader (
     // the job's entry may be reused before its last read, so keep its fields
     always @(posedge clk) begin
         if (begin_job) begin
-            last_row <= seq[0] ? job_words[15:8] : job_words[7:0];
-            buffer <= seq[0] ? job_buffer[1] : job_buffer[0];
-            last <= seq[0] ? job_last[1] : job_last[0];
+            last_row <= job_words[8*seq +: 8];
+            buffer <= job_buffer[seq];
+            last <= job_last[seq];
         end
     end
 
@@ -110,6 +111,7 @@ module mxu_tile_index_reader (
     assign read_buffer = buffer_q;
     assign read_row = row_q;
 
+    assign read_seq = seq;
     assign release_valid = final_read & last;
     assign release_buffer = buffer;
 
@@ -150,12 +152,46 @@ module mxu_tile_index_reader (
         end
     endgenerate
 
-    assign head_entry = ({130{read_pointer[1:0] == 2'd0}} & entries[129:0])
-                      | ({130{read_pointer[1:0] == 2'd1}} & entries[259:130])
-                      | ({130{read_pointer[1:0] == 2'd2}} & entries[389:260])
-                      | ({130{read_pointer[1:0] == 2'd3}} & entries[519:390]);
-    assign head_valid = (filled != 3'd0);
-    assign head_id = head_entry[129:128];
+    assign head_entry = ({128{read_pointer[1:0] == 2'd0}} & entries[127:0])
+                      | ({128{read_pointer[1:0] == 2'd1}} & entries[257:130])
+                      | ({128{read_pointer[1:0] == 2'd2}} & entries[387:260])
+                      | ({128{read_pointer[1:0] == 2'd3}} & entries[517:390]);
     assign head_data = head_entry[127:0];
+
+    // head flags are registered, so that the unpacker's pop only picks between
+    // prepared values
+    reg          head_valid_q;
+    reg  [1:0]   head_id_q;
+
+    wire [2:0]   write_next;
+    wire [2:0]   read_after;
+    wire [1:0]   id_after;
+    wire [1:0]   id_stay;
+    wire [1:0]   id_pop;
+
+    assign write_next = write_pointer + {2'd0, data_valid};
+    assign read_after = read_pointer + 3'd1;
+    assign id_after = ({2{read_after[1:0] == 2'd0}} & entries[129:128])
+                    | ({2{read_after[1:0] == 2'd1}} & entries[259:258])
+                    | ({2{read_after[1:0] == 2'd2}} & entries[389:388])
+                    | ({2{read_after[1:0] == 2'd3}} & entries[519:518]);
+    assign id_stay = (read_pointer == write_pointer) ? data_id : head_id_q;
+    assign id_pop = (read_after == write_pointer) ? data_id : id_after;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid_q <= 1'b0;
+            head_id_q <= 2'd0;
+        end else if (head_pop) begin
+            head_valid_q <= (write_next != read_after);
+            head_id_q <= id_pop;
+        end else begin
+            head_valid_q <= (write_next != read_pointer);
+            head_id_q <= id_stay;
+        end
+    end
+
+    assign head_valid = head_valid_q;
+    assign head_id = head_id_q;
 
 endmodule

@@ -4,52 +4,68 @@ module mxu_tile_lane (
     input         scan_en,
 
     input         valid,
-    input         first,
-    input         inverted,
+    input         fresh,
+    input         negate_pair,
+    input         use_sum,
+    input         negate_sum,
     input  [2:0]  plane,
-    input  [7:0]  a,
-    input  [7:0]  b,
-    input  [11:0] sum,
+    input  [8:0]  pair,
+    input  [25:0] sum,
 
-    input         clear,
     output [23:0] total
 );
 
+    reg          value_valid;
+    reg          value_fresh;
+    reg  [12:0]  value_q;
+    reg  [2:0]   plane_q;
     reg          operand_valid;
     reg  [23:0]  operand;
+    reg          clear;
     reg  [23:0]  accumulator;
 
-    wire         top_plane;
-    wire         negate_pair;
-    wire         use_sum;
-    wire         negate_sum;
-    wire [12:0]  pair;
     wire [12:0]  pair_term;
     wire [12:0]  sum_term;
+    wire [12:0]  correction;
     wire [12:0]  value;
     wire [23:0]  widened;
     wire [23:0]  shifted;
 
     // pre-add, group sum for an inverted column, plane 7 negated (T5)
-    assign top_plane = (plane == 3'd7);
-    assign negate_pair = top_plane ^ inverted;
-    assign use_sum = inverted & first;
-    assign negate_sum = top_plane;
+    // negations are ones' complements here, with their ones gathered in one
+    // correction term, so that the whole sum maps to one carry-save tree
+    assign pair_term = {{4{pair[8]}}, pair} ^ {13{negate_pair}};
+    assign sum_term = ({13{use_sum & ~negate_sum}} & sum[12:0]) | ({13{use_sum & negate_sum}} & sum[25:13]);
+    assign correction = {11'd0, negate_pair & use_sum & negate_sum, negate_pair ^ (use_sum & negate_sum)};
+    assign value = pair_term + sum_term + correction;
 
-    assign pair = {{5{a[7]}}, a} + {{5{b[7]}}, b};
-    assign pair_term = pair ^ {13{negate_pair}};
-    assign sum_term = use_sum ? ({sum[11], sum} ^ {13{negate_sum}}) : 13'd0;
-    assign value = pair_term + sum_term + {12'd0, negate_pair} + {12'd0, use_sum & negate_sum};
-    assign widened = {{11{value[12]}}, value};
-    assign shifted = widened << plane;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            value_valid <= 1'b0;
+        end else begin
+            value_valid <= valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        value_q <= value;
+        value_fresh <= fresh;
+        plane_q <= plane;
+    end
+
+    // shift by the plane into the 24-bit operand, zero when no step
+    assign widened = {{11{value_q[12]}}, value_q};
+    assign shifted = widened << plane_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
             operand <= 24'd0;
+            clear <= 1'b0;
         end else begin
-            operand_valid <= valid;
-            operand <= valid ? shifted : 24'd0;
+            operand_valid <= value_valid;
+            operand <= value_valid ? shifted : 24'd0;
+            clear <= value_valid & value_fresh;
         end
     end
 
@@ -58,7 +74,7 @@ module mxu_tile_lane (
 
     mxu_clock_gate u_gate (
         .clk    (clk),
-        .enable (operand_valid | clear | ~rst_n),
+        .enable (operand_valid | ~rst_n),
         .scan_en(scan_en),
         .gclk   (accumulator_clk)
     );

@@ -4,8 +4,8 @@ module mxu_tile_operand_buffer (
     input          scan_en,
 
     input  [1:0]   job_tail,
-    input  [15:0]  job_base,
-    input  [9:0]   job_groups,
+    input  [31:0]  job_base,
+    input  [19:0]  job_groups,
 
     input          fill_write,
     output         load_read,
@@ -23,7 +23,9 @@ module mxu_tile_operand_buffer (
     reg  [4:0]   group;
     reg          read_done;
     reg          summing;
+    reg          totalling;
     reg          next_full;
+    reg  [39:0]  quarters;
 
     reg  [127:0] next_group;
     reg  [11:0]  next_sum;
@@ -38,9 +40,9 @@ module mxu_tile_operand_buffer (
 
     // group loader; fill writes take the port first
     assign has_job = (seq != job_tail);
-    assign base = seq[0] ? job_base[15:8] : job_base[7:0];
-    assign groups = seq[0] ? job_groups[9:5] : job_groups[4:0];
-    assign load = has_job & ~next_full & ~read_done & ~summing & ~fill_write;
+    assign base = job_base[8*seq +: 8];
+    assign groups = job_groups[5*seq +: 5];
+    assign load = has_job & ~next_full & ~read_done & ~summing & ~totalling & ~fill_write;
 
     assign load_read = load;
     assign load_row = base + {3'd0, group};
@@ -61,11 +63,13 @@ module mxu_tile_operand_buffer (
         if (!rst_n) begin
             read_done <= 1'b0;
             summing <= 1'b0;
+            totalling <= 1'b0;
             next_full <= 1'b0;
         end else begin
             read_done <= load;
             summing <= read_done;
-            if (summing) begin
+            totalling <= summing;
+            if (totalling) begin
                 next_full <= 1'b1;
             end else if (copy) begin
                 next_full <= 1'b0;
@@ -88,28 +92,36 @@ module mxu_tile_operand_buffer (
         next_group <= {read_data1, read_data0};
     end
 
-    function [11:0] group_total;
-        input [127:0] values;
-        integer i;
+    // group sum over two cycles, four quarters first
+    function [9:0] quarter_total;
+        input [31:0] values;
         begin
-            group_total = 12'd0;
-            for (i = 0; i < 16; i = i + 1) begin
-                group_total = group_total + {{4{values[8*i + 7]}}, values[8*i +: 8]};
-            end
+            quarter_total = {{2{values[7]}}, values[7:0]}
+                          + {{2{values[15]}}, values[15:8]}
+                          + {{2{values[23]}}, values[23:16]}
+                          + {{2{values[31]}}, values[31:24]};
         end
     endfunction
 
-    assign total = group_total(next_group);
+    assign total = {{2{quarters[9]}}, quarters[9:0]}
+                 + {{2{quarters[19]}}, quarters[19:10]}
+                 + {{2{quarters[29]}}, quarters[29:20]}
+                 + {{2{quarters[39]}}, quarters[39:30]};
 
     mxu_clock_gate u_sum_gate (
         .clk    (clk),
-        .enable (summing),
+        .enable (summing | totalling),
         .scan_en(scan_en),
         .gclk   (sum_clk)
     );
 
     always @(posedge sum_clk) begin
-        next_sum <= total;
+        if (summing) begin
+            quarters <= {quarter_total(next_group[127:96]), quarter_total(next_group[95:64]),
+                         quarter_total(next_group[63:32]), quarter_total(next_group[31:0])};
+        end else begin
+            next_sum <= total;
+        end
     end
 
     // current group, replaced at the barrier

@@ -9,9 +9,8 @@ module mxu_tile_scheduler #(
     input  [LANES*37-1:0]   queue_data,
     output [LANES-1:0]      queue_pop,
 
-    input  [1:0]            job_tail,
-    input  [9:0]            job_groups,
-    input  [15:0]           job_tag,
+    input  [19:0]           job_groups,
+    input  [31:0]           job_tag,
     output                  job_retire,
 
     input                   next_valid,
@@ -23,6 +22,7 @@ module mxu_tile_scheduler #(
     output                  capture,
 
     output [LANES-1:0]      step_valid,
+    output [LANES-1:0]      step_fresh,
     output [LANES-1:0]      step_first,
     output [LANES-1:0]      step_inverted,
     output [LANES*3-1:0]    step_plane,
@@ -35,20 +35,30 @@ module mxu_tile_scheduler #(
     reg          active;
     reg  [1:0]   seq;
     reg  [4:0]   group;
-    reg  [2:0]   end_delay;
+    reg  [3:0]   end_delay;
+    reg          last_group;
 
     wire [LANES-1:0] done;
     wire         all_done;
     wire [4:0]   groups;
-    wire         last_group;
     wire         group_end;
+    wire         fresh;
 
     // group barrier
     assign all_done = &done;
-    assign groups = seq[0] ? job_groups[9:5] : job_groups[4:0];
-    assign last_group = (group == groups);
+    assign groups = job_groups[5*seq +: 5];
     assign group_end = active & all_done & (~last_group | result_free);
     assign copy = next_valid & (~active | group_end);
+    assign fresh = copy & (active ? last_group : (group == 5'd0));
+
+    // a group runs at least eight cycles, so the flag is settled before its barrier
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            last_group <= 1'b0;
+        end else begin
+            last_group <= (group == groups);
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -66,19 +76,19 @@ module mxu_tile_scheduler #(
         end
     end
 
-    // results are complete three edges after the barrier that ends the job
+    // results are complete four edges after the barrier that ends the job
     always @(posedge clk) begin
         if (!rst_n) begin
-            end_delay <= 3'd0;
+            end_delay <= 4'd0;
         end else begin
-            end_delay <= {end_delay[1:0], job_end};
+            end_delay <= {end_delay[2:0], job_end};
         end
     end
 
     assign job_end = group_end & last_group;
-    assign job_end_tag = seq[0] ? job_tag[15:8] : job_tag[7:0];
+    assign job_end_tag = job_tag[8*seq +: 8];
     assign job_retire = job_end;
-    assign capture = end_delay[2];
+    assign capture = end_delay[3];
 
     // lane queues and column steps
     genvar l;
@@ -92,9 +102,11 @@ module mxu_tile_scheduler #(
                 .write_data   (queue_data[37*l +: 37]),
                 .run          (active),
                 .restart      (copy),
+                .fresh        (fresh),
                 .pop          (queue_pop[l]),
                 .done         (done[l]),
                 .step_valid   (step_valid[l]),
+                .step_fresh   (step_fresh[l]),
                 .step_first   (step_first[l]),
                 .step_inverted(step_inverted[l]),
                 .step_plane   (step_plane[3*l +: 3]),

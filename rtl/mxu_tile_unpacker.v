@@ -6,8 +6,8 @@ module mxu_tile_unpacker #(
     input                     scan_en,
 
     input  [1:0]              job_tail,
-    input  [9:0]              job_groups,
-    input  [15:0]             job_words,
+    input  [19:0]             job_groups,
+    input  [31:0]             job_words,
     output [1:0]              job_seq,
 
     input                     head_valid,
@@ -21,7 +21,8 @@ module mxu_tile_unpacker #(
 );
 
     localparam LANE_BITS = 4;
-    localparam [12:0] GROUP_COLUMNS = 8 * LANES;
+    localparam [LANE_BITS:0] LANE_COUNT = LANES[LANE_BITS:0];
+    localparam [12:0] GROUP_COLUMNS = {5'd0, LANE_COUNT, 3'd0};
 
     // column length decode: hit[9r+d] marks a column at nibble r with d indices.
     // counts above 8 are never written and are taken as 8.
@@ -38,7 +39,7 @@ module mxu_tile_unpacker #(
                     if (count[3]) begin
                         decode_lengths[9*r + d] = (d == 8);
                     end else begin
-                        decode_lengths[9*r + d] = (count == d);
+                        decode_lengths[9*r + d] = (count == d[3:0]);
                     end
                 end
             end
@@ -56,6 +57,63 @@ module mxu_tile_unpacker #(
             for (r = 0; r < 32; r = r + 1) begin
                 for (d = 0; d < 9; d = d + 1) begin
                     column_step[r + 2 + d] = column_step[r + 2 + d] | (from[r] & hit[9*r + d]);
+                end
+            end
+        end
+    endfunction
+
+    // two columns at once: pair[17r+e] marks a second column ending 4+e nibbles
+    // after r, with that second column starting inside the word
+    function [543:0] pair_lengths;
+        input [287:0] hit;
+        integer r;
+        integer d;
+        integer e;
+        begin
+            pair_lengths = 544'd0;
+            for (r = 0; r < 32; r = r + 1) begin
+                for (d = 0; d < 9; d = d + 1) begin
+                    if (r + 2 + d < 32) begin
+                        for (e = 0; e < 9; e = e + 1) begin
+                            pair_lengths[17*r + d + e] = pair_lengths[17*r + d + e] | (hit[9*r + d] & hit[9*(r + 2 + d) + e]);
+                        end
+                    end
+                end
+            end
+        end
+    endfunction
+
+    function [41:0] pair_step;
+        input [31:0] from;
+        input [543:0] pair;
+        integer r;
+        integer e;
+        begin
+            pair_step = 42'd0;
+            for (r = 0; r < 32; r = r + 1) begin
+                for (e = 0; e < 17; e = e + 1) begin
+                    if (r + 4 + e < 42) begin
+                        pair_step[r + 4 + e] = pair_step[r + 4 + e] | (from[r] & pair[17*r + e]);
+                    end
+                end
+            end
+        end
+    endfunction
+
+    // rows whose next column, or next two columns, end in the following word
+    function [31:0] crossing;
+        input [543:0] rows;
+        input integer width;
+        input integer offset;
+        integer r;
+        integer e;
+        begin
+            crossing = 32'd0;
+            for (r = 0; r < 32; r = r + 1) begin
+                for (e = 0; e < width; e = e + 1) begin
+                    if (r + offset + e >= 32) begin
+                        crossing[r] = crossing[r] | rows[width*r + e];
+                    end
                 end
             end
         end
@@ -83,7 +141,9 @@ module mxu_tile_unpacker #(
     reg  [LANE_BITS-1:0]   lane;
     reg  [12:0]            columns_left;
     reg  [8:0]             words_left;
+    reg                    past_end;
     reg  [3*LANES-1:0]     reserved;
+    reg  [LANES-1:0]       lane_pop_q;
 
     reg  [3:0]             take_q;
     reg  [19:0]            start_q;
@@ -104,14 +164,16 @@ module mxu_tile_unpacker #(
     wire                   run;
 
     wire [3:0]             high;
+    reg  [543:0]           pair;
+    wire [31:0]            cross_one;
+    wire [31:0]            cross_two;
+    wire [287:0]           next_hit;
     wire [41:0]            next1;
     wire [41:0]            next2;
     wire [41:0]            next3;
     wire [41:0]            next4;
-    wire [3:0]             in_word;
+    wire [3:1]             in_word;
     wire [LANES-1:0]       space;
-    wire [2*LANES-1:0]     space_twice;
-    wire [2*LANES-1:0]     space_turned;
     wire [3:0]             room;
     wire [3:0]             budget;
     wire [3:0]             take;
@@ -126,26 +188,32 @@ module mxu_tile_unpacker #(
     // job start
     assign has_job = (seq != job_tail);
     assign begin_job = ~active & has_job;
-    assign groups = seq[0] ? job_groups[9:5] : job_groups[4:0];
-    assign words = {1'b0, seq[0] ? job_words[15:8] : job_words[7:0]} + 9'd1;
+    assign groups = job_groups[5*seq +: 5];
+    assign words = {1'b0, job_words[8*seq +: 8]} + 9'd1;
     assign job_columns = GROUP_COLUMNS * ({8'd0, groups} + 13'd1);
 
     // word supply, with zero words past the block length
     assign head_current = head_valid & (head_id == seq);
     assign head_stale = head_valid & (head_id == seq - 2'd1);
-    assign head_zero = (words_left == 9'd0);
+    assign head_zero = past_end;
     assign head_ready = head_zero | head_current;
     assign next_word = (active & head_zero) ? 128'd0 : head_data;
     assign first_load = (begin_job | (active & ~word_valid)) & head_current;
     assign run = active & word_valid & head_ready;
 
     // column starts, four steps
+    assign next_hit = decode_lengths(next_word);
     assign next1 = column_step(start, hit);
-    assign next2 = column_step(next1[31:0], hit);
+    assign next2 = pair_step(start, pair);
     assign next3 = column_step(next2[31:0], hit);
-    assign next4 = column_step(next3[31:0], hit);
-    assign high = {|next4[41:32], |next3[41:32], |next2[41:32], |next1[41:32]};
-    assign in_word[0] = 1'b1;
+    assign next4 = pair_step(next2[31:0], pair);
+    // a start past the word is found from the row before the step
+    assign cross_one = crossing({256'd0, hit}, 9, 2);
+    assign cross_two = crossing(pair, 17, 4);
+    assign high[0] = |(start & cross_one);
+    assign high[1] = |(start & cross_two);
+    assign high[2] = |(next2[31:0] & cross_one);
+    assign high[3] = |(next2[31:0] & cross_two);
     assign in_word[1] = ~high[0];
     assign in_word[2] = in_word[1] & ~high[1];
     assign in_word[3] = in_word[2] & ~high[2];
@@ -158,9 +226,6 @@ module mxu_tile_unpacker #(
         end
     endgenerate
 
-    assign space_twice = {space, space};
-    assign space_turned = space_twice >> lane;
-    assign room = space_turned[3:0];
     assign budget[0] = (columns_left != 13'd0);
     assign budget[1] = (columns_left > 13'd1);
     assign budget[2] = (columns_left > 13'd2);
@@ -201,7 +266,11 @@ module mxu_tile_unpacker #(
 
             assign left_after[n] = columns_left - n;
             assign sum = {1'b0, lane} + n;
-            assign lane_after[n] = (sum >= LANES) ? sum[LANE_BITS-1:0] - LANES[LANE_BITS-1:0] : sum[LANE_BITS-1:0];
+            assign lane_after[n] = (sum >= LANE_COUNT) ? sum[LANE_BITS-1:0] - LANE_COUNT[LANE_BITS-1:0] : sum[LANE_BITS-1:0];
+        end
+
+        for (n = 0; n < 4; n = n + 1) begin : g_room
+            assign room[n] = space[lane_after[n]];
         end
     endgenerate
 
@@ -227,17 +296,14 @@ module mxu_tile_unpacker #(
             start <= 32'd1;
             lane <= {LANE_BITS{1'b0}};
             columns_left <= 13'd0;
-            words_left <= 9'd0;
         end else if (begin_job) begin
             active <= 1'b1;
             word_valid <= head_current;
             start <= 32'd1;
             lane <= {LANE_BITS{1'b0}};
             columns_left <= job_columns;
-            words_left <= head_current ? words - 9'd1 : words;
         end else if (first_load) begin
             word_valid <= 1'b1;
-            words_left <= words_left - 9'd1;
         end else if (run) begin
             start <= next_start;
             lane <= next_lane;
@@ -246,13 +312,33 @@ module mxu_tile_unpacker #(
                 seq <= seq + 2'd1;
                 active <= 1'b0;
                 word_valid <= 1'b0;
-            end else if (shift && !head_zero) begin
-                words_left <= words_left - 9'd1;
             end
         end
     end
 
-    // current word, clocked only when it changes
+    // words still to come from the buffer; the late shift only selects
+    wire       count_word;
+    wire [8:0] words_base;
+    wire       past_base;
+
+    assign count_word = first_load | (run & shift & ~finish & ~head_zero);
+    assign words_base = begin_job ? words : words_left;
+    assign past_base = begin_job ? 1'b0 : past_end;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            words_left <= 9'd0;
+            past_end <= 1'b0;
+        end else if (count_word) begin
+            words_left <= words_base - 9'd1;
+            past_end <= (words_base == 9'd1);
+        end else begin
+            words_left <= words_base;
+            past_end <= past_base;
+        end
+    end
+
+    // current word with its column lengths decoded, clocked only when it changes
     wire word_load;
     wire word_clk;
 
@@ -267,26 +353,34 @@ module mxu_tile_unpacker #(
 
     always @(posedge word_clk) begin
         word <= next_word;
-        hit <= decode_lengths(next_word);
+        hit <= next_hit;
+        pair <= pair_lengths(next_hit);
     end
 
-    // queue reservations, released when a lane finishes a column
+    // queue reservations, released a cycle after a lane finishes a column
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lane_pop_q <= {LANES{1'b0}};
+        end else begin
+            lane_pop_q <= lane_pop;
+        end
+    end
+
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_reserve
+            localparam [LANE_BITS:0] LANE = l;
             wire [LANE_BITS:0] offset;
-            wire [LANE_BITS-1:0] slot;
             wire               claim;
 
-            assign offset = (l >= lane) ? l - {1'b0, lane} : l + LANES - {1'b0, lane};
-            assign slot = offset[LANE_BITS-1:0];
-            assign claim = (slot < 4) & take[slot[1:0]];
+            assign offset = (LANE >= {1'b0, lane}) ? LANE - {1'b0, lane} : LANE + LANE_COUNT - {1'b0, lane};
+            assign claim = (offset < 4) & take[offset[1:0]];
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     reserved[3*l +: 3] <= 3'd0;
-                end else if (claim && !lane_pop[l]) begin
+                end else if (claim && !lane_pop_q[l]) begin
                     reserved[3*l +: 3] <= reserved[3*l +: 3] + 3'd1;
-                end else if (!claim && lane_pop[l]) begin
+                end else if (!claim && lane_pop_q[l]) begin
                     reserved[3*l +: 3] <= reserved[3*l +: 3] - 3'd1;
                 end
             end
@@ -324,26 +418,20 @@ module mxu_tile_unpacker #(
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_column
-            wire [163:0] aligned;
-
-            assign aligned = window_q >> {start_q[5*k +: 5], 2'b00};
-            assign column[k] = aligned[39:0];
+            assign column[k] = window_q[{1'b0, start_q[5*k +: 5], 2'b00} +: 40];
             assign entry[k] = {column[k][39:8], column[k][4], column[k][3:0]};
         end
 
         for (l = 0; l < LANES; l = l + 1) begin : g_write
+            localparam [LANE_BITS:0] LANE = l;
             wire [LANE_BITS:0] offset;
-            wire [LANE_BITS-1:0] slot;
-            wire               hold;
 
-            assign offset = (l >= lane_q) ? l - {1'b0, lane_q} : l + LANES - {1'b0, lane_q};
-            assign slot = offset[LANE_BITS-1:0];
-            assign hold = (slot < 4) & take_q[slot[1:0]];
-            assign lane_write[l] = hold;
-            assign lane_data[37*l +: 37] = ({37{slot == 0}} & entry[0])
-                                         | ({37{slot == 1}} & entry[1])
-                                         | ({37{slot == 2}} & entry[2])
-                                         | ({37{slot == 3}} & entry[3]);
+            assign offset = (LANE >= {1'b0, lane_q}) ? LANE - {1'b0, lane_q} : LANE + LANE_COUNT - {1'b0, lane_q};
+            assign lane_write[l] = (offset < 4) & take_q[offset[1:0]];
+            assign lane_data[37*l +: 37] = ({37{offset == 0}} & entry[0])
+                                         | ({37{offset == 1}} & entry[1])
+                                         | ({37{offset == 2}} & entry[2])
+                                         | ({37{offset == 3}} & entry[3]);
         end
     endgenerate
 
