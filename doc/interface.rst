@@ -3,7 +3,7 @@ Lagos-MXU interface
 
 Lagos-MXU is one matrix cluster of the inference accelerator. It takes weight blocks, activation groups and commands on a 256-bit NoC ingress port, runs jobs on four tiles, and returns results and fill completions on a 128-bit result port. A register port on its own clock starts memory BIST and reads status. This document gives everything that can be seen at the ports of ``mxu_cluster`` and of its partition ``mxu_tile``, in enough detail to verify either from its ports.
 
-The lane count ``LANES`` (L below) is a parameter of ``mxu_tile``, 16 in this release. Every number that depends on it is given for L lanes.
+The lane count ``LANES`` (L below) is a parameter of ``mxu_tile``, 12 in this release. Every number that depends on it is given for L lanes.
 
 Clocks
 ------
@@ -178,7 +178,7 @@ Tile ports
    * - ``fill_req_target``
      - out
      - 3
-     - 0 to 3 weight bank, 4 activation staging
+     - 0 to 3 weight bank, 4 to 7 activation staging
    * - ``fill_req_addr``
      - out
      - 8
@@ -250,7 +250,7 @@ Data formats
 Weights and activations are signed 8-bit integers. A weight w is taken as bit-planes b7 to b0 with w = -128 b7 + 64 b6 + ... + b0.
 
 Column
-   One bit-plane of one output channel over the 16 inputs of a group. A column is a header of two nibbles followed by ``count`` index nibbles. The first header nibble is ``count`` (0 to 8). The second header nibble is 1 when the column is inverted and 0 otherwise. The index nibbles name inputs 0 to 15 in ascending order. A column with eight ones or fewer lists its ones. A column with more than eight ones is inverted and lists its zeros, so its count is at most 7. A column therefore takes 2 to 10 nibbles. A count above 8 is never written by the encoder, and the tile's result for it is not specified.
+   One bit-plane of one output channel over the 16 inputs of a group. A column is a header of two nibbles followed by ``count`` index nibbles. The first header nibble is ``count`` (0 to 8). The second header nibble is 1 when the column is inverted and 0 otherwise, and the tile reads only its bit 0. The index nibbles name inputs 0 to 15 in ascending order. A column with eight ones or fewer lists its ones. A column with more than eight ones is inverted and lists its zeros, so its count is at most 7. A column therefore takes 2 to 10 nibbles. A count above 8 is never written by the encoder. The tile takes it as 8, so the rest of that job's result is not specified.
 
 Column value
    For the 16 activations a0 to a15 of the group, a column that lists the set I has the value v = sum of a_i over I, or S - v for an inverted column, where S is the sum of all 16 activations. A column of plane p adds v times 2^p to its lane's sum, and a column of plane 7 subtracts v times 128.
@@ -335,7 +335,7 @@ A flit is transferred at a rising edge of ``clk`` with ``res_out_valid`` and ``r
      - tag
      - tag of the command
 
-All other bits are zero. A record is sent without gaps once its head flit has gone. Records of one tile leave in the order the tile finished them. Records of different tiles are interleaved by round-robin, so their order is free. The tile port ``res_*`` carries the same records with the tile field zero, and the egress fills it in.
+All other bits are zero. A record is sent on ``res_out`` without gaps once its head flit has gone, and only once all of it is held in the egress. Records of one tile leave in the order the tile finished them. Records of different tiles are interleaved by round-robin, so their order is free. The tile port ``res_*`` carries the same records with the tile field zero, and the egress fills it in. At the tile port the flits of a record are two cycles apart, because the tile sees ``res_ready`` through its input register. When a fill and a job of one tile complete in the same cycle, the fill's record goes first.
 
 Tile commands
 -------------
@@ -351,10 +351,10 @@ Activation fill
 Job
    Multiplies ``count`` + 1 activation groups, starting at the activation base, by the block in the next full index buffer, and sends the L sums as a job result record. Buffers are used alternately, starting at buffer 0. A job waits until its buffer is full and every fill that came before it has completed. A job with ``last`` set frees its buffer once it has read it, so the next index fill can use it. Jobs run back to back. The next job's reads start while the current job's last groups are still in the lanes, and its result drains while the next job runs.
 
-The tile takes commands in order and holds at most one running fill, one running job and one waiting job. Fills run ahead of the jobs that follow them wherever these rules allow, so a block for the next jobs is loaded while the current jobs run.
+The tile takes commands in order. It holds at most one running fill and three jobs: one finishing in the lanes, one reading its index words and one waiting. ``job_ready`` high means that the tile has room for two more commands. An activation fill waits on the rows of all three jobs. A command with op 3 is dropped without a record. Fills run ahead of the jobs that follow them wherever these rules allow, so a block for the next jobs is loaded while the current jobs run.
 
 Fill protocol
-   A fill request leaves the tile's request register at an edge, and its data is registered in the tile five edges later when no other request contends for the target. Requests of one tile are answered in the order they were made. The four weight banks and activation staging are each shared by round-robin among the four tiles and the ingress. At most one request of a tile is granted in a cycle.
+   A fill request leaves the tile's request register at an edge, and its data is registered in the tile five edges later when no other request contends for the target. Requests of one tile are answered in the order they were made. A credit is free again one edge after its response is registered, so a tile makes at most four requests in six cycles. The four weight banks and activation staging are each shared by round-robin among the four tiles and the ingress. At most one request of a tile is granted in a cycle.
 
 Requests that meet on one resource
 ----------------------------------
@@ -384,7 +384,7 @@ Requests that meet on one resource
 Register port
 -------------
 
-A four-phase handshake on ``reg_clk``. The master sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises ``reg_req``. They must stay stable until ``reg_ack`` is high. The cluster performs the access in the ``clk`` domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The master lowers ``reg_req``, the cluster lowers ``reg_ack``, and the next access may begin once ``reg_ack`` is low. ``reg_rdata`` is zero after a write. An access takes about six ``reg_clk`` cycles.
+A four-phase handshake on ``reg_clk``. The master sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises ``reg_req``. They must stay stable until ``reg_ack`` is high. The cluster performs the access in the ``clk`` domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The master lowers ``reg_req``, the cluster lowers ``reg_ack``, and the next access may begin once ``reg_ack`` is low. ``reg_rdata`` keeps the data of the last read until the next access completes, and is zero after a write and after either reset. ``reg_ack`` rises within six ``reg_clk`` edges of ``reg_req`` when no reset or BIST intervenes.
 
 No register has a side effect on read, and writing the same value twice has the same effect as writing it once, so an access that is performed again after a core reset gives the same result.
 
@@ -424,9 +424,11 @@ No register has a side effect on read, and writing the same value twice has the 
      - read
      - 9 done, 8 failed, 7:0 first failing row, for macro m
 
+A tile counts as idle in STATUS when the tile reports ``idle`` and its command queue in the top is empty. The tile's ``idle`` is registered, lags by one cycle and does not cover BIST. The ingress counts as idle when it holds no flit, even while a packet still expects payload. When a new error and a write that clears it meet in one cycle, the error is kept. DROPPED is cleared only by a core reset.
+
 Other addresses read as zero and ignore writes. Macros are numbered 0 to 3 (weight banks 0 to 3), 4 and 5 (activation staging, bits 63:0 and 127:64), and 6 + 4t + k for macro k of tile t.
 
-Memory BIST runs March C- on every macro (write 0 up; read 0 write 1 up; read 1 write 0 up; read 0 write 1 down; read 1 write 0 down; read 0 down), with all-zero and all-one words. It destroys the contents of all 22 macros. BIST done is set once every macro has finished, about 2,600 cycles of ``clk`` after the start.
+Memory BIST runs March C- on every macro (write 0 up; read 0 write 1 up; read 1 write 0 up; read 0 write 1 down; read 1 write 0 down; read 0 down), with all-zero and all-one words. It destroys the contents of all 22 macros. BIST done is set once every macro has finished, 2,560 to 3,000 cycles of ``clk`` after the start when the cluster is idle. From the write to BIST_CTRL until the results are stored, STATUS bit 8 and BIST_CTRL bit 0 read 1 and the ingress takes no flit. Flits already taken in are processed first, and BIST begins once every tile is idle, every command queue is empty and the egress has been quiet for four cycles. The results are cleared at the start and stored together at the end, so every macro's done bit equals STATUS bit 9.
 
 Resets
 ------
@@ -441,6 +443,6 @@ Each reset is synchronized into both clock domains, on assertion and on release,
    * - ``rst_n`` alone
      - All ``clk`` logic, the tiles and the register values return to their reset state. ``noc_in_ready`` and ``res_out_valid`` are low from the third rising edge of ``clk`` after ``rst_n`` falls until at least two edges after it rises. A packet in flight is lost, a record not yet sent is lost, and the ingress drops payload flits until the next head flit. SRAM contents are kept but are not guaranteed. In the ``reg_clk`` domain ``reg_ack`` is held low while the core is in reset, so a register access waits and completes after the reset.
    * - ``reg_rst_n`` alone
-     - The ``reg_clk`` logic returns to reset, ``reg_ack`` is low from the third rising edge of ``reg_clk`` after the fall, and ``reg_rdata`` is zero. The core abandons an access in progress and does not start another while the register reset lasts. NoC and result traffic go on.
+     - The ``reg_clk`` logic returns to reset, ``reg_ack`` is low from the third rising edge of ``reg_clk`` after the fall, and ``reg_rdata`` is zero from the fourth. The core abandons an access in progress and does not start another while the register reset lasts. NoC and result traffic go on.
 
 Up to two transfers can complete in the two edges after a reset pin falls, because the pin is synchronized. Such a transfer belongs to the traffic that the reset cuts. Once a domain is out of reset, a transfer offered in the first cycle completes as soon as the port's ready or acknowledge allows it.
