@@ -1,9 +1,9 @@
 Lagos-MXU design review
 =======================
 
-The plan was reviewed before any design work by engineers who had no part in it and who worked only from the requirements and the plan. Each fault below was shown with a concrete failing case, checked against the plan and the kit files, and fixed in the plan before the specification was written. Rows R1 to R11 come from that review. Rows R12 to R15 come from a second reading of the plan against the port contract. No requirement was eased.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each fault below was shown with a concrete failing case, checked against the plan and the kit files, and fixed in the plan before the specification was written. Rows R1 to R11 come from that review and rows R12 to R15 from a second reading of the plan against the port contract. Row R16 comes from a reading of the built RTL against the plan. No requirement was eased.
 
-Bench runs are named by their plusargs. A later change to the architecture is reviewed in the same way and adds rows here.
+Bench runs are named by their plusargs, and the project's own checks by their path. A later change to the architecture is reviewed in the same way and adds rows here.
 
 .. list-table::
    :header-rows: 1
@@ -18,22 +18,22 @@ Bench runs are named by their plusargs. A later change to the architecture is re
      - With one request register per tile, two tiles fill from one bank and one loses arbitration. The stall reaches the loser's register only at edge 4, so the requests it launched at edges 1 to 3 find the register full and are lost. Stop-and-wait instead gives one word in four cycles.
      - high
      - A four-deep request queue for each tile beside the arbiters, bypassed when empty, and four credits in the tile.
-     - ``+test=contention`` (all four tiles on one bank, every tag answered once, no word lost), and the fill-latency simulation (5 cycles without contention)
+     - ``+test=contention`` (all four tiles on one bank, every tag answered once, no word lost), and ``scripts/fill_latency.sh`` (5 edges without contention, limit 6)
    * - R2
      - With the request register near the tile and the arbiter at the bank, the hold-or-load decision made a round trip of about 550 um across the spine, about 986 ps at SS against an 888 ps period.
      - medium
      - Queues and arbiters sit together at the spine's center, so the arbitration loop is local and the spine crossings are plain registered transfers.
-     - Placed timing at SS of the fill path from each tile's request port to the farthest bank, in the run record of the top's placement
+     - Placed timing at SS of the fill path from each tile's request port to the farthest bank, in the run record of the cluster's placement
    * - R3
      - Word-aligned regions per lane cost more than 40 reads a group. A one-group job at full density reads 16 x 3 = 48 words, a three-group job 42.7 a group, and the six-group virus exactly 40 with no spare cycle.
      - high
      - One dense stream per block, plane-major within a group, split by a shared unpacker into per-lane column queues. A group costs ceil(bits / 128) reads, at most 40 and about 38 for the virus. The fill command carries the stream's length.
-     - ``+test=one_group``, ``+test=three_group`` and ``+test=virus``, each at most 40 cycles a group
+     - ``+test=dense`` (``dense_one_group_cycles``, ``dense_three_group_cycles``) and ``+test=virus_workload`` (``group_cycles``), each at most 40 cycles a group
    * - R4
      - Four tiles at full rate read four staging words a cycle while the NoC brings two, so a new weight block for every job drops the cluster to about 80 cycles a group.
      - high
-     - The throughput target is stated for a block reused by three or more jobs, with its fill budget (tile port 33%, banks 67%, NoC 67%). SRAM power for IR stays at the fixed figures of the requirements.
-     - ``+test=virus`` at reuse three prints ``group_cycles`` of at most 40, and ``+test=new_block`` records the NoC-bound rate
+     - The throughput target is stated for a block reused by three or more jobs, with its fill budget (at 12 lanes, tile port 25%, banks 50%, NoC 50%). SRAM power for IR stays at the fixed figures of the requirements.
+     - ``+test=virus_workload`` at reuse three prints ``group_cycles`` of at most 40, and ``+test=dense`` records the NoC-bound rate as ``fresh_group_cycles``
    * - R5
      - The core raises its acknowledge and ``rst_n`` then falls. The ``reg_clk`` side still passes the acknowledge while the read data is being cleared, and a short reset can let the access be performed twice.
      - high
@@ -48,44 +48,49 @@ Bench runs are named by their plusargs. A later change to the architecture is re
      - After a core reset in mid-packet the router presents the rest of the packet, and its payload is decoded as a head flit.
      - medium
      - Head flits are marked (``noc_in_head``, ``res_out_head``). After a reset the ingress drops payload flits until a head flit and counts them. A packet cut by a reset is lost.
-     - ``+test=reset_core``, reset in mid-packet followed by a packet that must decode correctly
+     - ``+test=reset_core`` (reset in mid-packet, followed by a packet that must decode correctly)
    * - R8
      - The index SRAM's pins lie along its 84 um side, not a short side, and a 90 um tile-height floor was 6 um more than the macro needs, which put 53% out of reach.
      - medium
      - Core height floor of 312 rows (84.24 um), index SRAMs flush with the north and south core edges, pin facing corrected.
-     - Project floorplan check (utilization, macro orientation, pin sides) on the placed tile
+     - ``scripts/check_floorplan.tcl`` (utilization, macro orientation, pin sides) on the placed tile
    * - R9
      - The core-size formula left out the scan swap (0.073 um2 a flip-flop) and the taps, so the placed utilization would read 55 to 57%.
      - medium
      - The core is sized from synthesis area plus scan swap and taps. The 53% is the placed utilization before the clock tree and repair, reported at placement and at the end.
-     - Project floorplan check at placement and on the final database
+     - ``scripts/check_floorplan.tcl`` at placement and on the final database
    * - R10
      - The virus power was estimated about 20% low (about 6,000 flip-flops a tile, 6.5 mW of clock a tile, about 3 mW on the spine buses). A grid sized for 95 mW would read about 3.6% at 1.25 x.
      - medium
      - Estimate raised to 22 mW a tile and 26 mW for the top's own part (about 114 mW a cluster), grids sized against it, chains restated at about 1,500 flip-flops.
-     - Sign-off power and IR at both levels on ``+test=virus``, with the per-rail IR maps
+     - Sign-off power and IR at both levels on the activity of ``+test=virus_workload``, with the per-rail IR maps
    * - R11
      - "12 to 20 lanes accepted, throughput scales with it" can be read as allowing 20 lanes at 2.5 cycles a lane, 50 cycles a group.
      - none
-     - Not adopted. A group must take at most 40 cycles and L lanes need up to 2.5 L reads, so L stays between 12 and 16.
-     - ``group_cycles`` of ``+test=virus`` at the chosen lane count
+     - Not adopted. A group must take at most 40 cycles and L lanes need up to 2.5 L reads, so L stays between 12 and 16. It is 12 in this release.
+     - ``group_cycles`` of ``+test=virus_workload`` at 12 lanes
    * - R12
      - Tile 0 has requests queued for banks 1 and 2, and both banks grant in the same cycle. Two words reach its single ``fill_rsp`` port together, one is lost, its credit never returns, and the fill hangs.
      - high
      - Only the head of each tile's queue requests, so a tile is granted at most one word a cycle and its responses return in order.
-     - ``+test=contention``, with one tile's requests spread over several banks under contention from the other tiles
+     - ``+test=contention`` (each tile starting one bank after the one before, beside an ingress write, so that one tile's requests meet several banks under contention)
    * - R13
      - A reset asserted asynchronously reaches the other clock domain and the NoC router at an arbitrary time. ``noc_in_ready`` can fall just before a router edge, and flip-flops in the other domain leave reset state in mid-cycle while their neighbours run.
      - high
      - Both edges of each reset are synchronized in each domain that receives it. Port gating and the domain's logic are reset from the same registered signal. A reset must last at least 20 ns (four ``reg_clk`` periods) so that both domains see it.
-     - ``+test=reset_core`` and ``+test=reset_reg``, and the sign-off crossings check
+     - ``+test=reset_core`` and ``+test=reset_reg``, ``scripts/xcheck.sh`` (no control output unknown after the resets), and the sign-off crossings check
    * - R14
      - The host writes block B to staging, sends an index fill for it, and then writes the next block to the same words. The fill is queued behind a running job and reads part of B and part of the new block.
      - high
      - Each finished fill sends a fill-complete record on the result port. A staging word may be rewritten only after every fill that reads it has completed.
-     - ``+test=staging_rewrite``, rewriting each staging word as soon as its fill-complete record arrives
+     - ``+test=ordering`` (weight and activation staging rewritten as soon as the fill-complete record of the fill that reads them arrives)
    * - R15
      - An index fill for the next block arrives while jobs of the current block run. Nothing orders them, so the fill can overwrite the buffer a job reads, a job can start on a half-filled buffer, and an activation fill can overwrite rows a waiting job still needs.
      - high
      - Each index buffer is free or full. Fills wait for a free buffer and jobs for a full one, the job marked last frees its buffer, and activation fills wait while their rows overlap a running or waiting job.
-     - ``+test=virus`` and ``+test=three_group``
+     - ``+test=ordering`` (an activation fill onto the rows of a waiting job, a short block over a long one, blocks filled ahead of their jobs), ``+test=boundaries`` (activation fills onto the wrapped rows of a job that waits behind a long index fill), ``+test=virus_workload`` and ``+test=dense``
+   * - R16
+     - The plan states that four credits cover the registered round trip at one request a cycle. A request launched at edge 0 returns its credit with the response registered at edge 5, and the credit is used again at edge 6, so a tile makes at most four requests in six cycles.
+     - low
+     - No change. At 67% of the port a block of W index words loads in 1.5W cycles, longer than one job takes to read it and less long than two. The specification places each block's fills in the command stream where two jobs run while the block loads (Fill bandwidth), which keeps the fill off the critical path.
+     - ``+test=virus_workload`` (``group_cycles``) and ``+test=dense`` (``dense_one_group_cycles``, ``dense_three_group_cycles``)

@@ -24,9 +24,9 @@ Everything that can be seen at the ports of either level is given in the *Lagos-
      - 16,000 of its own
      - 4 x ``fakeram_256x128`` (weight banks), 2 x ``fakeram_256x64`` (activation staging)
 
-The sign-off levels carry the module names. The lane count is the parameter ``LANES`` of ``mxu_tile`` (L below), 16 in this release. Trial synthesis may lower it to 12, and it cannot rise above 16 for the reason given under Throughput.
+The sign-off levels carry the module names. The lane count is the parameter ``LANES`` of ``mxu_tile`` (L below), and it is 12 in this release. The range is 12 to 16, and the upper end is fixed by the index reads (see Throughput). Trial placement of the tile gave 37,779 standard cells at 12 lanes and 45,234 at 16 lanes. Both are above the estimate of 26,000 and below the ceiling of 52,000, and 12 lanes is the nearer to the estimate. The register file carries its own ``LANES`` parameter for the ID register, which must be set to the tiles' value.
 
-Every SRAM is reached through its wrapper and BIST collar (``mxu_sram_256x128``, ``mxu_sram_256x64``), every clock gate is an ``mxu_clock_gate`` (ICGx1 with its test pin on ``scan_en``), every synchronizer is an ``mxu_sync``, and every reset enters a domain through ``mxu_reset_sync``. All other flip-flops take the synchronized reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+Every SRAM is reached through its wrapper and BIST collar (``mxu_sram_256x128``, ``mxu_sram_256x64``, both built on ``mxu_sram_collar``), every clock gate is an ``mxu_clock_gate`` (ICGx1 with its test pin on ``scan_en``), every synchronizer is an ``mxu_sync``, and every reset enters a domain through ``mxu_reset_sync``. All other flip-flops take the synchronized reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
 
 Function and arithmetic
 -----------------------
@@ -63,29 +63,35 @@ Data formats
 
 The column, weight block, activation group, result and staging address formats are defined in the *Lagos-MXU interface*, section Data formats, and are not repeated here. Within a group the columns run plane-major, plane 7 of lanes 0 to L-1 first and plane 0 last, and columns cross 128-bit word boundaries freely. A block is one dense nibble stream of up to 256 words, which fills one index buffer.
 
-The words a group needs follow from the column cost:
+A group holds 8L columns, 96 at 12 lanes. The words it needs follow from the column cost:
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - bits a column
-     - words a group (L = 16, 128 columns)
-     - groups in a 256-word block
+     - words a group
+     - at L = 12
+     - groups in a 256-word block (L = 12)
    * - every column empty
      - 8
-     - 8
-     - 32
+     - L / 2
+     - 6
+     - 42, of which a job uses at most 32
    * - power virus (7 or 8 indices, both polarities)
      - 36 or 40, mean 38
-     - about 38
-     - 6
+     - about 2.4 L
+     - about 28.5
+     - 8
    * - full density (8 indices)
      - 40
-     - 40
-     - 6
+     - 2.5 L
+     - 30
+     - 8
 
-A job names 1 to 32 groups, and the 32-group case is reachable only with very sparse columns.
+A job names 1 to 32 groups, and the 32-group case is reachable only with very sparse columns. Every job reads its whole block from row 0 to the length that the block's fill recorded, so a job that names fewer groups than its block holds still spends the block's read time.
+
+A job's result is L sums of 24 bits, 288 bits at 12 lanes. It is sent as three 128-bit flits, and the bits above 24L are zero.
 
 Tile
 ----
@@ -94,30 +100,45 @@ Tile
    :header-rows: 1
 
    * - unit
+     - module
      - function
+   * - command queue
+     - ``mxu_tile_command``
+     - registers the job port, queues four commands, dispatches them in order against the buffer states, and keeps the table of jobs
    * - fill controller
-     - takes index and activation fills from the command queue, issues word requests on ``fill_req_*`` against four credits, and writes the returned words into the free index buffer or the activation SRAMs
+     - ``mxu_tile_fill``
+     - runs one fill at a time, issues word requests on ``fill_req_*`` against four credits, and writes the returned words into the free index buffer or the activation SRAMs
+   * - index reader
+     - ``mxu_tile_index_reader``
+     - reads the active index buffer one word a cycle into a four-word queue, at most one job ahead of the unpacker
    * - index unpacker
-     - reads the active index buffer one word a cycle and splits up to four columns a cycle into per-lane column queues
+     - ``mxu_tile_unpacker``
+     - splits up to four columns a cycle from the current word into the lane column queues
    * - scheduler
-     - issues each lane's column steps, holds each lane at the group barrier, swaps the operand groups and sequences jobs
+     - ``mxu_tile_scheduler``, ``mxu_tile_column_queue``
+     - holds a four-entry column queue for each lane, issues its column steps, holds each lane at the group barrier and sequences jobs
    * - operand buffer
-     - holds the current and the next activation group with their group sums
+     - ``mxu_tile_operand_buffer``
+     - loads the next activation group and its group sum, and holds the current group
    * - crossbar
-     - 32 selects of 16 to 1, two 8-bit activations for each lane
+     - ``mxu_tile_crossbar``
+     - two 16-to-1 byte selects for each lane and the pre-add of the pair
    * - lanes
-     - pre-add, invert against the group sum, shift by the plane, negate plane 7, accumulate in 24 bits
+     - ``mxu_tile_lane``
+     - invert against the group sum, negate plane 7, shift by the plane and accumulate in 24 bits
    * - result drain
-     - copies the accumulators to a result register at the end of a job and sends the record on ``res_*`` while the next job runs
+     - ``mxu_tile_result``
+     - copies the accumulators to a result register at the end of a job and sends job and fill records on ``res_*``
    * - BIST engine
+     - ``mxu_bist_engine``
      - March C- on the four tile macros, started by ``bist_start``
 
-Tile macros are numbered 0 and 1 (index buffers) and 2 and 3 (activation SRAMs for inputs 0 to 7 and 8 to 15). A group of activations is one 64-bit word at the same row of macros 2 and 3, so a group is read in one cycle.
+Tile macros are numbered 0 and 1 (index buffers) and 2 and 3 (activation SRAMs for inputs 0 to 7 and 8 to 15). A group of activations is one 64-bit word at the same row of macros 2 and 3, so a group is read in one cycle. A fill write to the activation SRAMs takes their port ahead of a group load.
 
 Pipeline
 ~~~~~~~~
 
-Each step of the datapath is registered. Step T2 may take two register stages if its timing needs them, which adds one cycle of latency and does not change the rate.
+Every step of the datapath is registered. The column split (T2) takes three register stages, and the lane's operand (T5) takes two. A stage stalls only where its queue is full or the group barrier holds it.
 
 .. list-table::
    :header-rows: 1
@@ -126,58 +147,109 @@ Each step of the datapath is registered. Step T2 may take two register stages if
      - register
      - work before it
    * - T0
-     - index buffer read address
-     - next-word logic of the unpacker
+     - index buffer read address and read enable
+     - next row and word-queue credit of the reader
+   * -
+     - SRAM input (inside the macro)
+     - address to the macro pins
    * - T1
-     - index word register
+     - word queue, four entries, with registered head flags
      - SRAM read
-   * - T2
-     - lane column queues
-     - column split from the two-word window
+   * - T2a
+     - current word with the decoded length of a column at every nibble, and the two-column jump table
+     - length decode and jump table from the queue head
+   * - T2b
+     - split register: the current word and the first nine nibbles of the next, the start of each of up to four columns, the first lane and the columns taken
+     - four pointer steps, queue room and the job's column budget
+   * - T2c
+     - lane column queues, four entries a lane
+     - column extraction and steering to the lanes
    * - T3
      - column step
-     - scheduler choice of header and indices
+     - choice of the head column's next index pair
    * - T4
-     - selected activations
-     - crossbar
-   * - T5
-     - 24-bit operand
-     - pre-add, invert against S, shift by the plane, negate plane 7
+     - pre-added pair (9 bits), step flags, and the group sum in both polarities
+     - two 16-to-1 byte selects for each lane, and the pre-add
+   * - T5a
+     - lane value (13 bits)
+     - negation of the pair for plane 7 or an inverted column, and the group sum on an inverted column's first step, in one carry-save sum
+   * - T5b
+     - 24-bit operand and its clear bit
+     - shift by the plane, zero when the lane has no step
    * - T6
      - accumulator
      - one 24-bit adder with its clear
 
-The accumulate loop holds a single adder and its clear, and nothing else. It cannot be pipelined, because a lane presents a new operand every cycle, so select, pre-add, inversion and shift are all done in the stages before it.
+The accumulate loop holds a single adder and its clear, and nothing else. It cannot be pipelined, because a lane presents a new operand every cycle, so select, pre-add, inversion and shift are all done in the stages before it. The negations in T5a are ones' complements whose carry-in bits are gathered in one correction term, so that the whole value maps to one adder tree.
+
+Index reader
+~~~~~~~~~~~~
+
+The reader issues a read whenever the words queued and in flight number fewer than four, so it keeps one read a cycle going while the unpacker takes one word a cycle. It starts a job's reads at row 0 and stops at the job's recorded length. It starts the next job's reads at most one job ahead of the unpacker, and it loses one read cycle at each change of job. Each queued word carries the number of the job it belongs to, and the unpacker discards words of a job it has already finished.
 
 Index unpacker
 ~~~~~~~~~~~~~~
 
-The unpacker holds a window of two index words and a pointer to the next column. In each cycle it takes every complete column in the window, up to four, and writes each into the queue of its lane. Consecutive columns belong to consecutive lanes, so the columns of one cycle always go to different lanes. The window advances by one word when the pointer passes the first word, and the next word is then read.
+The unpacker holds the current word together with its column lengths. When a word is loaded, the count nibble at each of the 32 positions is decoded into the length of a column that starts there, and a jump table gives, for each position, the end of the next two columns when the second of them also starts in the word. Both are registered with the word (T2a). A count above 8 is decoded as 8.
 
-The column lengths form a chain of four pointer steps in one cycle. The next pointers are computed from each nibble position in advance, so the chain is a series of selects rather than of adders.
+The column start is a one-hot pointer over the 32 nibbles. The second column's start comes from the length decode at the first, the third from the jump table at the first, the fourth from the length decode at the third, and the start after the fourth from the jump table at the third. The chain of four column steps is therefore two levels of selects on registered values, with no adder. The first lane and the job's remaining column count are prepared for each number of columns taken and selected by it.
 
-Four columns of at most 40 bits are 160 bits, more than the 128 bits a read brings, so the split keeps pace with the reads except when a lane queue is full. A group of short columns is bound by the split instead, at 128 / 4 = 32 cycles.
+In a cycle the unpacker takes, in order, up to four columns that start in the current word, and stops at the first column whose lane queue has no room or that starts in the next word. A column that starts in the last nibbles of the word may end in the next word, so the split register holds the next word's first nine nibbles as well. The pointer passes into the next word when a column ends past the current one, and that word is loaded from the queue in the same cycle. In the next cycle (T2c) up to four 40-bit fields are extracted from the split register and written into the lane queues. Consecutive columns belong to consecutive lanes, so the columns of one cycle always go to different lanes.
 
-Each lane has a column queue four entries deep. A lane spends at most four cycles on a column, and the split serves it about once every four to five cycles, so the queues let the split run into the next group while the lanes finish the current one.
+Each lane has a column queue of four entries. The unpacker keeps a reservation count for each lane, raised when it takes a column for the lane and lowered one cycle after the lane finishes a column, and it takes a column only while the count is below four. A job's split ends after its 8L x G columns, and nibbles past the block's length are read as zero, which decodes as empty columns.
+
+Four columns of at most 40 bits are 160 bits, more than the 128 bits a read brings, so the split keeps pace with the reads except when a lane queue is full. A word in which more than four columns start takes two cycles, so a group of short columns is bound by the split at 8L / 4 = 2L cycles.
 
 Scheduler and the group barrier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A column with c indices takes max(1, ceil(c/2)) lane cycles. The first step carries the header with the first two indices, and each further step two more indices. A lane therefore runs ahead through its own queue and spends at most 8 x 4 = 32 cycles on a group.
 
-After its eighth column of a group, a lane waits until every lane has finished the group. When the last lane has passed the crossbar stage, the operand buffer copies the next group into the current one and the lanes go on. The next group is read from both activation SRAMs while the current one is in use.
+After its eighth column of a group, a lane waits until every lane has finished the group. The barrier opens when the last lane has issued its last step of the group and the next group is loaded in the operand buffer. At a job's last group it also waits until the result register is free. At the barrier the operand buffer copies the next group into the current one, and every lane issues the first step of the next group in the same cycle, so the barrier costs no cycle beyond the slowest lane. The current group is replaced at the edge at which the old group's last step enters the crossbar register, so each step sees its own group.
+
+Each lane clears its own accumulator on its first step of a job. The barrier that starts a job marks every lane queue, and each queue passes the mark with its next step down to T5b, where it becomes the clear of that step's accumulate. The mark stays with a lane until its first step, so a lane whose queue is empty at the barrier clears its accumulator when its first column arrives. The result register takes all accumulators four edges after the barrier that ends a job, which is the earliest edge at which a first step of the next job clears one, so back-to-back jobs need no gap.
 
 Operand buffer, crossbar and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The operand buffer holds two groups of 128 bits, next and current, each with its 12-bit group sum. The sum is formed by an adder tree as the next group is loaded. The crossbar gives each lane the two activations named by its step from the current group. Each of the 128 current-group bits therefore drives 32 selects spread over all lanes, which is the densest wiring in the tile and is placed with that in mind (see Floorplan).
+The operand buffer holds two groups of 128 bits, next and current, each with its 12-bit group sum. A group load reads both activation SRAMs and forms the sum in two cycles (four quarter sums, then their total), so the next group is ready four cycles after its read. A group lasts at least eight cycles, so the load keeps ahead. The crossbar gives each lane the two activations named by its step from the current group and adds them (T4). Each of the 128 current-group bits drives 2L selects spread over all lanes, which is the densest wiring in the tile and is placed with that in mind (see Floorplan).
 
-In T5 the lane adds its two activations (the second is zero for the last index of an odd count). For an inverted column it negates the pair and adds S on the header step, so the column contributes S - v. The result is shifted left by the plane and negated for plane 7. T6 adds the operand to the 24-bit accumulator.
+In T5a the lane takes the pair sum (the second activation is zero for the last index of an odd count). For plane 7 or an inverted column it negates the pair, and on an inverted column's first step it adds S, or subtracts S for plane 7, so the column contributes S - v with the sign of its plane. In T5b the 13-bit value is shifted left by the plane into a 24-bit operand, which is zero when the lane had no step. T6 adds the operand to the 24-bit accumulator, whose clock is gated off in cycles without an operand.
 
 Commands and buffer states
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile runs commands in order from its queue, with at most one running fill, one running job and one waiting job. Each index buffer is either free or full. An index fill waits for a free buffer and marks it full when its last word is written. A job waits for a full buffer and for every fill that came before it. A job with ``last`` set frees its buffer once the unpacker has read its last word. An activation fill waits while its destination rows overlap the rows of a running or waiting job. Fills run ahead of the jobs that follow them wherever these rules allow, so the next block is loaded while the current jobs run. The rules as seen at the ports, and the fill-complete records, are in the *Lagos-MXU interface*, section Tile commands.
+The tile dispatches commands in order from a four-entry queue. Each dispatch is decided a cycle ahead from registered conditions, and the cycle after a dispatch is skipped, so at most one command is dispatched every two cycles. The tile holds at most one running fill and three jobs: one finishing in the lanes, one reading its index words and one waiting.
+
+Each index buffer is either free or full, and fills and jobs take the two buffers alternately from buffer 0. A command is dispatched when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - dispatched when
+     - completes when
+   * - index fill
+     - no fill runs and its buffer is free
+     - its last word is written and its record can be queued, and the buffer is then full
+   * - activation fill
+     - no fill runs and its destination rows overlap no row of the three jobs
+     - its last group is written and its record can be queued
+   * - job
+     - no fill runs, its buffer is full, fewer than two jobs have reads left, and fewer than three jobs are held
+     - its result record is queued
+   * - op 3
+     - at once, and dropped
+     - without a record
+
+A job with ``last`` set frees its buffer when it issues its last index read. A job counts as reading until then, and from then on it only finishes in the lanes, so the next job's reads start while its last groups are in the lanes. A fill that follows a job in the queue waits until that job is dispatched. The rules as seen at the ports, and the fill-complete records, are given in the *Lagos-MXU interface*, section Tile commands.
+
+Fill controller and records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill controller issues one request a cycle while a credit is free and words are left, taking the lowest free credit, and keeps the destination row of each outstanding request. Responses are registered at the port and written at their tag's row, so they may return in any order. A credit is taken when its request is registered and is free again when its response has been registered, so it is used again at the next edge.
+
+The result drain holds one job result and one fill record. It sends a record's flits two cycles apart, because ``res_ready`` is seen through its input register, and shows a flit again when it was not taken. A job's last barrier waits while the previous job's record is still in the drain, and a fill completes only when its record can be queued.
 
 Throughput
 ----------
@@ -188,28 +260,32 @@ With the block resident in its index buffer, a group of L lanes needs:
    :header-rows: 1
 
    * - resource
-     - cycles a group (L = 16)
+     - cycles a group
+     - at L = 12
      - bound
    * - index reads
-     - at most 40, about 38 for the virus
+     - at most 2.5 L
+     - at most 30, about 28.5 for the virus
      - 8L columns of at most 40 bits, at 128 bits a read
    * - column split
-     - at least 32
-     - 128 columns at four a cycle
+     - at least 2 L
+     - at least 24
+     - 8L columns at four a cycle, one word a cycle at most
    * - slowest lane
      - at most 32
+     - at most 32, and 32 for the virus and at full density
      - eight columns at most four cycles each
 
-In steady state a group takes the largest of the three, at most 40 cycles and at least 32. The reads bound it, so the unpacker keeps reading through the barrier and through job changes. The next job's first reads start while the current job's last group is still in the lanes.
+In steady state a group takes the largest of the three. At 12 lanes the lanes bound it, at 32 cycles for the virus and for full density, with the reads at 30 or fewer. That leaves 8 cycles, or 20%, under the 40-cycle target. The reader's lost cycle at a job change is hidden behind the lanes, because one group needs at most 30 reads in its 32 cycles.
 
-A group of L lanes needs up to 8L x 40 / 128 = 2.5L reads, which is 40 at 16 lanes and passes the 40-cycle target above 16. A tile completes 16 channels x 16 inputs = 256 multiply-accumulates in at most 40 cycles, so the cluster does at least 25.6 a cycle, or about 28.8 x 10^9 a second at 1.125 GHz.
+The reads reach the lanes' 32 cycles at L = 12.8 and the 40-cycle target at L = 16. Above 16 lanes the reads alone pass 40 cycles, so L cannot rise above 16. A tile completes L channels x 16 inputs = 16L multiply-accumulates a group, 192 at 12 lanes. At the 40-cycle target that is 0.4L = 4.8 a cycle for a tile and 1.6L = 19.2 for the cluster, or 21.6 x 10^9 a second at 1.125 GHz. At the lanes' bound of 32 cycles it is 6 and 24 a cycle, or 27 x 10^9 a second.
 
-The testbench measures the rate at the ports in its virus run and prints ``FIGURE group_cycles N``, the steady-state cycles per group of back-to-back jobs. It becomes the figure ``bench_group_cycles`` that both levels' limits hold at 40.
+The testbench measures the rate at the ports in ``+test=virus_workload`` and prints ``FIGURE group_cycles N``, the steady-state cycles per group of back-to-back jobs. It becomes the figure ``bench_group_cycles`` that both levels' limits hold at 40.
 
 Fill bandwidth
 ~~~~~~~~~~~~~~
 
-At 40 cycles a group, a tile reads one index word a cycle, and four tiles read four. The 256-bit NoC brings two staging words a cycle. A weight block must therefore serve several jobs (several activation vectors) for the cluster to keep every tile at full rate. For a block reused by k jobs:
+At the 40-cycle target a tile reads at most 30 words in 40 cycles, or 3/4 word a cycle, and four tiles read three. The 256-bit NoC brings two staging words a cycle. A weight block must therefore serve several jobs (several activation vectors) for the cluster to keep every tile at full rate. For a block reused by k jobs:
 
 .. list-table::
    :header-rows: 1
@@ -223,23 +299,29 @@ At 40 cycles a group, a tile reads one index word a cycle, and four tiles read f
      - 50%
      - 100%
      - 100%
-     - about 80 cycles, bound by the NoC
+     - at least 60 cycles, bound by the NoC and the banks
    * - 2
-     - 50%
-     - 100%
-     - 100%
-     - 40 cycles, with no margin
+     - 38%
+     - 75%
+     - 75%
+     - 40 cycles
    * - 3
-     - 33%
-     - 67%
-     - 67%
+     - 25%
+     - 50%
+     - 50%
      - 40 cycles
 
-At k = 3 each tile needs 1/3 word a cycle, the four tiles read 4/3 words a cycle and the ingress writes 4/3, which is 8/3 accesses a cycle over four banks, and the NoC carries 2/3 flit a cycle. The third of spare capacity carries activation writes, tile commands and arbitration losses. The throughput target and the virus run are stated for a reuse of three or more. With a new block for every job, the cluster runs at the NoC rate of about 80 cycles a group.
+At reuse k each tile needs 3/(4k) word a cycle. The four tiles read 3/k words a cycle from the banks and the ingress writes the same words, which is 6/k accesses a cycle over four banks, and the NoC carries 3/(2k) flits a cycle. In terms of L, the tile port needs L/(16k) and the banks and the NoC L/(8k) of their capacity. At the lanes' bound of 32 cycles every figure rises by a quarter, to 31%, 63% and 63% at k = 3. Activation fills add one word a group to each tile's port, and the NoC carries half a flit a group for each tile's activations and one head flit for each command. The spare capacity also covers arbitration losses. The throughput target and the virus run are stated for a reuse of three or more. With a new block for every job, the NoC holds the cluster to 60 cycles a group at best, and ``+test=dense`` records the rate as ``FIGURE fresh_group_cycles``.
 
-A tile's four credits allow four requests in every six cycles without contention, since a credit returns with its response at edge 5 (see Fill latency) and is used again at the next edge. That is 67% of the port, twice the 33% the budget needs. A block of 256 words then loads in at least 384 cycles, while the block it replaces is read by at least three jobs of at least one cycle a word, at least 768 cycles for a full block.
+A tile's four credits allow at most four requests in every six cycles, because a credit returns with its response at edge 5 (see Fill latency) and is used again at edge 6. That is 67% of the port, more than the steady state needs, but a block is loaded as a burst. The W index words of a block take at least 1.5W cycles to load, while a job reads them in at least W + 1 cycles. A block therefore takes longer to load than one job takes to read it, and less long than two jobs.
 
-Results leave on the 128-bit egress as a head flit and three payload flits. Even one-group jobs last at least 32 cycles, so four tiles send at most 16 flits in 32 cycles, half of the egress, plus one flit for each fill-complete record.
+The tile runs commands in order, and a job waits for every fill before it, so the place of a fill in the command stream decides how much time it has. A fill that follows job n is dispatched at the earliest just after job n, which is when job n - 2 has issued its last read. It can start only when the buffer it fills has been freed by the last job of the block two back. Job n + 1 waits behind the fill and must be dispatched before job n issues its last read, or the reads stop. For a reuse of two or more, the index fill of block b + 1 with its activation fill must therefore follow the second job of block b or a later job of block b. It then loads while two jobs run. Right behind the first job of block b it has the time of one job only, which is less than it needs. With a reuse of three the sender order
+
+   F1 J1 J2 F2 J3(last) J4 J5 F3 J6(last) J7 J8 F4 ...
+
+sends each block's fills one job ahead of the block's last job, and placing them right behind the last job (F1 J1 J2 J3(last) F2 J4 ...) gives the same two jobs. For one-group blocks at full density the index fill of 30 words takes 45 cycles and two jobs take at least 64, which leaves 19 cycles for the activation fill and for the fills' dispatch and latency. Bank contention lengthens the load and uses up that margin first.
+
+Results leave on the 128-bit egress as a head flit and three payload flits. A one-group job lasts at least 2L = 24 cycles, so four tiles send at most 16 flits in 24 cycles, two thirds of the egress, plus one flit for each fill-complete record.
 
 Top
 ---
@@ -248,40 +330,73 @@ Top
    :header-rows: 1
 
    * - unit
+     - module
      - function
    * - NoC ingress
+     - ``mxu_cluster_ingress``
      - 256-bit ``noc_in_*`` with a skid buffer, head-flit decode, weight and activation staging writes, and tile commands into the dispatch queues
    * - staging
-     - four weight banks (``fakeram_256x128``) holding 1,024 words, and two activation-staging SRAMs (``fakeram_256x64``) read as one 128-bit word, holding 256 groups
+     - ``mxu_cluster_staging``
+     - four weight banks (``fakeram_256x128``) holding 1,024 words, and two activation-staging SRAMs (``fakeram_256x64``) read and written as one 128-bit word, holding 256 groups
    * - bank crossbar
-     - a four-deep request queue for each tile, one round-robin arbiter for each of the five targets, and the return path onto each tile's ``fill_rsp_*``
+     - ``mxu_cluster_crossbar``, ``mxu_cluster_fill_queue``, ``mxu_cluster_arbiter``
+     - a four-deep request queue for each tile, and a round-robin arbiter for each of the five targets
+   * - return path
+     - ``mxu_cluster_return``
+     - a read register beside each target and a response register for each tile's ``fill_rsp_*``
    * - dispatch
-     - one command queue for each tile, feeding ``job_*``
+     - ``mxu_cluster_dispatch``
+     - a two-entry command queue for each tile, feeding ``job_*``
    * - egress
-     - round-robin over the four tiles' ``res_*`` onto ``res_out_*``, filling in the tile field
+     - ``mxu_cluster_egress``, ``mxu_cluster_result_queue``
+     - a four-flit queue for each tile's ``res_*``, and round-robin by record onto ``res_out_*``, filling in the tile field
    * - register port
+     - ``mxu_cluster_regport``, ``mxu_cluster_regfile``
      - four-phase ``reg_req`` and ``reg_ack`` in the ``reg_clk`` domain, with the register file in the ``clk`` domain
    * - BIST controller
-     - starts BIST of all 22 macros and collects pass, fail and the first failing row of each
+     - ``mxu_cluster_bist``
+     - drains the cluster, starts BIST of all 22 macros, and stores pass, fail and the first failing row of each
+
+Wide registers that load on an enable are built as ``mxu_cluster_gated_register``, a register behind its own ``mxu_clock_gate``.
+
+NoC ingress
+~~~~~~~~~~~
+
+The ingress holds two flits, the one being processed and one in a skid register behind it. ``noc_in_ready`` is registered. It is low while the skid register is full, while BIST holds the ingress, and while the core is in reset, so a flit taken while the first register is still busy always finds the skid register free.
+
+The flit being processed is decoded as a head flit or as payload of the open packet. A weight write flit carries two consecutive staging words, which always land in two different banks. Each word is written when its bank grants the ingress, so the two may be written in different cycles, and the flit is done when both are. While the flit waits for a bank, the next flit of the same packet in the skid register writes its own two words into the other two banks, and the words it has written are marked done when it moves up. Bank contention therefore delays a write packet by less than it would one flit at a time. An activation write flit carries two groups for the single activation target and takes at least two cycles.
+
+A tile command is passed into its tile's dispatch queue, and the ingress waits while that queue is full. The ingress handles one flit at a time in NoC order, so a command is passed on only after every earlier staging write has been written, and a fill that follows a write in NoC order reads the new data. A command that waits for a full queue holds up every flit behind it, whatever its tile.
 
 Staging
 ~~~~~~~
 
-The weight banks are word-interleaved. Staging word A is row A / 4 of bank A mod 4, so consecutive words rotate over the banks. A weight write flit carries two consecutive words, which always land in two different banks and are written in the same cycle. A tile's fill of consecutive words visits the four banks in turn, which spreads four tiles' fills over all banks. The two activation-staging SRAMs are written and read together as one 128-bit target. A staging word may be rewritten only after every fill that reads it has sent its fill-complete record, because a write that comes after a fill's command in NoC order may or may not be seen by that fill.
+The weight banks are word-interleaved. Staging word A is row A / 4 of bank A mod 4, so consecutive words rotate over the banks. A tile's fill of consecutive words visits the four banks in turn, which spreads four tiles' fills over all banks. A staging word may be rewritten only after every fill that reads it has sent its fill-complete record, because a write that comes after a fill's command in NoC order may or may not be seen by that fill.
 
-Bank crossbar
-~~~~~~~~~~~~~
+Bank crossbar and return path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each tile's requests enter a queue of four entries, as deep as the tile's credits, so it never overflows. A request that finds its queue empty goes straight to the arbiter. Only the head of each queue requests, so a tile is granted at most one word a cycle, and its responses come back one a cycle and in the order of its requests. Each of the five targets (four weight banks and the activation pair) has a round-robin arbiter over the four tiles and the ingress. The ingress takes a write flit only when both of its banks grant it.
+Each tile's requests enter a queue of four entries, as deep as the tile's credits, so it never overflows. The queue is a head register and three entries behind it, and a request that finds the queue empty is loaded straight into the head register. Only the head requests, as one request bit for each of the five targets held in flip-flops, so a tile is granted at most one word a cycle and its responses come back one a cycle and in the order of its requests.
+
+Each of the five targets (four weight banks and the activation pair) has a round-robin arbiter over the four tiles and the ingress, which gives the last winner the lowest priority. The priority depends on a registered mask alone, so a request reaches its grant through three gates. A target's chip enable is the OR of its requests, because some requester always wins, and the grant selects the address. The read's tile and tag are registered with the address.
+
+The return path registers each target's read data, tile and tag beside the target, and then each tile's response in a register near the tile's ports. Because a tile has at most one grant a cycle, at most one target returns a word to a tile in a cycle.
 
 The queues and arbiters sit together at the spine's center, so the arbitration loop stays local and every crossing of the spine is a plain registered transfer. The longest top path is the address from the center to the farthest bank, about 180 um.
 
-Dispatch, egress and register port
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Dispatch and egress
+~~~~~~~~~~~~~~~~~~~
 
-Tile commands are queued for their tile and passed on in order. A command is queued only after every earlier staging write has been written, so a fill that follows a write in NoC order reads the new data. The egress takes one whole record at a time from each tile in round-robin order, so the records of one tile keep their order and a record is sent without gaps.
+Each tile's dispatch queue holds the command on its ``job_*`` port and one behind it, and passes them on in order.
 
-The register port's request enters ``clk`` through an ``mxu_sync``, and the acknowledge returns to ``reg_clk`` through another. Address, write data and direction are held stable by the master and are sampled in ``clk`` only after the synchronized request is seen. Read data is held in a ``clk`` register from before the acknowledge rises until the request falls.
+Each tile's records enter a queue of four flits, one whole job record. The queue's ``res_ready`` is registered and does not depend on the flit taken from it in the same cycle. A record is offered to the egress only when all of it is held, so a record leaves without gaps once its head flit has gone. The egress chooses by round-robin among the offered records, from ready flags registered for one cycle, and a queue that has just given a flit sits out one cycle. The chosen record passes through an output register, and the tile's number is written into its head flit. Records of one tile keep their order, and the order between tiles is free.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port's request enters ``clk`` through an ``mxu_sync``. When the synchronized request is first seen, address, direction and write data, which the master holds stable, are taken into a register, and the access is made in the next cycle. The read data is then registered in ``clk``, as zero for a write, and the core's acknowledge is raised. It returns to ``reg_clk`` through another ``mxu_sync``, and the read data is taken into a ``reg_clk`` register when the synchronized acknowledge rises. The core's acknowledge falls when the synchronized request falls.
+
+The register reset, synchronized into ``clk``, stops the core from taking a request and clears its acknowledge. The core reset, synchronized into ``reg_clk``, holds ``reg_ack`` low and the read data at zero. Error and drop events of the ingress are registered once before they reach ERROR and DROPPED.
 
 .. list-table::
    :header-rows: 1
@@ -291,15 +406,28 @@ The register port's request enters ``clk`` through an ``mxu_sync``, and the ackn
    * - ``reg_req`` into ``clk``
      - two-flop synchronizer
    * - ``reg_addr``, ``reg_write``, ``reg_wdata`` into ``clk``
-     - qualified by the synchronized request
+     - taken when the synchronized request is first seen
    * - acknowledge into ``reg_clk``
      - two-flop synchronizer
    * - read data into ``reg_clk``
-     - qualified by the synchronized acknowledge
+     - taken when the synchronized acknowledge rises
    * - ``rst_n`` into ``clk`` and ``reg_clk``
      - reset synchronizer in each domain
    * - ``reg_rst_n`` into ``reg_clk`` and ``clk``
      - reset synchronizer in each domain
+
+BIST controller
+~~~~~~~~~~~~~~~
+
+A write of 1 to BIST_CTRL bit 0 moves the controller from idle to draining, clears BIST done, BIST failed and every stored result, and holds the ingress. The controller starts BIST once the cluster has been drained for four consecutive cycles, which is when:
+
+- the ingress holds no flit
+- every dispatch queue and every fill request queue is empty
+- the return path holds no word
+- every tile reports ``idle`` (registered once more in the top)
+- the egress holds no flit and sends none
+
+The four cycles cover a command or record that is still crossing a tile's port registers. The start pulse is registered and sent to the top's engine and to the four tiles, which register it once more. The run ends when the top's engine and every tile report done, and no earlier than eight cycles after the start, because the tiles' done flags still show the previous run for a few cycles. All 22 results are then stored together, and the ingress resumes.
 
 Fill latency
 ------------
@@ -316,22 +444,22 @@ A fill request crosses from a tile's port to the spine's center and its data ret
      - tile request register (``fill_req_*`` launches)
      - tile, port edge
    * - 1
-     - tile's request queue, bypassed when empty
+     - head register of the tile's request queue, loaded straight from the port when the queue is empty
      - spine center
    * - 2
-     - SRAM address and grant (macro input)
-     - staging bank
+     - SRAM address (macro input), after arbitration and address select, and the read's tile and tag
+     - staging target
    * - 3
-     - bank read register
-     - beside the bank
+     - target read register
+     - beside the target
    * - 4
      - response register of the tile's return path
      - spine, near the tile's ports
    * - 5
-     - tile ``fill_rsp_*`` input register
+     - tile ``fill_rsp_*`` input register, which returns the credit
      - tile, port edge
 
-The testbench cannot reach inside the design, so a project script measures the latency in a simulation that probes the tile's request port and its input register. Without contention it must read 5 cycles.
+The testbench cannot reach inside the design, so ``scripts/fill_latency.sh`` measures the latency in a simulation that probes the tile's request port and its input register. Without contention it must read 5 cycles, and it fails above 6.
 
 Clocks and modes
 ----------------
@@ -380,28 +508,30 @@ Every flip-flop except the reset and handshake synchronizers is a scan flip-flop
    * - chains
      - clock
      - pins (``scan_in``, ``scan_out``)
-     - length (estimate)
+     - length
    * - top core, 4
      - ``clk``
      - 0 to 3
-     - from the top's flip-flop count
+     - a quarter of the top's ``clk`` flip-flops
    * - top register port, 1
      - ``reg_clk``
      - 4
-     - from the top's flip-flop count
+     - the top's ``reg_clk`` flip-flops
    * - tile t, 4 each
      - ``clk``
      - 5 + 4t to 8 + 4t
-     - about 1,500 (6,000 flip-flops a tile)
+     - a quarter of the tile's flip-flops
 
-That is 21 chains with a pin pair each at the top. A tile chain of 1,500 flip-flops takes 15 us to load at 100 MHz. A project script shifts a pattern through every chain of the final netlists.
+That is 21 chains with a pin pair each at the top. A project script shifts a pattern through every chain of the final netlists.
 
 Memory BIST
 ~~~~~~~~~~~
 
-Each wrapper's collar switches the macro's pins between the function and the BIST engine of its level, holds the macro's chip enable low while ``scan_en`` or the reset is active, and compares each BIST read one cycle after it is issued against an all-zero or all-one word. It keeps a sticky fail flag and the first failing row. The collar puts one 2:1 select in the address and data path of the macro.
+Each wrapper's collar (``mxu_sram_collar``) switches the macro's pins between the function and the BIST engine of its level, and holds the macro's chip enable low while ``scan_en`` or the reset is active. The collar puts one 2:1 select in the address and data path of the macro.
 
-One engine on each level runs March C- (write 0 up, read 0 write 1 up, read 1 write 0 up, read 0 write 1 down, read 1 write 0 down, read 0 down) on 256 rows at one operation a cycle, broadcast to all collars of its level. That is 10 x 256 = 2,560 operations, and done rises 2,562 cycles after the start is taken, about 2.3 us. The top's engine and the four tile engines run in parallel. The BIST controller is started and read through the register port (``BIST_CTRL``, ``BIST_RESULT``), and waits until every tile is idle before it starts, as the *Lagos-MXU interface* describes.
+The collar compares each BIST read in slices of one byte. For a read issued with ``bist_check``, the check flag and row are registered when the macro takes the read, and each slice compares its byte of the read data against all zeros or all ones. The slices' mismatch bits are registered, and a cycle later their OR sets the sticky fail flag and, for the first failure, the failing row. The compare is split in this way because the macro's read data arrives late in the cycle.
+
+One engine on each level runs March C- (write 0 up, read 0 write 1 up, read 1 write 0 up, read 0 write 1 down, read 1 write 0 down, read 0 down) on 256 rows at one operation a cycle, broadcast to all collars of its level. That is 10 x 256 = 2,560 operations. Counting the edge that takes the start as edge 0, the first operation is on the pins after edge 1 and the last after edge 2,560. The engine holds busy for two cycles after its last operation, until the collars have recorded that read, and done rises at edge 2,563, about 2.3 us after the start. The top's engine and the four tile engines run in parallel under the BIST controller (see Top), which is started and read through the register port (``BIST_CTRL``, ``BIST_RESULT``).
 
 Floorplan
 ---------
@@ -413,9 +543,9 @@ The tile has a 2:1 outline and a placed utilization of 53%, counted with the sca
 
    core area = (synthesis cell area + 0.073 um2 x flip-flops + tap area + 4,213 um2) / 0.53, with width = 2 x height.
 
-The macro area is 2 x 16.72 x 84 um (index buffers) plus 2 x 16.72 x 42 um (activation SRAMs), 4,213 um2. The tap area depends on the rows and the macro halos, so it is taken from the placed design. A script reports the utilization at placement and on the final database.
+The macro area is 2 x 16.72 x 84 um (index buffers) plus 2 x 16.72 x 42 um (activation SRAMs), 4,213 um2. The tap area depends on the rows and the macro halos, so it is taken from the placed design. ``scripts/check_floorplan.tcl`` reports the utilization at placement and on the final database.
 
-The ``fakeram_256x128`` has all its signal pins on M4 along one 84 um side, with M1 to M4 obstructed over it, so it must stand upright. The core height is therefore at least 312 rows of 0.27 um (84.24 um), and at that floor the core is 168.48 x 84.24 um (14,193 um2). At 53% this holds 7,522 um2, of which 3,309 um2 is left for cells, scan swap and taps after the macros. If the tile's cells come in below that, the floor sets the outline, the utilization falls below 53%, and the miss is listed with its figure. Trial synthesis decides this.
+The ``fakeram_256x128`` has all its signal pins on M4 along one 84 um side, with M1 to M4 obstructed over it, so it must stand upright. The core height is therefore at least 312 rows of 0.27 um (84.24 um), and at that floor the core is 168.48 x 84.24 um (14,193 um2). At 53% this holds 7,522 um2, of which 3,309 um2 is left for cells, scan swap and taps after the macros. A tile whose cells, scan swap and taps need more than that is sized by the formula, with a core taller than the floor. One that needs less is set by the floor, and its utilization then falls below 53% and is listed as a miss with its figure. The same check shows which case holds.
 
 The tile is drawn in R0 with all its ports on the north edge. No signal crosses a macro below M5. The two index SRAMs stand at the west and east ends, flush with the core's north and south edges, with their pins facing inward. The two activation SRAMs stand back to back at the middle of the south edge with their pins facing west and east, and the operand buffer sits just north of them. The crossbar fans out from there to the lanes, which lie in a west and an east half. The fill and result logic and the port registers lie along the north edge. This keeps the crossbar away from the ports and the macros.
 
@@ -463,7 +593,7 @@ The bumps cover the whole cluster, about 7 x 5 sites at the floor outline. The I
 Power and IR drop
 -----------------
 
-The power virus runs every column at seven or eight stored indices, in both polarities, with random activations, and keeps all tiles and SRAMs active every cycle. Its estimated power is:
+The power virus runs every column at seven or eight stored indices, in both polarities, with random activations, and keeps all tiles and SRAMs active every cycle. The estimate below was made for 16 lanes, so its tile logic and clock figures are high for 12:
 
 .. list-table::
    :header-rows: 1
@@ -542,12 +672,12 @@ Budgets
      - tile constraints, then flat timing
    * - fill latency
      - 5 cycles planned, 6 allowed
-     - project script
+     - ``scripts/fill_latency.sh``
    * - group throughput
      - 40 cycles a group, block reused by three or more jobs
      - both limits (``bench_group_cycles``)
    * - fill bandwidth at that reuse
-     - tile port 33%, banks 67%, NoC 67%
+     - tile port 25%, banks 50%, NoC 50% at 12 lanes
      - bench runs
    * - static IR drop
      - 2.4% at 1 x virus power (3% at 1.25 x), 1.6% top and 0.8% tile
@@ -580,22 +710,25 @@ Figures and the runs that give them
      - run
    * - cycles a group, block reused three times
      - at most 40
-     - testbench virus run (``FIGURE group_cycles``)
+     - ``+test=virus_workload`` (``FIGURE group_cycles``)
+   * - cycles a group at full density
+     - at most 40
+     - ``+test=dense`` (``FIGURE dense_one_group_cycles``, ``FIGURE dense_three_group_cycles``)
    * - cycles a group, new block every job
-     - recorded, about 80
-     - testbench new-block run
+     - recorded, 60 at best
+     - ``+test=dense`` (``FIGURE fresh_group_cycles``)
    * - fill latency without contention
      - 5 cycles, at most 6
-     - project fill-latency simulation
+     - ``scripts/fill_latency.sh``
    * - setup and hold at 888 ps
      - 27 ps and 8 ps uncertainty met
      - sign-off timing at both levels, and flat timing
-   * - tile placed utilization
-     - 53%
-     - project floorplan check, at placement and on the final database
+   * - tile placed utilization, floorplan and scan targets
+     - 53%, and the floorplan as specified
+     - ``scripts/check_floorplan.tcl``, at placement and on the final database
    * - static IR drop per rail
      - 2.4% at 1 x (0.8% tile, 1.6% top)
-     - sign-off IR on the virus run
+     - sign-off IR on the activity of ``+test=virus_workload``
    * - SLVT share
      - at most 35%
      - project cell-mix script
@@ -604,6 +737,6 @@ Figures and the runs that give them
      - project scan shift simulation
    * - control outputs after reset
      - none unknown
-     - project four-state simulation (Icarus)
+     - ``scripts/xcheck.sh`` (four-state simulation in Icarus)
 
-None of these figures has been measured yet. Each will be recorded under ``runs/`` from the run named here.
+Each measured figure is recorded under ``runs/`` with the run that gave it.

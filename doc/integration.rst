@@ -1,0 +1,65 @@
+Lagos-MXU integration notes
+===========================
+
+The cluster is delivered as one hardened block, ``mxu_cluster``, that holds four copies of the hardened partition ``mxu_tile``. The chip places 64 clusters. Each cluster abuts its NoC router on the north edge and takes its register port on the west edge. This document lists what the chip team needs to place, connect, time and drive the block. The port-level behaviour is given in the *Lagos-MXU interface*.
+
+Views
+-----
+
+``make handoff`` builds the views of both levels into ``build/handoff``. Each level delivers the same set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - note
+   * - layout
+     - ``LEVEL.gds``
+     - the routed block, with the kit's cells and macros as references
+   * - abstract
+     - ``LEVEL.lef``
+     - pins, obstructions and the power pins on the top supply layer
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - each corner written in a session of its own
+   * - netlist
+     - ``LEVEL.v``
+     - the final netlist with scan
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - extracted from the final layout
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the block's own constraints, one file for each mode
+   * - pin order
+     - ``pin_order.txt``, ``noc_pin_order.txt``
+     - the tile's spine edge and the cluster's NoC edge, west to east
+
+SRAM timing in every view rests on a typical-only Liberty view of the macros with a 10% derate, so slacks that depend on it are estimates.
+
+Placement and abutment
+----------------------
+
+The NoC and result pins lie on the north edge in the order of ``noc_pin_order.txt``, so that the router's pins can face them without crossing. The register port, both clocks, both resets, ``scan_en`` and the scan pins lie on the west edge at the height of the spine. Every signal of the cluster stays at or below M7. M8 and M9 carry only power and are left to the chip's bump grid.
+
+Power
+-----
+
+The cluster's grid ends in M8 and M9 straps that are fed from bumps at a 50 um pitch, VDD and VSS in a checkerboard. The static drop limit of 3% at 1.25 times virus power is split as 1.6% for the top and 0.8% for each tile at 1 times virus power. The chip's bump and package drop must be budgeted on top of that.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``reg_clk`` are asynchronous. Each must run while its reset is held, because both resets are synchronized on assertion and release. A reset must stay low for at least 20 ns. After ``rst_n`` rises, ``noc_in_ready`` rises no earlier than the third ``clk`` edge. In ``shift`` mode both clock pins are driven at 100 MHz, ``scan_en`` is high and both resets are held inactive.
+
+Software rules
+--------------
+
+The block checks the hazards inside a tile itself. The sender must keep these rules.
+
+- Rewrite a staging word only after the fill-complete record of every fill that reads it has arrived.
+- Send index fills and the jobs that use them in the order of the tile's two index buffers, which alternate from buffer 0 after reset, and set ``last`` on the final job of each block.
+- Send each block's index fill after the second job of the block before it (F1 J1 J2 F2 J3 J4 J5 F3 and so on), so that the fill has two jobs' time. The tile takes commands in order, and a fill sent later holds up the next job.
+- Reuse a weight block for at least three jobs to hold every tile at the throughput target. A new block for every job makes the NoC the limit.
+- Start BIST only when no result is expected, because BIST destroys the contents of all 22 macros.
