@@ -1,0 +1,145 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build/flow
+NUM_CORES := 8
+PYTHON_EXE ?= python3
+
+# the platform overwrites DONT_USE_CELLS, so it goes on the command line;
+# DFFHQx4 has no scan twin, and scan flops come from the swap, never from synthesis
+BASE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(BASE_DONT_USE) SDF*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
+results = $(BUILD)/results/asap7/$(1)/base
+
+TILE_RTL := $(filter-out rtl/mxu_cluster%,$(sort $(wildcard rtl/*.v)))
+CLUSTER_RTL := $(sort $(wildcard rtl/*.v))
+TILE_VIEWS := build/mxu_tile/views/mxu_tile.lef build/mxu_tile/views/mxu_tile_slow.lib \
+	build/mxu_tile/views/mxu_tile_typ.lib build/mxu_tile/views/mxu_tile_fast.lib
+
+.PHONY: all synth floorplan place cts route final views handoff ci-flow picture clean-flow
+all: final
+
+synth: tile-synth cluster-synth
+floorplan: tile-floorplan cluster-floorplan
+place: tile-place cluster-place
+cts: tile-cts cluster-cts
+route: tile-route cluster-route
+final: tile-final cluster-final
+views: $(TILE_VIEWS)
+picture: runs/mxu_tile_placed.png
+ci-flow: tile-global-place
+	$(MAKE) --no-print-directory check-tile CHECK_STAGE=3_3_place_gp
+
+# content of each stage's own inputs; a stage reruns when these or an earlier stage change
+tile_config := flow/mxu_tile/config.mk
+cluster_config := flow/mxu_cluster/config.mk
+inputs.mxu_tile.synth := $(TILE_RTL) $(tile_config)@design $(tile_config)@corners $(tile_config)@synthesis \
+	flow/mxu_tile/flow.sdc constraints/mxu_tile_func.sdc
+inputs.mxu_tile.floorplan := $(tile_config)@floorplan flow/mxu_tile/core_size.tcl flow/mxu_tile/pins.tcl \
+	flow/pin_order.txt flow/mxu_tile/macros.tcl flow/mxu_tile/pdn.tcl flow/scan_swap.tcl
+inputs.mxu_tile.place := $(tile_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl \
+	constraints/mxu_tile_shift.sdc
+inputs.mxu_tile.cts := $(tile_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl
+inputs.mxu_tile.route := $(tile_config)@routing
+inputs.mxu_tile.final := $(tile_config)@finishing
+inputs.mxu_cluster.synth := $(CLUSTER_RTL) $(cluster_config)@design $(cluster_config)@corners $(cluster_config)@synthesis \
+	flow/mxu_cluster/flow.sdc constraints/mxu_cluster_func.sdc
+inputs.mxu_cluster.floorplan := $(cluster_config)@floorplan flow/mxu_cluster/outline.tcl flow/mxu_cluster/pins.tcl \
+	flow/noc_pin_order.txt flow/mxu_cluster/macros.tcl flow/mxu_cluster/pdn.tcl flow/scan_swap.tcl $(TILE_VIEWS)
+inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl \
+	constraints/mxu_cluster_shift.sdc
+inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl
+inputs.mxu_cluster.route := $(cluster_config)@routing
+inputs.mxu_cluster.final := $(cluster_config)@finishing
+
+$(BUILD)/hash/%.sha: FORCE
+	@mkdir -p $(@D)
+	@for item in $(inputs.$*); do \
+		case $$item in \
+			*@*) section=$${item#*@}; sed -n "/^# $${section//-/ }\$$/,/^\$$/p" $${item%%@*} ;; \
+			*) cat $$item ;; \
+		esac; \
+	done | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+# stages of one level: $(1) level, $(2) short name
+define level
+$(2)-synth: $(call results,$(1))/1_2_yosys.v
+$(call results,$(1))/1_2_yosys.v: $(BUILD)/hash/$(1).synth.sha
+	$(call orfs,$(1)) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth do-yosys-canonicalize do-yosys
+
+$(2)-floorplan: $(call results,$(1))/2_floorplan.odb
+$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_2_yosys.v $(BUILD)/hash/$(1).floorplan.sha
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" do-1_synth do-floorplan
+
+$(2)-global-place: $(call results,$(1))/3_3_place_gp.odb
+$(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/2_floorplan.odb $(BUILD)/hash/$(1).place.sha
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(2)-place: $(call results,$(1))/3_place.odb
+$(call results,$(1))/3_place.odb: $(call results,$(1))/3_3_place_gp.odb
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(2)-cts: $(call results,$(1))/4_cts.odb
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(BUILD)/hash/$(1).cts.sha
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" do-cts
+
+$(2)-route: $(call results,$(1))/5_route.odb
+$(call results,$(1))/5_route.odb: $(call results,$(1))/4_cts.odb $(BUILD)/hash/$(1).route.sha
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" do-route
+
+$(2)-final: $(call results,$(1))/6_final.odb
+$(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb $(BUILD)/hash/$(1).final.sha
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" do-finish do-gds
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-cts $(2)-route $(2)-final
+endef
+$(eval $(call level,mxu_tile,tile))
+$(eval $(call level,mxu_cluster,cluster))
+$(call results,mxu_cluster)/2_floorplan.odb: $(TILE_VIEWS)
+
+# the cluster reads the tile as a macro; until the tile is routed its views
+# come from the stage named by ABSTRACT_SOURCE, each corner in a session of its own
+ABSTRACT_SOURCE ?= 3_place
+build/mxu_tile/views/mxu_tile.lef: $(call results,mxu_tile)/$(ABSTRACT_SOURCE).odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call orfs,mxu_tile) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
+		VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lef VIEW_FILE=$(CURDIR)/$@
+build/mxu_tile/views/mxu_tile_%.lib: $(call results,mxu_tile)/$(ABSTRACT_SOURCE).odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call orfs,mxu_tile) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+		CORNERS=$* VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lib VIEW_FILE=$(CURDIR)/$@
+
+# hand-off views under the names that signoff/ reads
+handoff: views
+	@for level in mxu_tile mxu_cluster; do \
+		mkdir -p build/$$level; \
+		cp $(BUILD)/results/asap7/$$level/base/1_2_yosys.v build/$$level/synth.v; \
+		cp $(BUILD)/results/asap7/$$level/base/6_final.odb build/$$level/final.odb; \
+		cp $(BUILD)/results/asap7/$$level/base/6_final.gds build/$$level/final.gds; \
+		cp $(BUILD)/results/asap7/$$level/base/6_final.v build/$$level/final.v; \
+		cp $(BUILD)/results/asap7/$$level/base/6_final.spef build/$$level/final.spef; \
+		cp $(BUILD)/results/asap7/$$level/base/6_final.sdc build/$$level/final.sdc; \
+	done
+
+# picture of the placed tile for the run records
+runs/mxu_tile_placed.png: $(call results,mxu_tile)/3_place.odb flow/picture.tcl flow/picture.py
+	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/mxu_tile_placed.boxes openroad -no_init -exit flow/picture.tcl
+	PICTURE_BOXES=$(BUILD)/mxu_tile_placed.boxes PICTURE_FILE=$@ $(PYTHON_EXE) flow/picture.py
+
+# floorplan and scan targets on the placed database
+.PHONY: check-tile check-cluster
+CHECK_STAGE ?= 3_place
+check-tile: $(call results,mxu_tile)/$(CHECK_STAGE).odb
+	$(call orfs,mxu_tile) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_ODB=$(call results,mxu_tile)/$(CHECK_STAGE).odb
+
+check-cluster: $(call results,mxu_cluster)/$(CHECK_STAGE).odb
+	$(call orfs,mxu_cluster) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_ODB=$(call results,mxu_cluster)/$(CHECK_STAGE).odb
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/hash

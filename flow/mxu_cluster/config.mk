@@ -1,0 +1,73 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LEVEL_DIR = $(PROJECT_DIR)/flow/mxu_cluster
+
+export PLATFORM = asap7
+export DESIGN_NAME = mxu_cluster
+export DESIGN_NICKNAME = mxu_cluster
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SYNTH_BLACKBOXES = mxu_tile
+export SDC_FILE = $(LEVEL_DIR)/flow.sdc
+export FLOW_SDC = $(LEVEL_DIR)/flow.sdc
+export MODE_SDCS = $(PROJECT_DIR)/constraints/mxu_cluster_func.sdc $(PROJECT_DIR)/constraints/mxu_cluster_shift.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888
+
+# corners, with the tile's views from its own flow
+export CORNER = WC
+export CORNERS = slow fast
+export ASAP7_USE_VT = LVT RVT
+export TILE_VIEWS = $(PROJECT_DIR)/build/mxu_tile/views
+export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/mxu_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/mxu_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/mxu_tile_fast.lib
+
+# synthesis
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export SCAN_KEEP = *first_stage* *second_stage*
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PIN_ORDER = $(PROJECT_DIR)/flow/pin_order.txt
+export NOC_PIN_ORDER = $(PROJECT_DIR)/flow/noc_pin_order.txt
+export SPINE_HEIGHT = 92
+export M7_STRAP_WIDTH = 0.544
+export M7_STRAP_SPACING = 0.544
+export M7_STRAP_PITCH = 10.8
+export M7_STRAP_OFFSET = 2.7
+export TILE_CHANNEL = 5.4
+# half the channel, so that the channels between tiles keep no rows
+export MACRO_ROWS_HALO_X = 2.8
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO = 1.08 0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M7
+
+# placement
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+# repeaters on the NoC wires land over the top-row tiles, and may move
+# a tile's height (110 um) into the spine
+export DETAIL_PLACEMENT_ARGS = -max_displacement {30 110}
+export SCAN_CHAINS = clk 4 reg_clk 1
+export SCAN_PORT_EDGE = west
+export CHAINS_STITCHED = 1
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

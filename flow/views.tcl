@@ -1,0 +1,23 @@
+# abstract of the tile for the cluster: LEF, or one corner's Liberty in a
+# session that loads only that corner
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(VIEW_SOURCE).odb $::env(VIEW_SOURCE).sdc
+
+if {$::env(VIEW_KIND) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
+  exit
+}
+
+if {[file exists $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef]} {
+  read_spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+} else {
+  estimate_parasitics -placement
+}
+if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
+  set_propagated_clock [all_clocks]
+}
+
+# the model would count the port drivers into every arc, the clock's too
+set_drive 0 [all_inputs]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name mxu_tile_$::env(CORNERS) $::env(VIEW_FILE)

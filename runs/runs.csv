@@ -1,0 +1,7 @@
+run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+tile-place-1,mxu_tile,placed (3_place),-255,-30279,-4 (before hold repair),placer congestion 1.27,not routed,10113,RTL of 10:27; repair_design only; 42.9k cells
+tile-place-2,mxu_tile,placed (3_place),-4.7,-11.3,-3 (before hold repair),placer congestion 1.32,not routed,10588,RTL of 10:57; repair_timing at placement
+tile-place-3,mxu_tile,placed (3_place),0.1,0,-7 (before hold repair),placer congestion 1.28,not routed,10841,RTL of 11:50; 7619 flops in 4 stitched chains
+tile-cts-1,mxu_tile,clock tree (4_cts),-6.7,-6.7,+9.9 (fast),placer congestion 1.28,not routed,11132,same netlist; 6400 hold buffers; one clock-gate enable fails
+tile-place-4,mxu_tile,placed (3_place),-2.3,-2.3,-4 (before hold repair),placer congestion 1.17,not routed,9759,RTL of 12:25; 39.1k cells; 6440 flops in 4 stitched chains
+cluster-place-1,mxu_cluster,placed (3_place),-115,-452,+2.2 (before hold repair),no routability mode,not routed,3754 (own cells),tile views from the tile's clock tree; east tiles' scan outputs fail in func
