@@ -31,6 +31,7 @@ views: $(TILE_VIEWS)
 picture: runs/mxu_tile_placed.png
 ci-flow: tile-global-place
 	$(MAKE) --no-print-directory check-tile CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory tile-placed-view
 
 # content of each stage's own inputs; a stage reruns when these or an earlier stage change
 tile_config := flow/mxu_tile/config.mk
@@ -102,8 +103,10 @@ $(eval $(call level,mxu_cluster,cluster))
 $(call results,mxu_cluster)/2_floorplan.odb: $(TILE_VIEWS)
 
 # the cluster reads the tile as a macro; until the tile is routed its views
-# come from the stage named by ABSTRACT_SOURCE, each corner in a session of its own
-ABSTRACT_SOURCE ?= 3_place
+# come from the stage named by ABSTRACT_SOURCE, each corner in a session of its own.
+# A view of the placed tile carries its unbuffered clock net as 1.5 ns of clock
+# tree delay, so the first views come from the tile's clock tree
+ABSTRACT_SOURCE ?= 4_cts
 build/mxu_tile/views/mxu_tile.lef: $(call results,mxu_tile)/$(ABSTRACT_SOURCE).odb flow/views.tcl
 	@mkdir -p $(@D)
 	$(call orfs,mxu_tile) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
@@ -143,3 +146,23 @@ check-cluster: $(call results,mxu_cluster)/$(CHECK_STAGE).odb
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/hash
+
+# stable names that signoff/ and the checks read
+.PHONY: tile-placed-view cluster-synth-view ci check-rtl
+tile-placed-view: $(call results,mxu_tile)/3_3_place_gp.odb
+	@mkdir -p build/mxu_tile
+	cp $(call results,mxu_tile)/3_3_place_gp.odb build/mxu_tile/placed.odb
+	cp $(call results,mxu_tile)/1_2_yosys.v build/mxu_tile/synth.v
+
+cluster-synth-view: cluster-synth
+	@mkdir -p build/mxu_cluster
+	cp $(call results,mxu_cluster)/1_2_yosys.v build/mxu_cluster/synth.v
+
+# the project's own checks on the RTL
+check-rtl:
+	scripts/xcheck.sh
+	scripts/fill_latency.sh
+
+# everything continuous integration runs
+ci:
+	scripts/ci.sh

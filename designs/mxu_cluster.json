@@ -81,7 +81,8 @@
       "+test=bist",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/specification.rst",

@@ -339,8 +339,9 @@ def load_block(case, tile, address, weights):
 def reuse_run(case, rings, make_weights, groups, blocks, reuse, status_hook=False):
     """Back-to-back jobs on every tile, each block used by reuse jobs.
 
-    The staging data of block b + 2 is written in pieces between the jobs of block b, and the fills of
-    block b + 1 follow the last job of block b, so that no job waits for the NoC.
+    The staging data of block b + 2 is written in pieces between the jobs of block b, so that no job waits
+    for the NoC. The fills of block b + 1 follow the second job of block b (F1 J1 J2 F2 J3 J4 J5 F3 J6 at
+    reuse three), where they have two jobs' time. Right behind the first job they would hold up the second.
     """
     rng = case.rng
     region = lambda tile, block: 256 * tile + 128 * (block % 2)
@@ -380,12 +381,15 @@ def reuse_run(case, rings, make_weights, groups, blocks, reuse, status_hook=Fals
             last = number == reuse - 1
             for tile in range(mxu.TILES):
                 case.job(tile, rows[block][tile] + number * groups, groups, last)
+                if number == min(1, reuse - 1) and block + 1 < blocks:
+                    fills(tile, block + 1)
+
+            # staging writes after the jobs, because a write may wait for a fill record
+            for tile in range(mxu.TILES):
                 if ahead < blocks:
                     words, offset = piece(weights[ahead][tile], number)
                     if words:
                         case.write_weights(region(tile, ahead) + offset, words)
-                if last and block + 1 < blocks:
-                    fills(tile, block + 1)
             if ahead < blocks:
                 source, words = activations[ahead]
                 chunk, offset = piece(words, number)
@@ -696,8 +700,60 @@ def ordering():
     return case
 
 
+def boundaries():
+    case = Case("boundaries", 1010)
+    rng = case.rng
+
+    # largest packets and commands: a 256-flit weight write past word 1023, a 256-word index fill,
+    # a 256-flit activation write that wraps twice, a 256-group activation fill and 32-group jobs
+    light = weights_from_ones(rng, 24, lambda plane, lane: rng.choice((0, 0, 1, 2, 3)))
+    block = mxu.block_words(light)
+    block += [0] * (mxu.BUFFER_WORDS - len(block))
+    case.write_weights(768, block + [rng.getrandbits(128) for _ in range(256)])
+    case.index_fill(2, 768, mxu.BUFFER_WORDS)
+    case.write_activations(128, activation_groups(rng, 2 * mxu.STAGING_GROUPS))
+    case.activation_fill(2, 0, mxu.ACTIVATION_ROWS, 200)
+    case.job(2, 240, 32, False)
+    case.job(2, 100, 32, True)
+
+    # staging and activation rows past their ends
+    load_block(case, 0, 1000, sparse_weights(rng, 6))
+    case.write_activations(250, activation_groups(rng, 10))
+    case.activation_fill(0, 250, 10, 252)
+    case.job(0, 253, 3, False)
+    case.job(0, 252, 6, True)
+
+    # activation fills onto the wrapped rows of a job that waits behind a long index fill
+    load_block(case, 1, 256, dense_weights(rng, 6))
+    case.write_activations(20, activation_groups(rng, 8))
+    case.activation_fill(1, 20, 6, 252)
+    case.job(1, 252, 6, False)
+    case.write_activations(40, activation_groups(rng, 4))
+    case.activation_fill(1, 40, 4, 0)
+    case.job(1, 0, 4, False)
+    case.write_activations(60, activation_groups(rng, 6))
+    case.activation_fill(1, 60, 6, 254)
+    case.job(1, 254, 6, True)
+
+    # a cut weight write leaves the words it did not reach as they were
+    original = mxu.block_words(dense_weights(rng, 2))
+    replaced = mxu.block_words(dense_weights(rng, 2))
+    case.write_weights(600, original)
+    case.index_fill(3, 600, len(original))
+    job_with_activations(case, Rings(), 3, 2, True, rows=100)
+    case.cut_write(600, replaced[:4], 1)
+    case.index_fill(3, 600, len(original))
+    job_with_activations(case, Rings(), 3, 2, True, rows=100)
+
+    # payload behind a tile command is dropped
+    case.stray_payload(2)
+    case.check_errors(clear=mxu.ERROR_CUT)
+    case.end()
+    return case
+
+
 RUNS = [virus_workload, dense, lambda: sparse(1, False), lambda: sparse(2, True), contention, backpressure,
-        registers, bist, reset_core, reset_reg, ordering]
+        registers, bist, reset_core, reset_reg, ordering, boundaries]
 
 
 def main():

@@ -7,7 +7,7 @@ Run it directly to check the bit-plane arithmetic against a plain matrix product
 import random
 import sys
 
-LANES = 16
+LANES = 12
 TILES = 4
 INPUTS = 16
 PLANES = 8

@@ -1,5 +1,5 @@
 module mxu_tile #(
-    parameter LANES = 16
+    parameter LANES = 12
 ) (
     input          clk,
     input          rst_n,

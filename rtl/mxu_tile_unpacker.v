@@ -1,5 +1,5 @@
 module mxu_tile_unpacker #(
-    parameter LANES = 16
+    parameter LANES = 12
 ) (
     input                     clk,
     input                     rst_n,

@@ -26,4 +26,35 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "mxu_tile"
 lef = "build/mxu_tile/views/mxu_tile.lef"
 gds = "build/mxu_tile/final.gds"
-lib = { slow = "build/mxu_tile/views/mxu_tile_slow.lib", fast = "build/mxu_tile/views/mxu_tile_fast.lib" }
+lib = { slow = "build/mxu_tile/views/mxu_tile_slow.lib", typical = "build/mxu_tile/views/mxu_tile_typ.lib", fast = "build/mxu_tile/views/mxu_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into five chains after placement; the tiles bring sixteen more"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "outside reset pins, each synchronized on both edges into clk and reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "four-phase request from the register master"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held by the master from the rise of reg_req until reg_ack, and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.core_ack"]
+reason = "acknowledge of the core back into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_core_rdata"]
+reason = "read data held in clk until the request falls, and loaded in reg_clk on the synchronized acknowledge"

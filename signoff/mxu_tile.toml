@@ -21,3 +21,22 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# every tile port is registered on both sides; 60% of the period lies outside the tile
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after placement"

@@ -2,7 +2,7 @@
 
 module mxu_cluster_tb;
 
-    localparam int LANES = 16;
+    localparam int LANES = 12;
     localparam int TILES = 4;
     localparam int STREAM_DEPTH = 16384;
     localparam int EXPECT_DEPTH = 8192;
@@ -73,6 +73,7 @@ module mxu_cluster_tb;
     real clk_half = 0.444;
     int gap_percent = 0;
     int ready_mode = 0;
+    bit trace = 1'b0;
     logic [31:0] random_state = 32'h1234_5678;
 
     // stimulus and expected records
@@ -364,6 +365,10 @@ module mxu_cluster_tb;
                     end
                     if (res_out_data !== expected[index][127:0]) begin
                         fail($sformatf("record head: expected %032x, seen %032x", expected[index][127:0], res_out_data));
+                    end
+                    if (trace) begin
+                        $display("bench: cycle %0d record %s tile %0d tag %02x (stream entry %0d)", cycle,
+                            control[2:1] == 2'd1 ? "job " : "fill", tile, res_out_data[15:8], int'(control[31:16]));
                     end
                     if (control[2:1] == 2'd1) begin
                         if (fills_received[tile] < int'(control[47:32])) begin
@@ -958,6 +963,7 @@ module mxu_cluster_tb;
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
         end
+        trace = $test$plusargs("trace");
         random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ 32'(test_name.len() * 7919);
         case (test_name)
             "sparse": begin
