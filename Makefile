@@ -28,7 +28,7 @@ cts: tile-cts cluster-cts
 route: tile-route cluster-route
 final: tile-final cluster-final
 views: $(TILE_VIEWS)
-picture: runs/mxu_tile_placed.png
+picture: runs/mxu_tile_placed.png runs/mxu_cluster_placed.png
 ci-flow: tile-global-place
 	$(MAKE) --no-print-directory check-tile CHECK_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory tile-placed-view
@@ -133,6 +133,11 @@ runs/mxu_tile_placed.png: $(call results,mxu_tile)/3_place.odb flow/picture.tcl 
 	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/mxu_tile_placed.boxes openroad -no_init -exit flow/picture.tcl
 	PICTURE_BOXES=$(BUILD)/mxu_tile_placed.boxes PICTURE_FILE=$@ $(PYTHON_EXE) flow/picture.py
 
+# picture of the placed cluster, the tiles drawn as macros
+runs/mxu_cluster_placed.png: $(call results,mxu_cluster)/3_place.odb flow/picture.tcl flow/picture.py
+	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/mxu_cluster_placed.boxes openroad -no_init -exit flow/picture.tcl
+	PICTURE_BOXES=$(BUILD)/mxu_cluster_placed.boxes PICTURE_FILE=$@ $(PYTHON_EXE) flow/picture.py
+
 # floorplan and scan targets on the placed database
 .PHONY: check-tile check-cluster
 CHECK_STAGE ?= 3_place
@@ -166,3 +171,9 @@ check-rtl:
 # everything continuous integration runs
 ci:
 	scripts/ci.sh
+
+# every level to GDS, then the sign-off command and the project's own checks
+.PHONY: signoff
+signoff: final handoff check-rtl
+	signoff run signoff/mxu_tile.toml
+	signoff run signoff/mxu_cluster.toml
