@@ -40,7 +40,7 @@ inputs.mxu_tile.synth := $(TILE_RTL) $(tile_config)@design $(tile_config)@corner
 	flow/mxu_tile/flow.sdc constraints/mxu_tile_func.sdc
 inputs.mxu_tile.floorplan := $(tile_config)@floorplan flow/mxu_tile/core_size.tcl flow/mxu_tile/pins.tcl \
 	flow/pin_order.txt flow/mxu_tile/macros.tcl flow/mxu_tile/pdn.tcl flow/scan_swap.tcl
-inputs.mxu_tile.place := $(tile_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl \
+inputs.mxu_tile.place := $(tile_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl flow/detail_place_repair.tcl \
 	constraints/mxu_tile_shift.sdc
 inputs.mxu_tile.cts := $(tile_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl
 inputs.mxu_tile.route := $(tile_config)@routing
@@ -49,7 +49,7 @@ inputs.mxu_cluster.synth := $(CLUSTER_RTL) $(cluster_config)@design $(cluster_co
 	flow/mxu_cluster/flow.sdc constraints/mxu_cluster_func.sdc
 inputs.mxu_cluster.floorplan := $(cluster_config)@floorplan flow/mxu_cluster/outline.tcl flow/mxu_cluster/pins.tcl \
 	flow/noc_pin_order.txt flow/mxu_cluster/macros.tcl flow/mxu_cluster/pdn.tcl flow/scan_swap.tcl $(TILE_VIEWS)
-inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl \
+inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl flow/detail_place_repair.tcl \
 	constraints/mxu_cluster_shift.sdc
 inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl
 inputs.mxu_cluster.route := $(cluster_config)@routing

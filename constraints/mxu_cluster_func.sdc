@@ -40,20 +40,20 @@ set_output_delay {*}$register -max 2500 $reg_outputs
 set_output_delay {*}$register -min 0 $reg_outputs
 
 # scan ports carry no data in functional mode, and the tester samples them only while
-# shifting, where the shift constraints hold them to 4 ns; here they keep the period
+# shifting, where the shift constraints hold them to 4 ns; here they keep a nominal 100 ps
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7]
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
   scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6]
   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
   scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]}]
-set_input_delay {*}$core -max 0 $core_chains
+set_input_delay {*}$core -max 100 $core_chains
 set_input_delay {*}$core -min 0 $core_chains
-set_output_delay {*}$core -max 0 $core_chain_outputs
+set_output_delay {*}$core -max 100 $core_chain_outputs
 set_output_delay {*}$core -min 0 $core_chain_outputs
-set_input_delay {*}$register -max 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$register -max 100 [get_ports {scan_in[4]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$register -max 0 [get_ports {scan_out[4]}]
+set_output_delay {*}$register -max 100 [get_ports {scan_out[4]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[4]}]
 
 # the request and its held address and data reach the core only through the

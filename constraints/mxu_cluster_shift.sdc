@@ -57,9 +57,3 @@ set_false_path -hold -from $reg_inputs -to [get_clocks clk]
 set reg_crossing [get_pins {u_regport.u_ack_sync.first_stage*/D u_regport.rdata*/D}]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to $reg_crossing
 set_false_path -hold -from [get_clocks clk] -to $reg_crossing
-
-# both resets are asynchronous and reach each domain through a reset synchronizer
-set reset_synchronizers [get_pins {u_core_reset.u_sync.first_stage*/D u_core_reg_reset.u_sync.first_stage*/D
-  u_reg_core_reset.u_sync.first_stage*/D u_reg_reg_reset.u_sync.first_stage*/D}]
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to $reset_synchronizers
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to $reset_synchronizers

@@ -58,3 +58,10 @@ reason = "acknowledge of the core back into reg_clk"
 scheme = "qualified"
 from = ["u_regport.u_core_rdata"]
 reason = "read data held in clk until the request falls, and loaded in reg_clk on the synchronized acknowledge"
+
+# scan ports carry no data in func mode, so they keep a nominal budget there; the shift mode holds them to the 4 ns of the specification
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]

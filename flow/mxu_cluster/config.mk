@@ -1,10 +1,9 @@
+# design
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export LEVEL_DIR = $(PROJECT_DIR)/flow/mxu_cluster
-
 export PLATFORM = asap7
 export DESIGN_NAME = mxu_cluster
 export DESIGN_NICKNAME = mxu_cluster
-
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SYNTH_BLACKBOXES = mxu_tile
 export SDC_FILE = $(LEVEL_DIR)/flow.sdc
@@ -12,7 +11,7 @@ export FLOW_SDC = $(LEVEL_DIR)/flow.sdc
 export MODE_SDCS = $(PROJECT_DIR)/constraints/mxu_cluster_func.sdc $(PROJECT_DIR)/constraints/mxu_cluster_shift.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 888
 
-# corners, with the tile's views from its own flow
+# corners
 export CORNER = WC
 export CORNERS = slow fast
 export ASAP7_USE_VT = LVT RVT
@@ -58,6 +57,7 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_repair.tcl
 # repeaters on the NoC wires land over the top-row tiles, and may move
 # a tile's height (110 um) into the spine
 export DETAIL_PLACEMENT_ARGS = -max_displacement {30 110}
