@@ -10,9 +10,10 @@ scripts/check_floorplan.tcl (make check-tile) on the placed tile with the east a
 
    ok   activation SRAM west of middle     u_activation0.u_macro R0, pins west
    FAIL activation SRAM east of middle     u_activation1.u_macro R180, pins east
+   ok   scan chains                        4 stitched, 4 planned
    floorplan check: 1 failed
 
-The same script on the unchanged database passes every item (53.6% utilization, macro places and orientations, keep-outs, port edge and order, routing layers, scan pins). The chain count is reported as not stitched until the chains exist.
+The same script on the unchanged database passes every item (52.5% utilization, macro places and orientations, keep-outs, port edge and order, routing layers, four chains), and on the placed cluster too (tile rows and mirroring, channel, SRAMs in the spine, five chains). On its first cluster run it counted four of five chains, because it did not follow the repeaters that repair had put on a chain; it now walks through buffers.
 
 Checks after global placement
 -----------------------------

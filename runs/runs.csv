@@ -5,3 +5,7 @@ tile-place-3,mxu_tile,placed (3_place),0.1,0,-7 (before hold repair),placer cong
 tile-cts-1,mxu_tile,clock tree (4_cts),-6.7,-6.7,+9.9 (fast),placer congestion 1.28,not routed,11132,same netlist; 6400 hold buffers; one clock-gate enable fails
 tile-place-4,mxu_tile,placed (3_place),-2.3,-2.3,-4 (before hold repair),placer congestion 1.17,not routed,9759,RTL of 12:25; 39.1k cells; 6440 flops in 4 stitched chains
 cluster-place-1,mxu_cluster,placed (3_place),-115,-452,+2.2 (before hold repair),no routability mode,not routed,3754 (own cells),tile views from the tile's clock tree; east tiles' scan outputs fail in func
+cluster-place-2,mxu_cluster,placed (3_place),-10.7,-14.2,+2.7 (before hold repair),no routability mode,not routed,3752 (own cells),scan outputs on an 11-cycle multicycle path in func; five chains stitched
+tile-cts-2,mxu_tile,clock tree (4_cts),0.0,0.0,-10.9 (fast; timing session without the flow's clock wire setting),placer congestion 1.17,not routed,not read,RTL of b04a8eb (12 lanes); 4890 hold buffers in the flow's repair
+cluster-place-2,mxu_cluster,placed (3_place),-60.5,-60.5,-1.6 (fast; before hold repair),no routability mode,not routed,not read,tile views from tile-cts-2; one NoC input after legalization
+cluster-place-3,mxu_cluster,placed (3_place),0.0,0.0,-1.6 (fast; before hold repair),no routability mode,not routed,not read,setup repair and legalization again after detailed placement (flow/detail_place_repair.tcl)

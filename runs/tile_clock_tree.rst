@@ -45,3 +45,13 @@ Notes
 -----
 
 The stock report of the tree step is written before the post-tree hook and still shows -307 ps and 2,199 hold misses. The figures above come from a timing session on the written database with the same clock wire setting, which reads hold at +9.9 ps at the fast corner. Without that setting the same session reads -5.7 ps of setup and -34 ps of hold, because the clock wires then take the platform's 51 ohm/um; the extracted sign-off parasitics will decide. The number of hold buffers is high; chaining flops of one clock-gate branch together, and freeing the HB delay cells, are the next things to try. The SRAM clock pins still hang on the tree builder's macro branch. Nothing here is routed, and the SRAM figures rest on the typical-only view with a 10% derate.
+
+Twelve lanes
+------------
+
+The 12-lane tile (commit b04a8eb) went through the same tree and repair. The flow's repair ended at +0.8 ps of setup and +10.0 ps of hold with 4,890 hold buffers (+3.6% of cell area)::
+
+   final | 1 | 139 | 0 | 0 | 1 | +0.0% | 0.822 | 0.0 | 0.0 | 0 | u_unpacker.start_q[18]/D
+   final | 1 | 4890 | 0 | +3.6% | 10.009 | 0.000 | u_reader.g_entry[2].slot[4]/SI
+
+A timing session on the written database, without the flow's clock wire setting, reads setup met (WNS 0.0 ps) and hold at -10.9 ps at the fast corner on scan inputs (u_unpacker.word[36]/SI). The extracted parasitics of a routed tile will decide between the two.

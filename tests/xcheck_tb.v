@@ -238,8 +238,8 @@ module xcheck_tb;
         wait (register_done);
         if (unknown_cycles != 0)
             $display("XCHECK FAIL: unknown control output in %0d of %0d cycles checked", unknown_cycles, checked);
-        else if (id_value !== 32'h4d580410)
-            $display("XCHECK FAIL: ID read %h, expected 4d580410", id_value);
+        else if (id_value !== 32'h4d58040c)
+            $display("XCHECK FAIL: ID read %h, expected 4d58040c", id_value);
         else if (!job_result_seen)
             $display("XCHECK FAIL: no job result on the result port");
         else
