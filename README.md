@@ -2,13 +2,13 @@
 
 Lagos-MXU is one matrix cluster of a data-center inference accelerator, built for ASAP7 at 1.125 GHz with OpenROAD-flow-scripts. It multiplies INT8 activation vectors by INT8 weight matrices whose bit-planes are stored in the bi-directional sparse form, so that no weight column costs more than four lane cycles. The cluster `mxu_cluster` holds four hardened copies of the tile `mxu_tile` (12 lanes of 24-bit shift-accumulators each, two index buffers and two activation SRAMs) around a spine with the weight and activation staging SRAMs, a 256-bit NoC ingress, a 128-bit result egress, a register port on its own clock and memory BIST for all 22 macros.
 
-**Status: not signed off.** Both levels are synthesized at full size and placed on their designed floorplans. The tile has been through its clock tree. Neither level is routed, so every layout, timing, power and deck check of `signoff` is open and listed in `signoff/pending`.
+**Status: not signed off.** Both levels are synthesized at full size and placed on their designed floorplans. The tile has been through its clock tree and its global route, with no overflow and setup and hold met on global-route parasitics. Neither level is detail-routed, so every layout, timing, power and deck check of `signoff` is open and listed in `signoff/pending`.
 
 ![placed cluster](runs/mxu_cluster_placed.png)
 
 ## Targets and results
 
-Figures come from the RTL and flow of commit ff7832b, through the check or run record named in the last column. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack is an estimate.
+Figures come from the RTL and flow of commit ff7832b (unchanged in the RTL and flow since), through the check or run record named in the last column. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack is an estimate.
 
 | target | limit | measured | state | source |
 |---|---|---|---|---|
@@ -18,6 +18,7 @@ Figures come from the RTL and flow of commit ff7832b, through the check or run r
 | tile setup slack after the clock tree | 0 ps at sign-off | 0.0 ps setup, -10.9 ps hold at FF (placement parasitics) | open until routed | runs/tile_clock_tree.rst |
 | cluster placed setup slack at SS | -44 ps at placement | 0.0 ps (-60.5 ps before the repair after legalization) | met | runs/cluster_placement.rst |
 | setup and hold at 1.125 GHz, SS and FF, extracted | 0 ps | not measured | open | not routed |
+| tile global route (a working gate before detailed routing) | no overflow, timing nearly met | 0 overflow, setup +0.06 ps, hold +10 ps | reached | runs/tile_global_route.rst |
 | tile placed utilization | 53% | 52.5% | met | runs/tile_placement.rst |
 | channel between tiles | at most 12 um | 5.42 um | met | runs/cluster_placement.rst |
 | SLVT share | at most 35% of cells | 0% (the flow maps to LVT and RVT only) | met by construction, no script yet | flow/mxu_tile/config.mk |
