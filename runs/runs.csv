@@ -10,3 +10,4 @@ tile-cts-2,mxu_tile,clock tree (4_cts),0.0,0.0,-10.9 (fast; timing session witho
 cluster-place-2,mxu_cluster,placed (3_place),-60.5,-60.5,-1.6 (fast; before hold repair),no routability mode,not routed,not read,tile views from tile-cts-2; one NoC input after legalization
 cluster-place-3,mxu_cluster,placed (3_place),0.0,0.0,-1.6 (fast; before hold repair),no routability mode,not routed,not read,setup repair and legalization again after detailed placement (flow/detail_place_repair.tcl)
 tile-grt-1,mxu_tile,global route (5_1_grt),+0.06,0.0,+10.0 (flow's repair margin),0,not detail-routed,not read,RTL of b04a8eb; 381 mm of wire on M2 to M5; repair after global route
+tile-drt-1,mxu_tile,detailed route (stopped in iteration 2),not read,not read,not read,0 (global),12618 at 60% of iteration 2 (21106 after iteration 1),not read,stopped for want of time; M2 end-of-line and shorts dominate
