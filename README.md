@@ -32,7 +32,7 @@ Figures come from the RTL and flow of commit ff7832b (unchanged in the RTL and f
 
 Closed: the interface and specification, the reference model, the RTL of both levels at full size, the self-checking testbench with its twelve runs (including the virus workload, each reset alone in mid-traffic and the address wraps), mutants and coverage at both levels, the four-state reset check, the fill-latency probe, constraints for `func` and `shift` at both levels, the floorplans, grids and scan stitching of both levels, and placement within 5% of the period at both levels.
 
-Open, each with its row in `signoff/pending`: the cluster's clock tree, routing of both levels, GDS, final netlists and parasitics, sign-off timing at SS and FF, power and IR drop with the per-rail maps, DRC and LVS, gate-level simulation, equivalence, crossings on the final netlist, the scan shift simulation, flat timing across the hierarchy and the SLVT-share script. RTL freeze is not declared yet.
+Open, each with its row in `signoff/pending`: the cluster's clock tree, routing of both levels, GDS, final netlists and parasitics, sign-off timing at SS and FF, power and IR drop with the per-rail maps, DRC and LVS, gate-level simulation, equivalence, crossings on the final netlist, the scan shift simulation, flat timing across the hierarchy and the SLVT-share script. The tile's first detailed route was stopped in its second iteration at 12,618 violations, most on M2 (runs/tile_global_route.rst). RTL freeze is not declared yet.
 
 ## Use
 
