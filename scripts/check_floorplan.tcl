@@ -256,15 +256,31 @@ foreach inst [$block getInsts] {
     lappend plain_flops [$inst getName]
   }
 }
-# through port buffers, if any, to the next net
-proc past_buffer {net} {
+# the next scan flop, or the scan output port, behind a net and the buffers
+# that repair put on it
+proc next_in_chain {net depth} {
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop [$iterm getInst]]
     }
   }
-  return "NULL"
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port $bterm]
+    }
+  }
+  if {$depth > 0} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set found [next_in_chain [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
 }
 set chains 0
 foreach bterm [$block getBTerms] {
@@ -273,33 +289,17 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set length 0
-  set ended 0
-  while {$net ne "NULL" && $length <= $scan_flops} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [[[$iterm getInst] findITerm QN] getNet]
-        incr length
+  while {$length <= $scan_flops} {
+    lassign [next_in_chain $net 6] kind object
+    if {$kind eq "flop"} {
+      incr length
+      set net [[$object findITerm QN] getNet]
+    } else {
+      if {$kind eq "port" && $length > 0} {
+        incr chains
       }
-    }
-    if {$next eq "NULL" && $length > 0} {
-      foreach candidate [list $net [past_buffer $net]] {
-        if {$candidate ne "NULL"} {
-          foreach out [$candidate getBTerms] {
-            if {[string match scan_out* [$out getName]]} {
-              set ended 1
-            }
-          }
-        }
-      }
-    } elseif {$next eq "NULL" && $length == 0} {
-      set next [past_buffer $net]
-    }
-    if {$ended} {
-      incr chains
       break
     }
-    set net $next
   }
 }
 set floating 0
