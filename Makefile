@@ -2,6 +2,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/flow
 NUM_CORES := 8
+# detailed routing runs alone at the end of a level, on a fixed count so that it repeats
+ROUTE_CORES := 10
 PYTHON_EXE ?= python3
 
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line;
@@ -43,7 +45,7 @@ inputs.mxu_tile.floorplan := $(tile_config)@floorplan flow/mxu_tile/core_size.tc
 inputs.mxu_tile.place := $(tile_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl flow/detail_place_repair.tcl \
 	constraints/mxu_tile_shift.sdc
 inputs.mxu_tile.cts := $(tile_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl
-inputs.mxu_tile.route := $(tile_config)@routing
+inputs.mxu_tile.route := $(tile_config)@routing flow/global_route.tcl
 inputs.mxu_tile.final := $(tile_config)@finishing
 inputs.mxu_cluster.synth := $(CLUSTER_RTL) $(cluster_config)@design $(cluster_config)@corners $(cluster_config)@synthesis \
 	flow/mxu_cluster/flow.sdc constraints/mxu_cluster_func.sdc
@@ -51,8 +53,9 @@ inputs.mxu_cluster.floorplan := $(cluster_config)@floorplan flow/mxu_cluster/out
 	flow/noc_pin_order.txt flow/mxu_cluster/macros.tcl flow/mxu_cluster/pdn.tcl flow/scan_swap.tcl $(TILE_VIEWS)
 inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl flow/detail_place_repair.tcl \
 	constraints/mxu_cluster_shift.sdc
-inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl
-inputs.mxu_cluster.route := $(cluster_config)@routing
+inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl \
+	flow/mxu_cluster/pre_cts.tcl
+inputs.mxu_cluster.route := $(cluster_config)@routing flow/global_route.tcl
 inputs.mxu_cluster.final := $(cluster_config)@finishing
 
 $(BUILD)/hash/%.sha: FORCE
@@ -88,15 +91,20 @@ $(2)-cts: $(call results,$(1))/4_cts.odb
 $(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(BUILD)/hash/$(1).cts.sha
 	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" do-cts
 
+$(2)-global-route: $(call results,$(1))/5_1_grt.odb
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(BUILD)/hash/$(1).route.sha
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" do-5_1_grt
+
 $(2)-route: $(call results,$(1))/5_route.odb
-$(call results,$(1))/5_route.odb: $(call results,$(1))/4_cts.odb $(BUILD)/hash/$(1).route.sha
-	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" do-route
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" NUM_CORES=$(ROUTE_CORES) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(2)-final: $(call results,$(1))/6_final.odb
 $(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb $(BUILD)/hash/$(1).final.sha
 	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" do-finish do-gds
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-cts $(2)-route $(2)-final
+.PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-cts $(2)-global-route $(2)-route $(2)-final
 endef
 $(eval $(call level,mxu_tile,tile))
 $(eval $(call level,mxu_cluster,cluster))

@@ -27,8 +27,8 @@ signoff_check() {
 }
 
 function_lane() {
-    signoff_check function_cluster signoff/mxu_cluster.toml --only lock,design,bench,mutants
-    signoff_check function_tile signoff/mxu_tile.toml --only lock,design,bench,mutants
+    signoff_check function_cluster signoff/mxu_cluster.toml --only lock,design,bench,coverage,mutants
+    signoff_check function_tile signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants
 }
 
 tile_lane() {

@@ -66,8 +66,12 @@ export SCAN_PORT_EDGE = west
 export CHAINS_STITCHED = 1
 
 # clock tree
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export UPPER_ROUTING_LAYERS = M4 M5 M6 M7

@@ -1,0 +1,9 @@
+# routing capacity by layer
+# M2 carries most cell pins, and its end-of-line rules cost the detailed router
+# most of its repairs, so global routing leaves it half its tracks and moves
+# the rest of the demand up
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+foreach layer $::env(UPPER_ROUTING_LAYERS) {
+  set_global_routing_layer_adjustment $layer 0.15
+}

@@ -1,0 +1,46 @@
+source $::env(PROJECT_DIR)/flow/pre_cts.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# the tree starts at the centre of the spine, clear of the activation pair,
+# where the trunk from the port ends
+set bottom_row 0
+set top_row 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mxu_tile"} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set bottom_row [expr {max($bottom_row, [$box yMax])}]
+    } else {
+      set top_row [expr {min($top_row, [$box yMin])}]
+    }
+  }
+}
+set core [$block getCoreArea]
+set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set root_y [expr {($bottom_row + $top_row) / 2}]
+foreach name {u_staging.u_activation_high.u_macro u_staging.u_activation_low.u_macro} {
+  set box [[$block findInst $name] getBBox]
+  if {$root_x >= [$box xMin] && $root_x <= [$box xMax] && $root_y >= [$box yMin] && $root_y <= [$box yMax]} {
+    set root_y [expr {[$box yMax] + 2 * $dbu}]
+  }
+}
+
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_spine_root]
+set spine_net [odb::dbNet_create $block clk_spine]
+$spine_net setSigType CLOCK
+set sinks [$clock_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $spine_net
+}
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $spine_net
+$root setLocation [expr {int($root_x)}] [expr {int($root_y)}]
+$root setPlacementStatus PLACED
+detailed_placement
+set box [$root getBBox]
+puts [format "pre_cts: tree root at (%.2f %.2f), %d sinks" [expr {double([$box xMin]) / $dbu}] \
+  [expr {double([$box yMin]) / $dbu}] [llength $sinks]]
