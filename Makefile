@@ -17,6 +17,7 @@ results = $(BUILD)/results/asap7/$(1)/base
 
 TILE_RTL := $(filter-out rtl/mxu_cluster%,$(sort $(wildcard rtl/*.v)))
 CLUSTER_RTL := $(sort $(wildcard rtl/*.v))
+TILE_LATENCY := build/mxu_tile/views/mxu_tile_slow_latency.tcl
 TILE_VIEWS := build/mxu_tile/views/mxu_tile.lef build/mxu_tile/views/mxu_tile_slow.lib \
 	build/mxu_tile/views/mxu_tile_typ.lib build/mxu_tile/views/mxu_tile_fast.lib
 
@@ -50,13 +51,13 @@ inputs.mxu_tile.final := $(tile_config)@finishing
 inputs.mxu_cluster.synth := $(CLUSTER_RTL) $(cluster_config)@design $(cluster_config)@corners $(cluster_config)@synthesis \
 	flow/mxu_cluster/flow.sdc constraints/mxu_cluster_func.sdc
 inputs.mxu_cluster.floorplan := $(cluster_config)@floorplan flow/mxu_cluster/outline.tcl flow/mxu_cluster/pins.tcl \
-	flow/noc_pin_order.txt flow/mxu_cluster/macros.tcl flow/mxu_cluster/pdn.tcl flow/scan_swap.tcl $(TILE_VIEWS)
+	flow/noc_pin_order.txt flow/mxu_cluster/macros.tcl flow/mxu_cluster/pdn.tcl flow/scan_swap.tcl build/mxu_tile/views/mxu_tile.lef
 inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl flow/detail_place_repair.tcl \
 	constraints/mxu_cluster_shift.sdc
 inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl \
-	flow/mxu_cluster/pre_cts.tcl
+	flow/mxu_cluster/pre_cts.tcl flow/mxu_cluster/post_cts.tcl $(filter-out %.lef,$(TILE_VIEWS)) $(TILE_LATENCY)
 inputs.mxu_cluster.route := $(cluster_config)@routing flow/global_route.tcl
-inputs.mxu_cluster.final := $(cluster_config)@finishing
+inputs.mxu_cluster.final := $(cluster_config)@finishing flow/mxu_cluster/final_report.tcl
 
 $(BUILD)/hash/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -108,17 +109,20 @@ $(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb $(BUILD)/hash
 endef
 $(eval $(call level,mxu_tile,tile))
 $(eval $(call level,mxu_cluster,cluster))
-$(call results,mxu_cluster)/2_floorplan.odb: $(TILE_VIEWS)
+# placement reads the tile's shape, and the tree and every repair after it its
+# timing, so each stage waits for the view it reads and reruns when its content changes
+$(BUILD)/hash/mxu_cluster.floorplan.sha: | build/mxu_tile/views/mxu_tile.lef
+$(BUILD)/hash/mxu_cluster.cts.sha: | $(TILE_VIEWS) $(TILE_LATENCY)
 
-# the cluster reads the tile as a macro; until the tile is routed its views
-# come from the stage named by ABSTRACT_SOURCE, each corner in a session of its own.
-# A view of the placed tile carries its unbuffered clock net as 1.5 ns of clock
-# tree delay, so the first views come from the tile's clock tree
-ABSTRACT_SOURCE ?= 4_cts
+# the cluster reads the tile as a macro, from views of the routed tile written
+# each corner in a session of its own; ABSTRACT_SOURCE = 4_cts lets the top
+# start early, on a clock latency some 40 ps off the routed tile's
+ABSTRACT_SOURCE ?= 6_final
 build/mxu_tile/views/mxu_tile.lef: $(call results,mxu_tile)/$(ABSTRACT_SOURCE).odb flow/views.tcl
 	@mkdir -p $(@D)
 	$(call orfs,mxu_tile) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
 		VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lef VIEW_FILE=$(CURDIR)/$@
+$(TILE_LATENCY): build/mxu_tile/views/mxu_tile_slow.lib
 build/mxu_tile/views/mxu_tile_%.lib: $(call results,mxu_tile)/$(ABSTRACT_SOURCE).odb flow/views.tcl
 	@mkdir -p $(@D)
 	$(call orfs,mxu_tile) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \

@@ -16,6 +16,15 @@ proc clock_root {net} {
   }
 }
 
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # each SRAM onto the nearest leaf buffer of its own clock's tree
 foreach entry $::sram_clock_pins {
   lassign $entry name net_name
@@ -29,7 +38,11 @@ foreach entry $::sram_clock_pins {
     }
     set box [$leaf getBBox]
     set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
-    if {$distance < $best_distance && [clock_root [[$leaf findITerm Y] getNet]] eq $net_name} {
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set leaf_net [[$leaf findITerm Y] getNet]
+    if {[clock_root $leaf_net] eq $net_name && [drives_registers $leaf_net]} {
       set best $leaf
       set best_distance $distance
     }

@@ -21,3 +21,16 @@ if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name mxu_tile_$::env(CORNERS) $::env(VIEW_FILE)
+
+# mean clock arrival at the registers, which the top's tree allows for
+set count 0
+set sum 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match *DF* [get_property [$pin instance] ref_name]]} {
+    incr count
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+}
+set file [open [file rootname $::env(VIEW_FILE)]_latency.tcl w]
+puts $file [format "set tile_latency(%s) %.1f" $::env(CORNERS) [expr {$sum / $count}]]
+close $file

@@ -103,13 +103,17 @@ module mxu_cluster_egress (
   // tile number goes into the head flit
   wire [127:0] flit = sending ? selected : {selected[127:6], choice_index, selected[3:0]};
 
-  mxu_cluster_gated_register #(.WIDTH(128)) u_out (
-    .clk(clk),
-    .scan_en(scan_en),
-    .load(advance),
-    .d(flit),
-    .q(res_out_data)
-  );
+  // the output register loads on res_out_ready, which arrives late from the
+  // port, so it takes an enable rather than a clock gate whose early clock
+  // would cut the port's budget short
+  reg [127:0] out_data;
+
+  always @(posedge clk) begin
+    if (advance)
+      out_data <= flit;
+  end
+
+  assign res_out_data = out_data;
 
   assign res_out_valid = out_valid & rst_n;
   assign idle = ~out_valid & ~sending & &queue_empty;

@@ -69,9 +69,12 @@ export CHAINS_STITCHED = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export UPPER_ROUTING_LAYERS = M4 M5 M6 M7
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl

@@ -28,6 +28,18 @@ foreach name {u_staging.u_activation_high.u_macro u_staging.u_activation_low.u_m
   }
 }
 
+# the tiles' clock pins get a branch of their own after the tree, so that
+# each tile's registers see the clock with the top's, and leave the net now
+set ::tile_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "mxu_tile"} {
+    lappend ::tile_clock_pins [[$iterm getInst] getName]
+  }
+}
+foreach name $::tile_clock_pins {
+  [[$block findInst $name] findITerm clk] disconnect
+}
+
 set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_spine_root]
 set spine_net [odb::dbNet_create $block clk_spine]
 $spine_net setSigType CLOCK
