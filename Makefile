@@ -128,17 +128,33 @@ build/mxu_tile/views/mxu_tile_%.lib: $(call results,mxu_tile)/$(ABSTRACT_SOURCE)
 	$(call orfs,mxu_tile) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lib VIEW_FILE=$(CURDIR)/$@
 
-# hand-off views under the names that signoff/ reads
-handoff: views
-	@for level in mxu_tile mxu_cluster; do \
-		mkdir -p build/$$level; \
-		cp $(BUILD)/results/asap7/$$level/base/1_2_yosys.v build/$$level/synth.v; \
-		cp $(BUILD)/results/asap7/$$level/base/6_final.odb build/$$level/final.odb; \
-		cp $(BUILD)/results/asap7/$$level/base/6_final.gds build/$$level/final.gds; \
-		cp $(BUILD)/results/asap7/$$level/base/6_final.v build/$$level/final.v; \
-		cp $(BUILD)/results/asap7/$$level/base/6_final.spef build/$$level/final.spef; \
-		cp $(BUILD)/results/asap7/$$level/base/6_final.sdc build/$$level/final.sdc; \
-	done
+# hand-off: the final layout, netlists, parasitics and SDC under the names that
+# signoff/ reads, and the views that a level above reads (the cluster's are
+# written the same way as the tile's, from its final database)
+define handoff
+$(2)-handoff: $(call results,$(1))/6_final.odb build/$(1)/views/$(1).lef \
+		build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_typ.lib build/$(1)/views/$(1)_fast.lib
+	mkdir -p build/$(1)
+	cp $(call results,$(1))/1_2_yosys.v build/$(1)/synth.v
+	cp $(call results,$(1))/6_final.odb build/$(1)/final.odb
+	cp $(call results,$(1))/6_final.gds build/$(1)/final.gds
+	cp $(call results,$(1))/6_final.v build/$(1)/final.v
+	cp $(call results,$(1))/6_final.spef build/$(1)/final.spef
+	cp $(call results,$(1))/6_final.sdc build/$(1)/final.sdc
+.PHONY: $(2)-handoff
+endef
+$(eval $(call handoff,mxu_tile,tile))
+$(eval $(call handoff,mxu_cluster,cluster))
+handoff: tile-handoff cluster-handoff
+
+build/mxu_cluster/views/mxu_cluster.lef: $(call results,mxu_cluster)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call orfs,mxu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
+		VIEW_SOURCE=6_final VIEW_KIND=lef VIEW_FILE=$(CURDIR)/$@
+build/mxu_cluster/views/mxu_cluster_%.lib: $(call results,mxu_cluster)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call orfs,mxu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+		CORNERS=$* VIEW_SOURCE=6_final VIEW_KIND=lib VIEW_FILE=$(CURDIR)/$@
 
 # picture of the placed tile for the run records
 runs/mxu_tile_placed.png: $(call results,mxu_tile)/3_place.odb flow/picture.tcl flow/picture.py
@@ -186,6 +202,5 @@ ci:
 
 # every level to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff
-signoff: final handoff check-rtl
-	signoff run signoff/mxu_tile.toml
-	signoff run signoff/mxu_cluster.toml
+signoff: handoff
+	scripts/signoff.sh

@@ -1,4 +1,4 @@
-# abstract of the tile for the cluster: LEF, or one corner's Liberty in a
+# abstract of a level for the one above: LEF, or one corner's Liberty in a
 # session that loads only that corner
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VIEW_SOURCE).odb $::env(VIEW_SOURCE).sdc
@@ -20,7 +20,7 @@ if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
 # the model would count the port drivers into every arc, the clock's too
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name mxu_tile_$::env(CORNERS) $::env(VIEW_FILE)
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(VIEW_FILE)
 
 # mean clock arrival at the registers, which the top's tree allows for
 set count 0

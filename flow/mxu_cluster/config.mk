@@ -78,3 +78,6 @@ export UPPER_ROUTING_LAYERS = M4 M5 M6 M7
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
+
+# views
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/mxu_tile_typ.lib

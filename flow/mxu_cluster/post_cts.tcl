@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set delay_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 source $::env(TILE_VIEWS)/mxu_tile_slow_latency.tcl
 
 proc place_at {inst x y} {
@@ -35,9 +34,9 @@ foreach name $::tile_clock_pins {
 }
 detailed_placement
 
-# the tiles' registers run $tile_latency(slow) ps behind their clock pins, so
-# the register tree is delayed until its mean arrival is that far behind the
-# tiles' pins; the delay cells sit between the spine root and the tree
+# the tiles' registers run $tile_latency(slow) ps behind their clock pins; a
+# short chain of buffers after the spine root or after the tile root brings
+# the tiles' registers to the top's mean arrival, within 15 ps
 proc register_mean {} {
   set count 0
   set sum 0.0
@@ -59,30 +58,39 @@ proc tile_pin_mean {} {
   }
   return [expr {$sum / [llength $::tile_clock_pins]}]
 }
+proc delay_after {driver name} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set output [$driver findITerm Y]
+  set loads [$output getNet]
+  set net [clock_net_of ${name}_in]
+  $output disconnect
+  $output connect $net
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $loads
+  set box [$driver getBBox]
+  place_at $cell [$box xMin] [expr {[$box yMin] - 0.27 * [$block getDbUnitsPerMicron]}]
+  detailed_placement
+}
 
-set tree_net [[$spine_root findITerm Y] getNet]
 set delays 0
 while {1} {
   estimate_parasitics -placement
   set error [expr {[register_mean] - [tile_pin_mean] - $tile_latency(slow)}]
   puts [format "post_cts: %d delay cells, registers %.1f ps, tile pins %.1f ps, tile registers %+.1f ps from the top's" \
     $delays [register_mean] [tile_pin_mean] [expr {-$error}]]
-  if {$error > -15 || $delays >= 16} {
+  if {abs($error) <= 15 || $delays >= 16} {
     break
   }
-  set cell [odb::dbInst_create $block $delay_cell clk_spine_delay_$delays]
-  set input_net [clock_net_of clk_spine_delayed_$delays]
-  [$spine_root findITerm Y] disconnect
-  [$spine_root findITerm Y] connect $input_net
-  [$cell findITerm A] connect $input_net
-  [$cell findITerm Y] connect $tree_net
-  set tree_net $input_net
-  place_at $cell [expr {[$root_box xMin] + ($delays + 1) * 0.5 * $dbu}] [$root_box yMin]
-  detailed_placement
+  if {$error < 0} {
+    delay_after $spine_root clk_spine_delay_$delays
+  } else {
+    delay_after $tile_root clk_tile_delay_$delays
+  }
   incr delays
 }
-if {$error > 15} {
-  puts "post_cts: tile registers lead the top's by [format %.1f $error] ps"
+if {abs($error) > 15} {
+  error "post_cts: the tiles' registers stay [format %+.1f [expr {-$error}]] ps from the top's"
 }
 
 source $::env(PROJECT_DIR)/flow/post_cts.tcl

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# the sign-off command on both levels, then the project's own checks on the
+# final databases; one line a check and a closing tally
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/checks
+mkdir -p "$out"
+rm -f "$out"/*.verdict
+names=()
+
+check() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    names+=("$name")
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "PASS $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
+    else
+        echo "FAIL $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
+    fi
+}
+
+openroad_check() {
+    local name=$1 variable=$2 odb=$3 script=$4
+    check "$name" env "$variable=$odb" openroad -no_init -exit "$script"
+}
+
+# sign-off, the tile first since the cluster reads its power and its verdict
+check signoff_tile signoff run signoff/mxu_tile.toml
+check signoff_cluster signoff run signoff/mxu_cluster.toml
+
+# own checks
+check reset_xcheck scripts/xcheck.sh
+check fill_latency scripts/fill_latency.sh
+check scan_shift scripts/scan_shift.sh build/mxu_tile/final.v build/mxu_cluster/final.v
+check flat_timing scripts/flat_timing.sh
+check slvt_share scripts/slvt_share.py build/mxu_tile/final.v build/mxu_cluster/final.v
+check utilization_tile_placed env UTIL_STAGE=placed UTIL_ODB=build/flow/results/asap7/mxu_tile/base/3_place.odb \
+    openroad -no_init -exit scripts/utilization.tcl
+openroad_check utilization_tile_final UTIL_ODB build/mxu_tile/final.odb scripts/utilization.tcl
+openroad_check utilization_cluster_final UTIL_ODB build/mxu_cluster/final.odb scripts/utilization.tcl
+openroad_check channel_width CHANNEL_ODB build/mxu_cluster/final.odb scripts/channel_width.tcl
+openroad_check pins_tile PIN_ODB build/mxu_tile/final.odb scripts/pin_check.tcl
+openroad_check pins_cluster PIN_ODB build/mxu_cluster/final.odb scripts/pin_check.tcl
+check ir_maps scripts/ir_maps.sh
+
+passed=$(cat "$out"/*.verdict | grep -c '^PASS')
+failed=$(cat "$out"/*.verdict | grep -c '^FAIL')
+echo "signoff: $passed passed, $failed failed; logs in $out"
+[ "$failed" -eq 0 ] && [ "$passed" -eq "${#names[@]}" ]
