@@ -31,7 +31,7 @@ cts: tile-cts cluster-cts
 route: tile-route cluster-route
 final: tile-final cluster-final
 views: $(TILE_VIEWS)
-picture: runs/mxu_tile_placed.png runs/mxu_cluster_placed.png
+picture: runs/mxu_tile_placed.png runs/mxu_cluster_placed.png runs/mxu_tile_routed.png runs/mxu_cluster_routed.png
 ci-flow: tile-global-place
 	$(MAKE) --no-print-directory check-tile CHECK_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory tile-placed-view
@@ -165,6 +165,11 @@ runs/mxu_tile_placed.png: $(call results,mxu_tile)/3_place.odb flow/picture.tcl 
 runs/mxu_cluster_placed.png: $(call results,mxu_cluster)/3_place.odb flow/picture.tcl flow/picture.py
 	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/mxu_cluster_placed.boxes openroad -no_init -exit flow/picture.tcl
 	PICTURE_BOXES=$(BUILD)/mxu_cluster_placed.boxes PICTURE_FILE=$@ $(PYTHON_EXE) flow/picture.py
+
+# pictures of the routed levels, from their GDS
+runs/%_routed.png: $(BUILD)/results/asap7/%/base/6_final.gds flow/gds_picture.py
+	PICTURE_GDS=$< PICTURE_LAYERS=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PICTURE_FILE=$@ \
+		$(PYTHON_EXE) flow/gds_picture.py
 
 # floorplan and scan targets on the placed database
 .PHONY: check-tile check-cluster

@@ -39,7 +39,15 @@ module mxu_cluster_bist (
 
   // tile done flags still show the previous run for a few cycles after the start
   wire settled = (count == 3'd7);
-  wire finish = (state == STATE_RUN) & settled & engine_done & (&tile_bist_done);
+
+  // the tiles' done flags are registered here, since they arrive late in the
+  // cycle and feed the enable of the result register's clock gate
+  reg [3:0] tile_done;
+
+  always @(posedge clk)
+    tile_done <= tile_bist_done;
+
+  wire finish = (state == STATE_RUN) & settled & engine_done & (&tile_done);
   wire begin_run = (state == STATE_IDLE) & start_request;
 
   always @(posedge clk) begin

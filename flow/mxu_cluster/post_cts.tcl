@@ -93,4 +93,39 @@ if {abs($error) > 15} {
   error "post_cts: the tiles' registers stay [format %+.1f [expr {-$error}]] ps from the top's"
 }
 
+# staging SRAMs: each gets a buffer of its own beside its clock pin, fed from
+# the input of the nearest register leaf, so that the wire from a leaf across
+# the spine does not make it trail the registers
+foreach entry $::sram_clock_pins {
+  set name [lindex $entry 0]
+  set iterm [[$block findInst $name] findITerm clk]
+  set pin [$iterm getBBox]
+  set best ""
+  set best_distance 1e12
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_*_regs [$leaf getName]]} {
+      continue
+    }
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no register leaf for $name"
+  }
+  set sram_buffer [odb::dbInst_create $block $buffer clk_sram_[string map {. _ [ _ ] _} $name]]
+  set sram_net [clock_net_of clk_[string map {. _ [ _ ] _} $name]]
+  [$sram_buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$sram_buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  place_at $sram_buffer [$pin xMin] [$pin yMin]
+  puts [format "post_cts: %s clocked beside its pin from the input of %s, %.1f um away" $name [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+set ::sram_clock_pins {}
+detailed_placement
+
 source $::env(PROJECT_DIR)/flow/post_cts.tcl
