@@ -56,7 +56,7 @@ inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl fl
 	constraints/mxu_cluster_shift.sdc
 inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl \
 	flow/mxu_cluster/pre_cts.tcl flow/mxu_cluster/post_cts.tcl $(filter-out %.lef,$(TILE_VIEWS)) $(TILE_LATENCY)
-inputs.mxu_cluster.route := $(cluster_config)@routing flow/global_route.tcl
+inputs.mxu_cluster.route := $(cluster_config)@routing flow/global_route.tcl flow/mxu_cluster/global_route.tcl
 inputs.mxu_cluster.final := $(cluster_config)@finishing flow/mxu_cluster/final_report.tcl
 
 $(BUILD)/hash/%.sha: FORCE
@@ -128,30 +128,32 @@ build/mxu_tile/views/mxu_tile_%.lib: $(call results,mxu_tile)/$(ABSTRACT_SOURCE)
 	$(call orfs,mxu_tile) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lib VIEW_FILE=$(CURDIR)/$@
 
+final_results = $(call results,$(1))
+
 # hand-off: the final layout, netlists, parasitics and SDC under the names that
 # signoff/ reads, and the views that a level above reads (the cluster's are
 # written the same way as the tile's, from its final database)
 define handoff
-$(2)-handoff: $(call results,$(1))/6_final.odb build/$(1)/views/$(1).lef \
+$(2)-handoff: $(call final_results,$(1))/6_final.odb build/$(1)/views/$(1).lef \
 		build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_typ.lib build/$(1)/views/$(1)_fast.lib
 	mkdir -p build/$(1)
 	cp $(call results,$(1))/1_2_yosys.v build/$(1)/synth.v
-	cp $(call results,$(1))/6_final.odb build/$(1)/final.odb
-	cp $(call results,$(1))/6_final.gds build/$(1)/final.gds
-	cp $(call results,$(1))/6_final.v build/$(1)/final.v
-	cp $(call results,$(1))/6_final.spef build/$(1)/final.spef
-	cp $(call results,$(1))/6_final.sdc build/$(1)/final.sdc
+	cp $(call final_results,$(1))/6_final.odb build/$(1)/final.odb
+	cp $(call final_results,$(1))/6_final.gds build/$(1)/final.gds
+	cp $(call final_results,$(1))/6_final.v build/$(1)/final.v
+	cp $(call final_results,$(1))/6_final.spef build/$(1)/final.spef
+	cp $(call final_results,$(1))/6_final.sdc build/$(1)/final.sdc
 .PHONY: $(2)-handoff
 endef
 $(eval $(call handoff,mxu_tile,tile))
 $(eval $(call handoff,mxu_cluster,cluster))
 handoff: tile-handoff cluster-handoff
 
-build/mxu_cluster/views/mxu_cluster.lef: $(call results,mxu_cluster)/6_final.odb flow/views.tcl
+build/mxu_cluster/views/mxu_cluster.lef: $(call final_results,mxu_cluster)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
 	$(call orfs,mxu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
 		VIEW_SOURCE=6_final VIEW_KIND=lef VIEW_FILE=$(CURDIR)/$@
-build/mxu_cluster/views/mxu_cluster_%.lib: $(call results,mxu_cluster)/6_final.odb flow/views.tcl
+build/mxu_cluster/views/mxu_cluster_%.lib: $(call final_results,mxu_cluster)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
 	$(call orfs,mxu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEW_SOURCE=6_final VIEW_KIND=lib VIEW_FILE=$(CURDIR)/$@

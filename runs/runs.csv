@@ -11,3 +11,6 @@ cluster-place-2,mxu_cluster,placed (3_place),-60.5,-60.5,-1.6 (fast; before hold
 cluster-place-3,mxu_cluster,placed (3_place),0.0,0.0,-1.6 (fast; before hold repair),no routability mode,not routed,not read,setup repair and legalization again after detailed placement (flow/detail_place_repair.tcl)
 tile-grt-1,mxu_tile,global route (5_1_grt),+0.06,0.0,+10.0 (flow's repair margin),0,not detail-routed,not read,RTL of b04a8eb; 381 mm of wire on M2 to M5; repair after global route
 tile-drt-1,mxu_tile,detailed route (stopped in iteration 2),not read,not read,not read,0 (global),12618 at 60% of iteration 2 (21106 after iteration 1),not read,stopped for want of time; M2 end-of-line and shorts dominate
+tile-cts-3,mxu_tile,clock tree (4_cts),+0.23,0.0,+10.0 (flow's repair margin),placer congestion 1.17,not routed,not read,RTL of b04a8eb; SRAM clock pins on register leaves; 2900 hold buffers (4890 before)
+tile-grt-2,mxu_tile,global route (5_1_grt),+0.22,0.0,+10.0 (flow's repair margin),0 (M2 at half capacity),not detail-routed,not read,demand on M2 118k (158k in tile-grt-1); 132 hold buffers more
+tile-drt-2,mxu_tile,detailed route (5_route) and final (6_final),-13.4 (flow's final report),-63.1,+3.3 (flow's final report),0,0 after iteration 8 of the router,not read,1 h 33 min on 10 threads; 309 mm of wire; 502447 vias

@@ -73,8 +73,12 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export UPPER_ROUTING_LAYERS = M4 M5 M6 M7
+# the tile lost 13.6 ps of setup and two pins went 3% over the slew limit
+# between global and detailed route, so the repair after global route keeps margins
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 10
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl

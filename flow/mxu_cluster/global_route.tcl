@@ -1,0 +1,25 @@
+source $::env(PROJECT_DIR)/flow/global_route.tcl
+
+# the scan outputs were stitched after the ports were buffered, so each
+# gets its buffer here, beside its pin
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {max([$box xMin], [$core xMin]) / double($dbu) + 1.0}]
+  set y [expr {[$box yMin] / double($dbu)}]
+  insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell BUFx4f_ASAP7_75t_R \
+    -location [list $x $y] -buffer_name scan_out_buffer_$count -net_name scan_out_net_$count
+  incr count
+}
+puts "global_route: $count scan outputs buffered"
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

@@ -1,0 +1,60 @@
+Tile route
+==========
+
+The 12-lane tile (RTL of commit b04a8eb, unchanged since) was taken from placement through a rebuilt clock tree, global route and detailed route to its final database and GDS.
+
+Clock tree
+----------
+
+The first tree hung the four SRAMs on a macro branch of their own, which the tree builder delayed with 42 buffers to meet the registers, and the flow's hold repair then needed 4,890 buffers. The SRAM clock pins now leave the clock net before the tree is built and join the nearest register leaf after it (flow/pre_cts.tcl, flow/post_cts.tcl), and the hold repair may use the kit's delay cells (HB*), which the platform's list of unused cells otherwise bars::
+
+   post_cts: u_activation0.u_macro clocked from clkbuf_leaf_3_clk_regs, 4.6 um away
+   post_cts: u_index1.u_macro clocked from clkbuf_leaf_73_clk_regs, 20.9 um away
+   final | 1 | 2900 | 0 | +3.0% | 10.007 | 0.000 | u_fill.response_data_q[18]/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS, placement parasitics)
+     - first tree
+     - rebuilt tree
+   * - delay buffers from the tree builder
+     - 42
+     - 27
+   * - hold buffers from the flow's repair
+     - 4,890
+     - 2,900
+   * - mean register clock arrival
+     - 310.6 ps
+     - 296.8 ps
+   * - register arrival spread
+     - 265 to 340 ps
+     - 252 to 335 ps
+   * - SRAM clock arrival
+     - on the macro branch
+     - 304 to 337 ps
+
+Note that the tree was built with an earlier copy of flow/post_cts.tcl, which chose each SRAM's leaf without checking that the leaf drives registers. Every leaf it chose drives registers, so the present script gives the same result.
+
+Global route
+------------
+
+The global router now keeps half of M2's tracks, 0.35 of M3's and 0.15 of M4 and M5 (flow/global_route.tcl), because M2 carried most of the first detailed route's end-of-line and short markers. Demand moved from M2 to M4 and M5, with no overflow::
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        260297   118121     45.38%    0
+   M3        445768   166721     37.40%    0
+   M4        459248   181975     39.62%    0
+   M5        439646    63667     14.48%    0
+
+The repair after global route ended at +0.22 ps of setup and +10.0 ps of hold with 132 more hold buffers.
+
+Detailed route
+--------------
+
+On ten threads the router reached no violation in its ninth iteration, after 1 h 33 min::
+
+   iteration   0      1     2     3    4   5   6   7   8
+   violations  18278  3923  3280  288  26  6   4   4   0
+
+The first iteration took 19 min 41 s (32 min 48 s in the first attempt, on six threads, with 21,106 violations). The routed tile has 309 mm of wire and 502,447 vias on M2 to M5. The four violations that stood longest were shorts and spacing faults on M2 to M4 near the tile's vertical centre line (x = 100 um), next to the clock nets of the lane queues, and the router's stubborn-tiles iteration removed them.
