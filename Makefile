@@ -56,7 +56,7 @@ inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl fl
 	constraints/mxu_cluster_shift.sdc
 inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl \
 	flow/mxu_cluster/pre_cts.tcl flow/mxu_cluster/post_cts.tcl $(filter-out %.lef,$(TILE_VIEWS)) $(TILE_LATENCY)
-inputs.mxu_cluster.route := $(cluster_config)@routing flow/global_route.tcl flow/mxu_cluster/global_route.tcl
+inputs.mxu_cluster.route := $(cluster_config)@routing flow/mxu_cluster/global_route.tcl
 inputs.mxu_cluster.final := $(cluster_config)@finishing flow/mxu_cluster/final_report.tcl
 
 $(BUILD)/hash/%.sha: FORCE
@@ -118,17 +118,33 @@ $(BUILD)/hash/mxu_cluster.cts.sha: | $(TILE_VIEWS) $(TILE_LATENCY)
 # each corner in a session of its own; ABSTRACT_SOURCE = 4_cts lets the top
 # start early, on a clock latency some 40 ps off the routed tile's
 ABSTRACT_SOURCE ?= 6_final
-build/mxu_tile/views/mxu_tile.lef: $(call results,mxu_tile)/$(ABSTRACT_SOURCE).odb flow/views.tcl
+VIEW_VARIANT := $(if $(filter 6_final,$(ABSTRACT_SOURCE)),eco,base)
+build/mxu_tile/views/mxu_tile.lef: $(BUILD)/results/asap7/mxu_tile/$(VIEW_VARIANT)/$(ABSTRACT_SOURCE).odb flow/views.tcl
 	@mkdir -p $(@D)
-	$(call orfs,mxu_tile) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
+	$(call orfs,mxu_tile) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
 		VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lef VIEW_FILE=$(CURDIR)/$@
 $(TILE_LATENCY): build/mxu_tile/views/mxu_tile_slow.lib
-build/mxu_tile/views/mxu_tile_%.lib: $(call results,mxu_tile)/$(ABSTRACT_SOURCE).odb flow/views.tcl
+build/mxu_tile/views/mxu_tile_%.lib: $(BUILD)/results/asap7/mxu_tile/$(VIEW_VARIANT)/$(ABSTRACT_SOURCE).odb flow/views.tcl
 	@mkdir -p $(@D)
-	$(call orfs,mxu_tile) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	$(call orfs,mxu_tile) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lib VIEW_FILE=$(CURDIR)/$@
 
-final_results = $(call results,$(1))
+# threshold-swap ECO on the routed level, written as the density-fill result
+# of the eco variant, whose final report and GDS the flow then writes;
+# hand-off and views come from there
+ECO_SETUP_MARGIN ?= 5
+final_results = $(BUILD)/results/asap7/$(1)/eco
+define eco
+$(2)-eco: $(call final_results,$(1))/6_final.odb
+$(call final_results,$(1))/6_final.odb: $(call results,$(1))/6_final.odb flow/eco.tcl
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=eco ECO_RESULTS=$(call final_results,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	cp $(call final_results,$(1))/6_1_fill.sdc $(call final_results,$(1))/6_final.sdc
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
+.PHONY: $(2)-eco
+endef
+$(eval $(call eco,mxu_tile,tile))
+$(eval $(call eco,mxu_cluster,cluster))
 
 # hand-off: the final layout, netlists, parasitics and SDC under the names that
 # signoff/ reads, and the views that a level above reads (the cluster's are
@@ -151,11 +167,11 @@ handoff: tile-handoff cluster-handoff
 
 build/mxu_cluster/views/mxu_cluster.lef: $(call final_results,mxu_cluster)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
-	$(call orfs,mxu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
+	$(call orfs,mxu_cluster) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
 		VIEW_SOURCE=6_final VIEW_KIND=lef VIEW_FILE=$(CURDIR)/$@
 build/mxu_cluster/views/mxu_cluster_%.lib: $(call final_results,mxu_cluster)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
-	$(call orfs,mxu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	$(call orfs,mxu_cluster) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEW_SOURCE=6_final VIEW_KIND=lib VIEW_FILE=$(CURDIR)/$@
 
 # picture of the placed tile for the run records
@@ -169,7 +185,7 @@ runs/mxu_cluster_placed.png: $(call results,mxu_cluster)/3_place.odb flow/pictur
 	PICTURE_BOXES=$(BUILD)/mxu_cluster_placed.boxes PICTURE_FILE=$@ $(PYTHON_EXE) flow/picture.py
 
 # pictures of the routed levels, from their GDS
-runs/%_routed.png: $(BUILD)/results/asap7/%/base/6_final.gds flow/gds_picture.py
+runs/%_routed.png: $(BUILD)/results/asap7/%/eco/6_final.gds flow/gds_picture.py
 	PICTURE_GDS=$< PICTURE_LAYERS=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PICTURE_FILE=$@ \
 		$(PYTHON_EXE) flow/gds_picture.py
 

@@ -1,4 +1,5 @@
-source $::env(PROJECT_DIR)/flow/global_route.tcl
+# the tile's cut in M2 and M3 capacity left the cluster 1,211 overflows, at
+# most two on an edge, so the cluster keeps the platform's even adjustment
 
 # the scan outputs were stitched after the ports were buffered, so each
 # gets its buffer here, beside its pin
@@ -17,7 +18,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {max([$box xMin], [$core xMin]) / double($dbu) + 1.0}]
   set y [expr {[$box yMin] / double($dbu)}]
-  insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell BUFx4f_ASAP7_75t_R \
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx4f_ASAP7_75t_R \
     -location [list $x $y] -buffer_name scan_out_buffer_$count -net_name scan_out_net_$count
   incr count
 }

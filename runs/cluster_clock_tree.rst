@@ -1,0 +1,34 @@
+Cluster clock tree
+==================
+
+The cluster (RTL of commit 7b45d06) was placed on the routed tile's views and given its tree by its own hooks: flow/mxu_cluster/pre_cts.tcl and flow/mxu_cluster/post_cts.tcl around the stock tree builder.
+
+Structure
+---------
+
+The clock port's trunk ends at a root buffer at the centre of the spine (202.0, 172.0 um), clear of the activation SRAM pair. The tree builder builds the register tree from there. The four tiles' clock pins and the six staging SRAMs' clock pins are held off the net while it does so.
+
+After the tree, a branch from the end of the trunk drives the four tile pins, one buffer a tile halfway to its pin. Each tile's registers run 291.8 ps behind its pin at SS (the mean register arrival that the tile's view step writes), so the tile pins must be reached that much ahead of the top's registers. A loop times the mean arrival at the top's registers against that at the tile pins plus the tile's latency, and puts a BUFx4f after the spine root or after the tile root until the two are within 15 ps::
+
+   post_cts: 0 delay cells, registers 693.5 ps, tile pins 314.3 ps, tile registers -87.4 ps from the top's
+   post_cts: 1 delay cells, registers 693.5 ps, tile pins 373.7 ps, tile registers -28.0 ps from the top's
+   post_cts: 2 delay cells, registers 693.5 ps, tile pins 391.3 ps, tile registers -10.4 ps from the top's
+
+Each staging SRAM is clocked by a buffer of its own beside its clock pin, fed from the input of the nearest register leaf. The first try hung them on the leaf itself, up to 72 um away, and the write data of the west banks then missed hold by 40 ps.
+
+First tries
+-----------
+
+With the tiles as sinks of the stock tree, the builder put 179 delay buffers in one chain to balance them against the registers. With the tiles held off but a delay cell of the HB4 kind, one cell added 162 ps of delay with a 212 ps slew. Both were dropped.
+
+The tree builder treats the 51 clock gates as macros, builds them a branch of their own and delays the register branch to meet the gated branches (a chain of 15 BUFx12f before the register root). A clock gate therefore sees its clock some 400 ps before the registers that launch its enable. Two enables missed setup for that reason and were changed in the RTL: the egress output register now loads through an enable (it took res_out_ready from the port), and the BIST result register's gate takes the tiles' done flags through a register.
+
+Timing after the tree
+---------------------
+
+The flow's repair after the tree left one endpoint at -1.4 ps of setup (u_egress.g_queue[0].u_queue.read_pointer) and hold at -25.4 ps on u_egress.out_data[99], where the repair stopped (RSZ-0064) after 101 hold buffers::
+
+   final | 4 | 106 | 3 | 0 | 4 | +0.0% | -1.390 | -1.4 | -1.4 | 1 | u_egress.g_queue[0].u_queue.read_pointer[2]/D
+   final | 111 | 101 | 0 | +0.4% | -25.361 | -25.361 | u_egress.out_data[99]/D
+
+The top's register tree is long: 693.5 ps at SS from the clock port, of which about 215 ps is the trunk from the west edge to the spine and about 260 ps the builder's balancing chain. The tiles' views come from the tile's final database before its ECO (runs/tile_route.rst).
