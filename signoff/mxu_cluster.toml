@@ -65,3 +65,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# bump sites at 50 um in a checkerboard, one point on the M9 straps under each,
+# as scripts/ir_maps.sh writes them from the cluster's database
+[power]
+sources.VDD = [["M9", 25.760, 25.760], ["M9", 125.760, 25.760], ["M9", 225.760, 25.760], ["M9", 325.760, 25.760], ["M9", 75.760, 75.760], ["M9", 175.760, 75.760], ["M9", 275.760, 75.760], ["M9", 375.760, 75.760], ["M9", 25.760, 125.760], ["M9", 125.760, 125.760], ["M9", 225.760, 125.760], ["M9", 325.760, 125.760], ["M9", 75.760, 175.760], ["M9", 175.760, 175.760], ["M9", 275.760, 175.760], ["M9", 375.760, 175.760], ["M9", 25.760, 225.760], ["M9", 125.760, 225.760], ["M9", 225.760, 225.760], ["M9", 325.760, 225.760], ["M9", 75.760, 275.760], ["M9", 175.760, 275.760], ["M9", 275.760, 275.760], ["M9", 375.760, 275.760]]
+sources.VSS = [["M9", 72.160, 22.160], ["M9", 172.160, 22.160], ["M9", 272.160, 22.160], ["M9", 372.160, 22.160], ["M9", 22.160, 72.160], ["M9", 122.160, 72.160], ["M9", 222.160, 72.160], ["M9", 322.160, 72.160], ["M9", 72.160, 122.160], ["M9", 172.160, 122.160], ["M9", 272.160, 122.160], ["M9", 372.160, 122.160], ["M9", 22.160, 172.160], ["M9", 122.160, 172.160], ["M9", 222.160, 172.160], ["M9", 322.160, 172.160], ["M9", 72.160, 222.160], ["M9", 172.160, 222.160], ["M9", 272.160, 222.160], ["M9", 372.160, 222.160], ["M9", 22.160, 272.160], ["M9", 122.160, 272.160], ["M9", 222.160, 272.160], ["M9", 322.160, 272.160]]
