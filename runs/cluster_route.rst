@@ -24,4 +24,6 @@ The overflow report of the first attempt puts every one of the 1,210 congested g
 
 Both the horizontal (743) and the vertical (415) entries report a capacity of zero. Over a tile the abstract blocks M1 to M6 (its M6 straps are its supply pins), so only M7 runs there, and it runs vertically. A zero vertical capacity therefore means that M7 itself is taken in those gcells. The north pins are placed off the M7 strap pairs with 0.2 um of clearance (flow/mxu_cluster/pins.tcl), and freeing M7 from the router's adjustment did not remove the overflow. The congested gcells do not lie beside the M7 straps either (noc_in_data[94] above, at x = 10.3 um, is 4 um from the nearest pair). The cause is not yet found. The next thing to read is the router's M7 capacity per gcell over the top-row tiles, in a session that loads the placed database and dumps the grid's resources.
 
-A further attempt that lets the router keep its congestion and goes on to detailed routing was started as an experiment outside the committed flow (GLOBAL_ROUTE_ARGS with -allow_congestion on the command line). Its outcome is recorded only if it ends before this record is committed.
+A further attempt that lets the router keep its congestion and go on (GLOBAL_ROUTE_ARGS with -allow_congestion and five extra iterations, on the command line, outside the committed flow) ended its global route with 38,127 overflows, 19,406 on M3 and 18,082 on M5, while M7 carried 1.4% of its capacity. The router thus sends the NoC nets over the tiles on M3 and M5, where the tile's abstract leaves no track, rather than up to M7. The run was stopped there.
+
+The congested gcells of the first attempt cluster at x = 0 to 40, 160 to 240 and 360 to 400 um, which is where the top-row tiles (mirrored about the x axis) hold their index SRAMs at their west and east ends, next to the die's north edge. That is the lead to follow with the capacity dump. Routing the NoC nets to M7 by a layer range of their own is the other thing to try.

@@ -58,3 +58,42 @@ On ten threads the router reached no violation in its ninth iteration, after 1 h
    violations  18278  3923  3280  288  26  6   4   4   0
 
 The first iteration took 19 min 41 s (32 min 48 s in the first attempt, on six threads, with 21,106 violations). The routed tile has 309 mm of wire and 502,447 vias on M2 to M5. The four violations that stood longest were shorts and spacing faults on M2 to M4 near the tile's vertical centre line (x = 100 um), next to the clock nets of the lane queues, and the router's stubborn-tiles iteration removed them.
+
+ECO and sign-off
+----------------
+
+The flow's final report read -13.4 ps of setup at SS over 10 endpoints, and sign-off agreed to the picosecond. It also found two pins 9 ps over their 320 ps slew limit and the four scan outputs without a port buffer. The resizer's repair on the routed database stops with a fault (signal 11 in the global router's database callback) whatever the parasitics source, so the ECO (flow/eco.tcl, make tile-eco) swaps thresholds only. An LVT cell has the RVT cell's footprint and pins, so the routing stands and only the final report and GDS are written again::
+
+   eco: before, setup -13.4 ps, hold 0.3 ps
+   eco: round 0, 20 endpoints within 5 ps, 98 cells to LVT, setup now -1.5 ps
+   eco: round 1, 4 endpoints within 5 ps, 25 cells to LVT, setup now 5.8 ps
+   eco: 2 pins over the slew limit, 1 drivers to LVT
+
+Buffering the scan outputs in the same ECO needs new cells, and the incremental detailed route that followed reported DRT-1231 (no access point on u_unpacker.pair[16]/SE, a net it had not touched) with 137 violations at 40% of its first iteration. It was stopped, and the buffers are left to the next route of the tile, before global route, as the cluster already does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - before the ECO
+     - after the ECO
+   * - setup, func, SS
+     - -13.4 ps (10 endpoints)
+     - +5.8 ps
+   * - hold, func, FF
+     - +5.9 ps
+     - +5.9 ps
+   * - pins over the slew limit
+     - 2
+     - 0
+   * - ports without a buffer
+     - 4 (scan_out)
+     - 4 (scan_out)
+   * - power at SS, virus workload
+     - 36.1 mW
+     - 36.1 mW
+   * - static drop at 1 x
+     - 0.37% (2.33 mV)
+     - 0.37% (2.33 mV)
+
+Every other check of the sign-off run passes on the tile: routing with no marker, DRC, LVS (traced, since the kit has no LVS deck), gate-level simulation, equivalence, crossings, power and IR, corners and clocks (95 ps of skew, 268 ps of latency). The per-rail maps at 1.25 x (runs/mxu_tile_ir_vdd.png, runs/mxu_tile_ir_vss.png, scripts/ir_maps.sh on sign-off's instance power) read 0.46% on each rail, against 1.0%.

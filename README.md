@@ -2,37 +2,44 @@
 
 Lagos-MXU is one matrix cluster of a data-center inference accelerator, built for ASAP7 at 1.125 GHz with OpenROAD-flow-scripts. It multiplies INT8 activation vectors by INT8 weight matrices whose bit-planes are stored in the bi-directional sparse form, so that no weight column costs more than four lane cycles. The cluster `mxu_cluster` holds four hardened copies of the tile `mxu_tile` (12 lanes of 24-bit shift-accumulators each, two index buffers and two activation SRAMs) around a spine with the weight and activation staging SRAMs, a 256-bit NoC ingress, a 128-bit result egress, a register port on its own clock and memory BIST for all 22 macros.
 
-**Status: not signed off.** Both levels are synthesized at full size and placed on their designed floorplans. The tile has been through its clock tree and its global route, with no overflow and setup and hold met on global-route parasitics. Neither level is detail-routed, so every layout, timing, power and deck check of `signoff` is open and listed in `signoff/pending`.
+**Status: not signed off.** The tile `mxu_tile` is routed to GDS and has been through a whole `signoff run`: every check passes but one electrical item (its four scan outputs have no port buffer) and the run record. The cluster `mxu_cluster` is placed and through its clock tree on the routed tile's views, but its global route ends with 1,210 overflows over the top-row tiles, so it has no detailed route, GDS or sign-off run yet. RTL is frozen at commit 7b45d06.
 
-![placed cluster](runs/mxu_cluster_placed.png)
+![routed tile](runs/mxu_tile_routed.png)
 
 ## Targets and results
 
-Figures come from the RTL and flow of commit ff7832b (unchanged in the RTL and flow since), through the check or run record named in the last column. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack is an estimate.
+Each figure names the run that made it. Tile figures come from the flow of commit 77d2276 on the RTL of commit b04a8eb (the tile's RTL has not changed since), through the tile's threshold-swap ECO, timed by `signoff run signoff/mxu_tile.toml`. Cluster figures come from the RTL and flow of commit 7b45d06 to 77d2276. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate.
 
 | target | limit | measured | state | source |
 |---|---|---|---|---|
-| group throughput (virus, reuse 3) | at most 40 cycles a group | 32.9 cycles a group (12 lanes) | met | `signoff --only bench`, `bench_group_cycles` |
+| group throughput (virus, reuse 3) | at most 40 cycles a group | 32.9 cycles a group (12 lanes) | met | `signoff` bench, `bench_group_cycles` |
 | fill latency, no contention | at most 6 cycles | 5 cycles | met | `scripts/fill_latency.sh` |
-| tile placed setup slack at SS | -44 ps (5% of the period) at placement | -2.3 ps | met | runs/tile_placement.rst |
-| tile setup slack after the clock tree | 0 ps at sign-off | 0.0 ps setup, -10.9 ps hold at FF (placement parasitics) | open until routed | runs/tile_clock_tree.rst |
-| cluster placed setup slack at SS | -44 ps at placement | 0.0 ps (-60.5 ps before the repair after legalization) | met | runs/cluster_placement.rst |
-| setup and hold at 1.125 GHz, SS and FF, extracted | 0 ps | not measured | open | not routed |
-| tile global route (a working gate before detailed routing) | no overflow, timing nearly met | 0 overflow, setup +0.06 ps, hold +10 ps | reached | runs/tile_global_route.rst |
-| tile placed utilization | 53% | 52.5% | met | runs/tile_placement.rst |
-| channel between tiles | at most 12 um | 5.42 um | met | runs/cluster_placement.rst |
-| SLVT share | at most 35% of cells | 0% (the flow maps to LVT and RVT only) | met by construction, no script yet | flow/mxu_tile/config.mk |
-| static IR drop at 1.25 x virus power | 3% (tile 0.8%, top 1.6% at 1 x) | not measured | open | not routed |
-| tile cells | 52,000 ceiling, 26,000 estimate | 39,068 after synthesis | within ceiling | runs/tile_placement.rst |
-| top cells of its own | 32,000 ceiling, 16,000 estimate | 22,455 after synthesis | within ceiling | runs/cluster_placement.rst |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (cluster), 27 of 30 and 17 of 20 (tile) | met | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.8% and 99.7% (cluster), 99.7% and 99.6% (tile) | met | `signoff --only coverage` |
+| tile setup and hold at 1.125 GHz, SS/FF, extracted, `func` and `shift` | 0 ps | setup +5.8 ps (SS), hold +5.9 ps (FF) | met | `signoff` slack on the tile |
+| tile routing, DRC, LVS, antenna, grid | clean | clean (no router marker, DRC and LVS pass) | met | `signoff` on the tile |
+| tile static IR drop at 1 x virus power | 0.8% | 0.37% (2.3 mV), at 36.1 mW | met | `signoff` ir on the tile |
+| tile per-rail IR maps at 1.25 x virus power | 1.0% | 0.46% on VDD and on VSS | met | `scripts/ir_maps.sh`, runs/mxu_tile_ir_vdd.png and runs/mxu_tile_ir_vss.png |
+| tile port buffers | a buffer at each switching port | four scan outputs without one | missed | `signoff` electrical on the tile |
+| tile placed utilization, outline | 53%, 2:1 | 52.5%, 2.000:1 | met | `scripts/utilization.tcl` |
+| tile pins | north edge, pin order, clock in the middle | 365 in order on M5, clock 0.006 um from the middle | met | `scripts/pin_check.tcl` |
+| SLVT share | at most 35% of cells | 0.0% (tile: 10,941 LVT, 31,178 RVT) | met on the tile | `scripts/slvt_share.py` |
+| scan shift through every chain | no wrong bit | tile: four chains (1,609 and 1,610 flops), no wrong bit | met on the tile | `scripts/scan_shift.sh` |
+| cluster global route | no overflow | 1,210 overflows over the top-row tiles | missed | runs/cluster_route.rst |
+| cluster hold after the clock tree | 0 ps | -25.4 ps on u_egress.out_data[99] | open | runs/cluster_clock_tree.rst |
+| static IR drop at 1.25 x virus power, top | 2.0% (1.6% at 1 x) | 1.79% (VDD), 1.53% (VSS) on stand-in power and the placed grid | estimate | `scripts/ir_maps.sh` on stand-in power |
+| channel between tiles | at most 12 um | 5.41 um (placed) | met at placement | `scripts/channel_width.tcl` |
+| flat timing across the hierarchy | 0 ps | not measured | open | needs the routed cluster |
+| tile cells | 52,000 ceiling, 26,000 estimate | 39,064 after synthesis, 42,119 placed at the end | within ceiling | `signoff` size on the tile |
+| top cells of its own | 32,000 ceiling, 16,000 estimate | 22,621 after synthesis | within ceiling | flow synthesis report |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (cluster), 27 of 30 and 17 of 20 (tile) | met | `signoff` mutants |
+| coverage | 90% of lines and branches | 99.8% and 99.7% (cluster), 99.7% and 99.6% (tile) | met | `signoff` coverage, in CI |
 
 ## What is closed and what is open
 
-Closed: the interface and specification, the reference model, the RTL of both levels at full size, the self-checking testbench with its twelve runs (including the virus workload, each reset alone in mid-traffic and the address wraps), mutants and coverage at both levels, the four-state reset check, the fill-latency probe, constraints for `func` and `shift` at both levels, the floorplans, grids and scan stitching of both levels, and placement within 5% of the period at both levels.
+Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06; a later change needs a reason from a report, a review or a failing test), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, the floorplans and grids of both levels, scan stitching (four chains a tile, five at the top, 21 scan ports on the cluster, none ending on a synchronizer's first stage), the clock-tree hooks of both levels (SRAM clock pins on the register tree, the top's tree from the spine centre with the tiles' pins reached early by the tile's insertion delay), and the tile's route, ECO and GDS with a whole sign-off run.
 
-Open, each with its row in `signoff/pending`: the cluster's clock tree, routing of both levels, GDS, final netlists and parasitics, sign-off timing at SS and FF, power and IR drop with the per-rail maps, DRC and LVS, gate-level simulation, equivalence, crossings on the final netlist, the scan shift simulation, flat timing across the hierarchy and the SLVT-share script. The tile's first detailed route was stopped in its second iteration at 12,618 violations, most on M2 (runs/tile_global_route.rst). RTL freeze is not declared yet.
+Open, each with its row in `signoff/pending`: the tile's scan-output port buffers; the cluster's global-route overflow, and with it its detailed route, GDS, final netlist, parasitics and every sign-off check that reads them; the cluster's hold miss after its tree; flat timing, the cluster's scan shift, IR maps and final channel width, which need the routed cluster. `make signoff` runs the sign-off command and every project check, but has not been run through, since the cluster is not routed.
+
+Weaknesses found and listed: the resizer's own repair on the routed tile stops with a fault in the global router's database callback, so the tile's ECO swaps thresholds only; an incremental detailed route after inserting the port buffers stopped with DRT-1231; the cluster's tree builder treats clock gates as macros and delays the register branch to meet the gated branches, so a clock gate sees its clock about 400 ps before the registers that launch its enable, and the top's registers see the clock 693 ps after the port at SS; the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct.
 
 ## Use
 
@@ -40,11 +47,15 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 
     make ci            # the checks of every landing (the test command)
     make check-rtl     # four-state reset check and fill-latency probe
-    make tile-place    # tile through placement into build/
-    make cluster-place # cluster through placement, on tile views from the tile's clock tree
+    make tile-route    # tile through detailed route into build/
+    make tile-eco      # the tile's threshold-swap ECO, its final report and GDS
+    make views         # the tile's LEF and Liberty for the top, one corner a session
+    make tile-handoff  # final layout, netlists, parasitics and SDC under build/mxu_tile
+    make cluster-cts   # cluster through its clock tree, on the tile's views
+    make signoff       # every level handed off, then the sign-off command and the project's checks
     signoff run signoff/mxu_cluster.toml --only design,bench --out build/signoff/bench
 
-`build/` is scratch and is not committed. Each flow stage reruns when the content of its inputs changes. `make ci` runs the sign-off command's lock, design, bench and mutants checks at both levels, the project's RTL checks, the tile's flow through global placement with the floorplan check, and `signoff run --early` at both levels; it took about 17 minutes on this machine. `make signoff` (every level to GDS, then the whole sign-off run) exists but has not been run through, since neither level is routed.
+`build/` is scratch and is not committed. Each flow stage reruns when the content of its inputs changes. `make ci` runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the project's RTL checks, the tile's flow through global placement with the floorplan check, and `signoff run --early` at both levels. `make signoff` calls `scripts/signoff.sh`, which runs `signoff run` on both levels and then the project's own checks (scan shift, flat timing, SLVT share, utilization, channel width, pin order and sides, per-rail IR maps, the four-state reset check and the fill-latency probe), one line a check.
 
 ## Layout of the repository
 
