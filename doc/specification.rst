@@ -357,7 +357,7 @@ Top
      - ``mxu_cluster_bist``
      - drains the cluster, starts BIST of all 22 macros, and stores pass, fail and the first failing row of each
 
-Wide registers that load on an enable are built as ``mxu_cluster_gated_register``, a register behind its own ``mxu_clock_gate``.
+Wide registers that load on an enable are built as ``mxu_cluster_gated_register``, a register behind its own ``mxu_clock_gate``. The egress output register is the exception: it loads on ``res_out_ready``, which arrives late from the port, so it takes an enable, since a clock gate sees its clock well before the registers do and would cut the port's budget short.
 
 NoC ingress
 ~~~~~~~~~~~
@@ -427,7 +427,7 @@ A write of 1 to BIST_CTRL bit 0 moves the controller from idle to draining, clea
 - every tile reports ``idle`` (registered once more in the top)
 - the egress holds no flit and sends none
 
-The four cycles cover a command or record that is still crossing a tile's port registers. The start pulse is registered and sent to the top's engine and to the four tiles, which register it once more. The run ends when the top's engine and every tile report done, and no earlier than eight cycles after the start, because the tiles' done flags still show the previous run for a few cycles. All 22 results are then stored together, and the ingress resumes.
+The four cycles cover a command or record that is still crossing a tile's port registers. The start pulse is registered and sent to the top's engine and to the four tiles, which register it once more. The run ends when the top's engine and every tile report done, and no earlier than eight cycles after the start, because the tiles' done flags still show the previous run for a few cycles. The tiles' done flags are registered in the top before they are read, since they arrive late in the cycle and feed the enable of the result register's clock gate. All 22 results are then stored together, and the ingress resumes.
 
 Fill latency
 ------------

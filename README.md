@@ -2,13 +2,13 @@
 
 Lagos-MXU is one matrix cluster of a data-center inference accelerator, built for ASAP7 at 1.125 GHz with OpenROAD-flow-scripts. It multiplies INT8 activation vectors by INT8 weight matrices whose bit-planes are stored in the bi-directional sparse form, so that no weight column costs more than four lane cycles. The cluster `mxu_cluster` holds four hardened copies of the tile `mxu_tile` (12 lanes of 24-bit shift-accumulators each, two index buffers and two activation SRAMs) around a spine with the weight and activation staging SRAMs, a 256-bit NoC ingress, a 128-bit result egress, a register port on its own clock and memory BIST for all 22 macros.
 
-**Status: not signed off.** The tile `mxu_tile` is routed to GDS and has been through a whole `signoff run`: every check passes but one electrical item (its four scan outputs have no port buffer) and the run record. The cluster `mxu_cluster` is placed and through its clock tree on the routed tile's views, but its global route ends with 1,210 overflows over the top-row tiles, so it has no detailed route, GDS or sign-off run yet. RTL is frozen at commit 7b45d06.
+**Status: not signed off.** The tile `mxu_tile` is routed to GDS and has been through a whole `signoff run`: every check passes but one electrical item (its four scan outputs have no port buffer) and the run record. The cluster `mxu_cluster` is placed and through its clock tree on the routed tile's views, but its global route ends with 1,211 overflows over the top-row tiles, so it has no detailed route, GDS or sign-off run yet. RTL is frozen at commit 7b45d06.
 
 ![routed tile](runs/mxu_tile_routed.png)
 
 ## Targets and results
 
-Each figure names the run that made it. Tile figures come from the flow of commit 77d2276 on the RTL of commit b04a8eb (the tile's RTL has not changed since), through the tile's threshold-swap ECO, timed by `signoff run signoff/mxu_tile.toml`. Cluster figures come from the RTL and flow of commit 7b45d06 to 77d2276. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate.
+Each figure names the run that made it. Tile figures come from the flow of commit 77d2276 on the RTL of commit b04a8eb (the tile's RTL has not changed since; its tree was built with an earlier copy of flow/post_cts.tcl that chose the same SRAM leaves, runs/tile_route.rst), through the tile's threshold-swap ECO, timed by `signoff run signoff/mxu_tile.toml`. Cluster figures come from the RTL and flow of commit 7b45d06 to 77d2276. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate.
 
 | target | limit | measured | state | source |
 |---|---|---|---|---|
@@ -23,7 +23,7 @@ Each figure names the run that made it. Tile figures come from the flow of commi
 | tile pins | north edge, pin order, clock in the middle | 365 in order on M5, clock 0.006 um from the middle | met | `scripts/pin_check.tcl` |
 | SLVT share | at most 35% of cells | 0.0% (tile: 10,941 LVT, 31,178 RVT) | met on the tile | `scripts/slvt_share.py` |
 | scan shift through every chain | no wrong bit | tile: four chains (1,609 and 1,610 flops), no wrong bit | met on the tile | `scripts/scan_shift.sh` |
-| cluster global route | no overflow | 1,210 overflows over the top-row tiles | missed | runs/cluster_route.rst |
+| cluster global route | no overflow | 1,211 overflows over the top-row tiles | missed | runs/cluster_route.rst |
 | cluster hold after the clock tree | 0 ps | -25.4 ps on u_egress.out_data[99] | open | runs/cluster_clock_tree.rst |
 | static IR drop at 1.25 x virus power, top | 2.0% (1.6% at 1 x) | 1.79% (VDD), 1.53% (VSS) on stand-in power and the placed grid | estimate | `scripts/ir_maps.sh` on stand-in power |
 | channel between tiles | at most 12 um | 5.41 um (placed) | met at placement | `scripts/channel_width.tcl` |
