@@ -22,8 +22,13 @@ The overflow report of the first attempt puts every one of the 1,210 congested g
            comment: capacity:0 usage:1 overflow:1
            bbox = (10.2600, 279.8700) - (10.8300, 280.4400) on Layer -
 
-Both the horizontal (743) and the vertical (415) entries report a capacity of zero. Over a tile the abstract blocks M1 to M6 (its M6 straps are its supply pins), so only M7 runs there, and it runs vertically. A zero vertical capacity therefore means that M7 itself is taken in those gcells. The north pins are placed off the M7 strap pairs with 0.2 um of clearance (flow/mxu_cluster/pins.tcl), and freeing M7 from the router's adjustment did not remove the overflow. The congested gcells do not lie beside the M7 straps either (noc_in_data[94] above, at x = 10.3 um, is 4 um from the nearest pair). The cause is not yet found. The next thing to read is the router's M7 capacity per gcell over the top-row tiles, in a session that loads the placed database and dumps the grid's resources.
+Both the horizontal (743) and the vertical (415) entries report a capacity of zero. Over a tile the abstract blocks M1 to M6 (its M6 straps are its supply pins), so only M7 runs there, and it runs vertically. A zero vertical capacity therefore means that M7 itself is taken in those gcells. The north pins are placed off the M7 strap pairs with 0.2 um of clearance (flow/mxu_cluster/pins.tcl), and freeing M7 from the router's adjustment did not remove the overflow. The congested gcells do not lie beside the M7 straps either (noc_in_data[94] above, at x = 10.3 um, is 4 um from the nearest pair).
 
 A further attempt that lets the router keep its congestion and go on (GLOBAL_ROUTE_ARGS with -allow_congestion and five extra iterations, on the command line, outside the committed flow) ended its global route with 38,127 overflows, 19,406 on M3 and 18,082 on M5, while M7 carried 1.4% of its capacity. The router thus sends the NoC nets over the tiles on M3 and M5, where the tile's abstract leaves no track, rather than up to M7. The run was stopped there.
 
-The congested gcells of the first attempt cluster at x = 0 to 40, 160 to 240 and 360 to 400 um, which is where the top-row tiles (mirrored about the x axis) hold their index SRAMs at their west and east ends, next to the die's north edge. That is the lead to follow with the capacity dump. Routing the NoC nets to M7 by a layer range of their own is the other thing to try.
+Diagnosis
+---------
+
+The guides of the first attempt show where the NoC nets went. noc_in_data[94] leaves its M7 pin on the north edge (104.4, 297.4 um), runs west on M2 to M6 along the 2.2 um strip between the core and the die edge, and reaches its load at the top of the spine (122.2, 194.2 um) round the tile's west end. Of all the cluster's guides, six overlap the interior of the west top-row tile (x = 20 to 180 um, y = 210 to 280 um), on M2 and M3, and none of them is on M7 (710 M7 guides in all). The NoC nets thus crowd the strip above the top-row tiles and the channel between them, which is where the overflow lies.
+
+The global router's congestion map (layer M7, scratch sessions with -allow_congestion) shows M7 full over the tiles and about 33% used in the spine. It stays full over the tiles with every special wire of the top removed, with the tile's M6 obstruction removed from its abstract, and with the tile's M6 supply-pin shapes removed as well. The tile's abstract itself obstructs only M1 to M6. The router therefore treats a hardened block as closed to M7 for a reason that is not in its abstract or in the top's grid, and the architecture's plan (top signals cross the tiles on M7) cannot be routed until that is found. The next things to try are the router's own settings for blocks, a routing-layer range of their own for the NoC nets, and NoC pins placed where their nets need not cross a tile.

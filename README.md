@@ -23,7 +23,7 @@ Each figure names the run that made it. Tile figures come from the flow of commi
 | tile pins | north edge, pin order, clock in the middle | 365 in order on M5, clock 0.006 um from the middle | met | `scripts/pin_check.tcl` |
 | SLVT share | at most 35% of cells | 0.0% (tile: 10,941 LVT, 31,178 RVT) | met on the tile | `scripts/slvt_share.py` |
 | scan shift through every chain | no wrong bit | tile: four chains (1,609 and 1,610 flops), no wrong bit | met on the tile | `scripts/scan_shift.sh` |
-| cluster global route | no overflow | 1,211 overflows over the top-row tiles | missed | runs/cluster_route.rst |
+| cluster global route | no overflow | 1,211 overflows: the router keeps every layer over the tiles closed, M7 too, and the NoC nets crowd the edge strip | missed | runs/cluster_route.rst |
 | cluster hold after the clock tree | 0 ps | -25.4 ps on u_egress.out_data[99] | open | runs/cluster_clock_tree.rst |
 | static IR drop at 1.25 x virus power, top | 2.0% (1.6% at 1 x) | 1.79% (VDD), 1.53% (VSS) on stand-in power and the placed grid | estimate | `scripts/ir_maps.sh` on stand-in power |
 | channel between tiles | at most 12 um | 5.41 um (placed) | met at placement | `scripts/channel_width.tcl` |
