@@ -1,5 +1,7 @@
-# the tile's cut in M2 and M3 capacity left the cluster 1,211 overflows, at
-# most two on an edge, so the cluster keeps the platform's even adjustment
+# over the tiles only M7 is open, and a gcell beside an M7 strap pair keeps
+# no track once the platform's adjustment is applied, so the NoC nets that
+# cross the top-row tiles overflowed there; M7 keeps all its tracks
+set_global_routing_layer_adjustment M7 0.0
 
 # the scan outputs were stitched after the ports were buffered, so each
 # gets its buffer here, beside its pin
