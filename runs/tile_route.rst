@@ -96,4 +96,4 @@ Buffering the scan outputs in the same ECO needs new cells, and the incremental 
      - 0.37% (2.33 mV)
      - 0.37% (2.33 mV)
 
-Every other check of the sign-off run passes on the tile: routing with no marker, DRC, LVS (traced, since the kit has no LVS deck), gate-level simulation, equivalence, crossings, power and IR, corners and clocks (95 ps of skew, 268 ps of latency). The per-rail maps at 1.25 x (runs/mxu_tile_ir_vdd.png, runs/mxu_tile_ir_vss.png, scripts/ir_maps.sh on sign-off's instance power) read 0.46% on each rail, against 1.0%.
+With the pending list reduced to the port buffers and the run record, the whole run ends SIGNOFF OPEN (27 checks pass; antenna, frozen, rebuilt, levels and faults have nothing to judge). Every other check passes on the tile: routing with no marker, DRC, LVS (traced, since the kit has no LVS deck), gate-level simulation, equivalence, crossings, power and IR, corners and clocks (95 ps of skew, 268 ps of latency). The per-rail maps at 1.25 x (runs/mxu_tile_ir_vdd.png, runs/mxu_tile_ir_vss.png, scripts/ir_maps.sh on sign-off's instance power) read 0.46% on each rail, against 1.0%.

@@ -2,7 +2,7 @@
 
 Lagos-MXU is one matrix cluster of a data-center inference accelerator, built for ASAP7 at 1.125 GHz with OpenROAD-flow-scripts. It multiplies INT8 activation vectors by INT8 weight matrices whose bit-planes are stored in the bi-directional sparse form, so that no weight column costs more than four lane cycles. The cluster `mxu_cluster` holds four hardened copies of the tile `mxu_tile` (12 lanes of 24-bit shift-accumulators each, two index buffers and two activation SRAMs) around a spine with the weight and activation staging SRAMs, a 256-bit NoC ingress, a 128-bit result egress, a register port on its own clock and memory BIST for all 22 macros.
 
-**Status: not signed off.** The tile `mxu_tile` is routed to GDS and has been through a whole `signoff run`: every check passes but one electrical item (its four scan outputs have no port buffer) and the run record. The cluster `mxu_cluster` is placed and through its clock tree on the routed tile's views, but its global route ends with 1,211 overflows over the top-row tiles, so it has no detailed route, GDS or sign-off run yet. RTL is frozen at commit 7b45d06.
+**Status: not signed off.** The tile `mxu_tile` is routed to GDS, and its whole `signoff run` ends SIGNOFF OPEN: 27 checks pass, and the two open ones are listed in `signoff/pending` (one electrical item, its four scan outputs without a port buffer, and the run record, which is written once a run passes). The cluster `mxu_cluster` is placed and through its clock tree on the routed tile's views, but its global route ends with 1,211 overflows over the top-row tiles, so it has no detailed route, GDS or sign-off run yet. RTL is frozen at commit 7b45d06.
 
 ![routed tile](runs/mxu_tile_routed.png)
 
