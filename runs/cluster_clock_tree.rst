@@ -10,9 +10,9 @@ The clock port's trunk ends at a root buffer at the centre of the spine (202.0, 
 
 After the tree, a branch from the end of the trunk drives the four tile pins, one buffer a tile halfway to its pin. Each tile's registers run 291.8 ps behind its pin at SS (the mean register arrival that the tile's view step writes), so the tile pins must be reached that much ahead of the top's registers. A loop times the mean arrival at the top's registers against that at the tile pins plus the tile's latency, and puts a BUFx4f after the spine root or after the tile root until the two are within 15 ps::
 
-   post_cts: 0 delay cells, registers 693.5 ps, tile pins 314.3 ps, tile registers -87.4 ps from the top's
-   post_cts: 1 delay cells, registers 693.5 ps, tile pins 373.7 ps, tile registers -28.0 ps from the top's
-   post_cts: 2 delay cells, registers 693.5 ps, tile pins 391.3 ps, tile registers -10.4 ps from the top's
+   post_cts: 0 delay cells, registers 693.5 ps, tile pins 314.3 ps, tile registers -89.0 ps from the top's
+   post_cts: 1 delay cells, registers 693.5 ps, tile pins 373.7 ps, tile registers -29.6 ps from the top's
+   post_cts: 2 delay cells, registers 693.5 ps, tile pins 391.3 ps, tile registers -12.0 ps from the top's
 
 Each staging SRAM is clocked by a buffer of its own beside its clock pin, fed from the input of the nearest register leaf. The first try hung them on the leaf itself, up to 72 um away, and the write data of the west banks then missed hold by 40 ps.
 
@@ -26,9 +26,11 @@ The tree builder treats the 51 clock gates as macros, builds them a branch of th
 Timing after the tree
 ---------------------
 
-The flow's repair after the tree left one endpoint at -1.4 ps of setup (u_egress.g_queue[0].u_queue.read_pointer) and hold at -25.4 ps on u_egress.out_data[99], where the repair stopped (RSZ-0064) after 101 hold buffers::
+The tree that stands was built on the views of the tile after its ECO. The flow's repair after the tree, with the 15 ps setup margin of the cluster's configuration, ended at +1.6 ps of setup (four endpoints inside the margin), and hold at -25.4 ps on u_egress.out_data[99], where the repair stopped (RSZ-0064) after 102 hold buffers::
 
-   final | 4 | 106 | 3 | 0 | 4 | +0.0% | -1.390 | -1.4 | -1.4 | 1 | u_egress.g_queue[0].u_queue.read_pointer[2]/D
-   final | 111 | 101 | 0 | +0.4% | -25.361 | -25.361 | u_egress.out_data[99]/D
+   final | 1 | 164 | 5 | 2 | 8 | +0.0% | 1.630 | 0.0 | 0.0 | 4 | u_egress.g_queue[0].u_queue.read_pointer[2]/D
+   final | 111 | 102 | 0 | +0.4% | -25.360 | -32.559 | u_egress.out_data[99]/D
 
-The top's register tree is long: 693.5 ps at SS from the clock port, of which about 215 ps is the trunk from the west edge to the spine and about 260 ps the builder's balancing chain. The tiles' views come from the tile's final database before its ECO (runs/tile_route.rst).
+The hold miss comes from the tree: at FF the register that launches it (an egress queue entry behind its clock gate) sees the clock at 364 ps, and u_egress.out_data[99] at 483 ps, a skew of 119 ps that the builder's balancing chain, sized at SS, leaves at the fast corner.
+
+The top's register tree is long: 693.5 ps at SS from the clock port, of which about 215 ps is the trunk from the west edge to the spine and about 260 ps the builder's balancing chain. 

@@ -15,6 +15,6 @@ tile-cts-3,mxu_tile,clock tree (4_cts),+0.23,0.0,+10.0 (flow's repair margin),pl
 tile-grt-2,mxu_tile,global route (5_1_grt),+0.22,0.0,+10.0 (flow's repair margin),0 (M2 at half capacity),not detail-routed,not read,demand on M2 118k (158k in tile-grt-1); 132 hold buffers more
 tile-drt-2,mxu_tile,detailed route (5_route) and final (6_final),-13.4 (flow's final report),-63.1,+3.3 (flow's final report),0,0 after iteration 8 of the router,not read,1 h 33 min on 10 threads; 309 mm of wire; 502447 vias
 tile-eco-1,mxu_tile,final after threshold-swap ECO (eco/6_final),+5.8 (signoff SS),0.0,+5.9 (signoff FF),0,0 (signoff routing),6039 (signoff cell area),123 cells RVT to LVT; 36.1 mW; IR 0.37% at 1 x; scan outputs without port buffers
-cluster-cts-1,mxu_cluster,clock tree (4_cts),-1.4,-1.4,-25.4 (flow's repair),not routed,not routed,not read,RTL of 7b45d06; register tree 693 ps at SS; tiles within 10.4 ps
+cluster-cts-1,mxu_cluster,clock tree (4_cts),+1.6 (15 ps margin),0.0,-25.4 (flow's repair),not routed,not routed,not read,RTL of 7b45d06 on the ECO tile views; register tree 693 ps at SS; tiles within 12.0 ps
 cluster-grt-1,mxu_cluster,global route (failed),not read,not read,not read,1211 (M2 637 M3 404),not routed,not read,tile's M2/M3 adjustment; NoC nets over the top-row tiles
 cluster-grt-2,mxu_cluster,global route (stopped),not read,not read,not read,38127 (M3 19406 M5 18082),not routed,not read,platform adjustment with M7 at 0 and allow-congestion; M7 at 1.4% use
