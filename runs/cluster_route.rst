@@ -32,3 +32,6 @@ Diagnosis
 The guides of the first attempt show where the NoC nets went. noc_in_data[94] leaves its M7 pin on the north edge (104.4, 297.4 um), runs west on M2 to M6 along the 2.2 um strip between the core and the die edge, and reaches its load at the top of the spine (122.2, 194.2 um) round the tile's west end. Of all the cluster's guides, six overlap the interior of the west top-row tile (x = 20 to 180 um, y = 210 to 280 um), on M2 and M3, and none of them is on M7 (710 M7 guides in all). The NoC nets thus crowd the strip above the top-row tiles and the channel between them, which is where the overflow lies.
 
 The global router's congestion map (layer M7, scratch sessions with -allow_congestion) shows M7 full over every tile, the bottom-row tiles too, which no net needs to cross, and about 33% used in the spine. It stays full over the tiles with every special wire of the top removed, with the tile's M6 obstruction removed from its abstract, with the tile's M6 supply-pin shapes removed as well, and with the abstract's implant-layer obstructions (LVTN, LVTP, RVTN, RVTP) removed. The tile's abstract itself obstructs only M1 to M6. The router therefore treats a hardened block as closed to M7 for a reason that is not in its abstract or in the top's grid, and the architecture's plan (top signals cross the tiles on M7) cannot be routed until that is found. The next things to try are the router's own settings for blocks, a routing-layer range of their own for the NoC nets, and NoC pins placed where their nets need not cross a tile.
+
+The other global router of the same build (global_route -use_cugr, scratch session, 21 s) does route over the tiles: 158 of its guides overlap the west top-row tile's interior, all on M7. It leaves 26,951 overflows of its own, with 9,321 nets over capacity and warnings that the tiles' M5 pins are hard to reach (GRT-0274), so it is no fix yet either, but it confirms that the closed M7 belongs to the default router's model of a hardened block and not to the layout.
+
