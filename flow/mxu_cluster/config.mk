@@ -74,6 +74,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/detail_route.tcl
 # the tile lost 13.6 ps of setup and two pins went 3% over the slew limit
 # between global and detailed route, so the repair after global route keeps margins
 export SETUP_SLACK_MARGIN = 15

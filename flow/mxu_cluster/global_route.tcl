@@ -1,6 +1,9 @@
-# over the tiles only M7 is open, and a gcell beside an M7 strap pair keeps
-# no track once the platform's adjustment is applied, so the NoC nets that
-# cross the top-row tiles overflowed there; M7 keeps all its tracks
+# the global router shuts the top routing layer over a macro that obstructs
+# the layer below it, so with M7 on top the tiles (M1 to M6 obstructed) kept
+# M7 closed and the NoC nets overflowed round them; it gets M8 at no
+# capacity, and detail_route.tcl stops signals at M7 again
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment M7 0.0
 
 # the scan outputs were stitched after the ports were buffered, so each

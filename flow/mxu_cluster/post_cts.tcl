@@ -129,3 +129,65 @@ set ::sram_clock_pins {}
 detailed_placement
 
 source $::env(PROJECT_DIR)/flow/post_cts.tcl
+
+# hold endpoints left by the repair (RSZ-0064) get a delay cell ahead of the
+# input nearest the endpoint whose setup slack pays for it at SS; the D pin
+# itself is often shared with a port path that has no slack to spare
+set hold_target $::env(HOLD_SLACK_MARGIN)
+set mended 0
+for {set round 0} {$round < 6} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 500 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  # the path objects go stale once slacks are queried, so their pins are read first
+  set ends {}
+  foreach path $paths {
+    set pins [[$path path] pins]
+    if {[lindex $pins end] eq [$path pin]} {
+      set pins [lreverse $pins]
+    }
+    lappend ends [list [expr {[$path slack] * 1e12}] $pins]
+  }
+  set chosen {}
+  foreach end $ends {
+    lassign $end slack pins
+    set need [expr {$hold_target - $slack}]
+    if {$need > 25} {
+      set cell HB4xp67_ASAP7_75t_R
+      set guard 140
+    } else {
+      set cell HB2xp67_ASAP7_75t_R
+      set guard 75
+    }
+    # from the endpoint back to the launching register
+    foreach pin $pins {
+      if {[regexp {/(CLK|clk)$} [get_full_name $pin]]} {
+        break
+      }
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[get_property $pin slack_max] >= $guard} {
+        dict set chosen $pin $cell
+        break
+      }
+    }
+  }
+  if {[dict size $chosen] == 0} {
+    break
+  }
+  dict for {pin cell} $chosen {
+    # beside the pin, which on an SRAM lies far from the cell's origin
+    set box [[lindex [sta::sta_to_db_pin $pin] 0] getBBox]
+    insert_buffer -load_pins $pin -buffer_cell $cell \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+    incr mended
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+  puts [format "post_cts: hold round %d, %d endpoints within %s ps, %d delay cells, hold now %.1f ps, setup %.1f ps" \
+    $round [llength $ends] $hold_target [dict size $chosen] [sta::worst_slack -min] [sta::worst_slack -max]]
+}
+check_placement
