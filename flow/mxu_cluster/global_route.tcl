@@ -6,6 +6,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment M7 0.0
 
+# over the staging SRAMs M6 is the only horizontal layer, and the router
+# already counts the grid's M6 straps (12% of the layer) as obstructions; at
+# the platform's 0.25 the last 79 overflows stayed on M6 over the west and
+# east bank pairs and on M4 in the gap between those pairs and the tiles
+foreach layer {M4 M5 M6} {
+  set_global_routing_layer_adjustment $layer 0.15
+}
+
 # the scan outputs were stitched after the ports were buffered, so each
 # gets its buffer here, beside its pin
 set block [ord::get_db_block]
