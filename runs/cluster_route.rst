@@ -1,7 +1,7 @@
 Cluster global route
 ====================
 
-The cluster (commit 77d2276, after its clock tree of runs/cluster_clock_tree.rst) was taken to global route three times. None ended without overflow, so no detailed route of the cluster counts yet.
+The cluster (commit 77d2276, after its clock tree of runs/cluster_clock_tree.rst) was first taken to global route three times, and none of those routes ended without overflow. The cause was found in the global router's treatment of hardened blocks, and the route closes since commit 37dc06c (below).
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +29,44 @@ A further attempt that lets the router keep its congestion and go on (GLOBAL_ROU
 Diagnosis
 ---------
 
-The guides of the first attempt show where the NoC nets went. noc_in_data[94] leaves its M7 pin on the north edge (104.4, 297.4 um), runs west on M2 to M6 along the 2.2 um strip between the core and the die edge, and reaches its load at the top of the spine (122.2, 194.2 um) round the tile's west end. Of all the cluster's guides, six overlap the interior of the west top-row tile (x = 20 to 180 um, y = 210 to 280 um), on M2 and M3, and none of them is on M7 (710 M7 guides in all). The NoC nets thus crowd the strip above the top-row tiles and the channel between them, which is where the overflow lies.
+The guides of the first attempt show where the NoC nets went. noc_in_data[94] leaves its M7 pin on the north edge (104.4, 297.4 um), runs west on M2 to M6 along the 2.2 um strip between the core and the die edge, and reaches its load at the top of the spine (122.2, 194.2 um) round the tile's west end. None of the 710 M7 guides crosses a tile.
 
-The global router's congestion map (layer M7, scratch sessions with -allow_congestion) shows M7 full over every tile, the bottom-row tiles too, which no net needs to cross, and about 33% used in the spine. It stays full over the tiles with every special wire of the top removed, with the tile's M6 obstruction removed from its abstract, with the tile's M6 supply-pin shapes removed as well, and with the abstract's implant-layer obstructions (LVTN, LVTP, RVTN, RVTP) removed. The tile's abstract itself obstructs only M1 to M6. The router therefore treats a hardened block as closed to M7 for a reason that is not in its abstract or in the top's grid, and the architecture's plan (top signals cross the tiles on M7) cannot be routed until that is found. The next things to try are the router's own settings for blocks, a routing-layer range of their own for the NoC nets, and NoC pins placed where their nets need not cross a tile.
+The cause lies in the global router's model of a hardened block. For a block, it blocks every layer that the block's abstract obstructs and, when the layer above the highest of those is the highest routing layer, that layer as well. The tile's abstract obstructs M1 to M6 and the cluster's highest routing layer was M7, so the router shut M7 over all four tiles. Its resource table showed it: 1,036,168 M7 tracks with M7 as the top layer, 1,830,536 once M8 was added above it. This also explains why the scratch sessions that removed the tile's obstructions and supply pins from its abstract changed nothing, and why the other global router (-use_cugr, which has no such rule) routed M7 over the tiles.
 
-The other global router of the same build (global_route -use_cugr, scratch session, 21 s) does route over the tiles: 158 of its guides overlap the west top-row tile's interior, all on M7. It leaves 26,951 overflows of its own, with 9,321 nets over capacity and warnings that the tiles' M5 pins are hard to reach (GRT-0274), so it is no fix yet either, but it confirms that the closed M7 belongs to the default router's model of a hardened block and not to the layout.
+Fix
+---
 
+The cluster's global route hook (flow/mxu_cluster/global_route.tcl) gives the global router M2 to M8 and sets M8's adjustment to 1.0, so that M8 has no capacity and M7 stays open over the tiles. A hook before detailed routing (flow/mxu_cluster/detail_route.tcl) sets M7 as the top signal layer again. A scratch global route on the clock-tree database of cluster-cts-1 then ended without overflow after 17 extra iterations, and no net had an M8 guide::
+
+   M6              697404        203071           29.12%             0 /  0 /  0
+   M7             1830536         86392            4.72%             0 /  0 /  0
+   M8                   0             0            0.00%             0 /  0 /  0
+   Total          6656128        977960           14.69%             0 /  0 /  0
+
+In the flow (cluster-grt-4, on the tree of cluster-cts-2) 79 overflows stayed after 30 extra iterations, 67 of them on M6 over the west and east staging-bank pairs and ten on M4 in the 4 um gap between those pairs and the bottom-row tiles. Over an SRAM pair M6 is the only horizontal layer, and the router already counts the grid's M6 straps (12% of the layer) as obstructions, so the platform's 0.25 adjustment derates it twice. With M4 to M6 at 0.15 (cluster-grt-5) the route ends without overflow, and the repair after it ends at +16.5 ps of setup (15 ps margin) and +10.0 ps of hold (309 hold buffers)::
+
+   M4             1047106        214193           20.46%             0 /  0 /  0
+   M6              797577        219710           27.55%             0 /  0 /  0
+   M7             1830536         78019            4.26%             0 /  0 /  0
+   Total          6987506        956744           13.69%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M7 over the tiles
+     - overflow
+   * - cluster-grt-1 (M7 on top)
+     - closed
+     - 1,211
+   * - cluster-grt-3 (scratch, M8 at no capacity)
+     - open
+     - 0
+   * - cluster-grt-4 (flow, platform's 0.25 on M2 to M6)
+     - open
+     - 79
+   * - cluster-grt-5 (flow, M4 to M6 at 0.15)
+     - open
+     - 0
+
+cluster-grt-4 and cluster-grt-5 ran on the tile views of the earlier tile ECO (without port buffers on its scan outputs), so they judge the routing approach, not the final cluster.

@@ -18,3 +18,7 @@ tile-eco-1,mxu_tile,final after threshold-swap ECO (eco/6_final),+5.8 (signoff S
 cluster-cts-1,mxu_cluster,clock tree (4_cts),+1.6 (15 ps margin),0.0,-25.4 (flow's repair),not routed,not routed,not read,RTL of 7b45d06 on the ECO tile views; register tree 693 ps at SS; tiles within 12.0 ps
 cluster-grt-1,mxu_cluster,global route (failed),not read,not read,not read,1211 (M2 637 M3 404),not routed,not read,tile's M2/M3 adjustment; NoC nets over the top-row tiles
 cluster-grt-2,mxu_cluster,global route (stopped),not read,not read,not read,38127 (M3 19406 M5 18082),not routed,not read,platform adjustment with M7 at 0 and allow-congestion; M7 at 1.4% use
+cluster-grt-3,mxu_cluster,global route (scratch session on cluster-cts-1),not read,not read,not read,0 after 17 extra iterations,not routed,not read,M8 given to the global router at no capacity; M7 open over the tiles; no M8 guide
+cluster-cts-2,mxu_cluster,clock tree (4_cts),-0.8 (15 ps margin),not read,+10.0 (flow's repair margin),not routed,not routed,not read,hold mended by 13 delay cells ahead of the endpoints the repair left (RSZ-0064)
+cluster-grt-4,mxu_cluster,global route (failed),not read,not read,not read,79 (M6 67 M4 10 M2 2),not routed,not read,M7 open over the tiles; platform's 0.25 on M2 to M6; overflow over the west and east bank pairs
+cluster-grt-5,mxu_cluster,global route (5_1_grt),+16.5 (15 ps margin),0.0,+10.0 (flow's repair margin),0,not routed,not read,M4 to M6 at 0.15; 309 hold buffers after global route; 19 min 38 s
