@@ -2,8 +2,9 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/flow
 NUM_CORES := 8
-# detailed routing runs alone at the end of a level, on a fixed count so that it repeats
-ROUTE_CORES := 10
+# detailed routing runs alone at the end of a level, on a fixed count a level so that it repeats
+ROUTE_CORES.mxu_tile := 10
+ROUTE_CORES.mxu_cluster := 14
 PYTHON_EXE ?= python3
 
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line;
@@ -98,7 +99,7 @@ $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(BUILD)/hash/$
 
 $(2)-route: $(call results,$(1))/5_route.odb
 $(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
-	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" NUM_CORES=$(ROUTE_CORES) \
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" NUM_CORES=$(ROUTE_CORES.$(1)) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(2)-final: $(call results,$(1))/6_final.odb
