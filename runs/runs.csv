@@ -22,3 +22,4 @@ cluster-grt-3,mxu_cluster,global route (scratch session on cluster-cts-1),not re
 cluster-cts-2,mxu_cluster,clock tree (4_cts),-0.8 (15 ps margin),not read,+10.0 (flow's repair margin),not routed,not routed,not read,hold mended by 13 delay cells ahead of the endpoints the repair left (RSZ-0064)
 cluster-grt-4,mxu_cluster,global route (failed),not read,not read,not read,79 (M6 67 M4 10 M2 2),not routed,not read,M7 open over the tiles; platform's 0.25 on M2 to M6; overflow over the west and east bank pairs
 cluster-grt-5,mxu_cluster,global route (5_1_grt),+16.5 (15 ps margin),0.0,+10.0 (flow's repair margin),0,not routed,not read,M4 to M6 at 0.15; 309 hold buffers after global route; 19 min 38 s
+tile-eco-2,mxu_tile,ECO with scan-output buffers (stopped),not read,not read,not read,0 (global),199 after 56 iterations of the second route,not read,DRT-1231 on u_unpacker.pair[16]/SE in the first route; the retry in the same session routed the whole tile again and stalled; results put back to tile-eco-1

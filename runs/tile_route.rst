@@ -71,6 +71,8 @@ The flow's final report read -13.4 ps of setup at SS over 10 endpoints, and sign
 
 Buffering the scan outputs in the same ECO needs new cells, and the incremental detailed route that followed reported DRT-1231 (no access point on u_unpacker.pair[16]/SE, a net it had not touched) with 137 violations at 40% of its first iteration. It was stopped, and the buffers are left to the next route of the tile, before global route, as the cluster already does.
 
+A second try (a scratch copy of flow/eco.tcl, not committed) placed the four buffers with two sites of padding, locked every other cell, unrouted only the two nets of each buffer, and caught DRT-1231 to unroute that pin's net (net6851, the scan enable of u_unpacker.pair[16]) and route again in the same session. The first route stopped at 40% of its first iteration as before. The second one routed the whole tile again from its guides (18,215 violations after the first iteration, as many as the tile's first route) and stayed at 199 to 201 violations from the sixth iteration to the 56th, where it was stopped. The ECO results were put back to those of the threshold swaps alone, so the hand-off did not change. A route that frees the failing net's wires in a new session, or the buffers placed before global route, are what remain to try.
+
 .. list-table::
    :header-rows: 1
 
