@@ -151,8 +151,7 @@ $(eval $(call eco,mxu_cluster,cluster))
 # signoff/ reads, and the views that a level above reads (the cluster's are
 # written the same way as the tile's, from its final database)
 define handoff
-$(2)-handoff: $(call final_results,$(1))/6_final.odb build/$(1)/views/$(1).lef \
-		build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_typ.lib build/$(1)/views/$(1)_fast.lib
+$(2)-handoff: $(call final_results,$(1))/6_final.odb
 	mkdir -p build/$(1)
 	cp $(call results,$(1))/1_2_yosys.v build/$(1)/synth.v
 	cp $(call final_results,$(1))/6_final.odb build/$(1)/final.odb
@@ -160,11 +159,13 @@ $(2)-handoff: $(call final_results,$(1))/6_final.odb build/$(1)/views/$(1).lef \
 	cp $(call final_results,$(1))/6_final.v build/$(1)/final.v
 	cp $(call final_results,$(1))/6_final.spef build/$(1)/final.spef
 	cp $(call final_results,$(1))/6_final.sdc build/$(1)/final.sdc
-.PHONY: $(2)-handoff
+$(2)-views: build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_typ.lib \
+		build/$(1)/views/$(1)_fast.lib
+.PHONY: $(2)-handoff $(2)-views
 endef
 $(eval $(call handoff,mxu_tile,tile))
 $(eval $(call handoff,mxu_cluster,cluster))
-handoff: tile-handoff cluster-handoff
+handoff: tile-handoff cluster-handoff tile-views cluster-views
 
 build/mxu_cluster/views/mxu_cluster.lef: $(call final_results,mxu_cluster)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)

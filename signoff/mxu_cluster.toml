@@ -1,5 +1,7 @@
 include = "signoff/mxu_cluster.limits.toml"
 design = "designs/mxu_cluster.json"
+# the cluster is read flat with its four tiles, some four times the tile's work a check
+patience = 4
 
 [files]
 synth = "build/mxu_cluster/synth.v"
