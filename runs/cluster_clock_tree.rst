@@ -34,3 +34,18 @@ The tree that stands was built on the views of the tile after its ECO. The flow'
 The hold miss comes from the tree: at FF the register that launches it (an egress queue entry behind its clock gate) sees the clock at 364 ps, and u_egress.out_data[99] at 483 ps, a skew of 119 ps that the builder's balancing chain, sized at SS, leaves at the fast corner.
 
 The top's register tree is long: 693.5 ps at SS from the clock port, of which about 215 ps is the trunk from the west edge to the spine and about 260 ps the builder's balancing chain. 
+
+Hold mending after the repair
+-----------------------------
+
+The repair stops (RSZ-0064) with endpoints short of its 10 ps hold margin, among them u_egress.out_data[99]. Its D pin has little setup slack to give, since the same pin takes res_out_ready from the port. Since commit 157ecc2 the cluster's tree hook gives each such endpoint a delay cell ahead of the input nearest the endpoint whose own setup slack at SS can pay for it (140 ps for an HB4xp67, 75 ps for an HB2xp67), placed beside that pin, and repeats until none is left. The first try placed the cell at the instance's origin, which on a staging SRAM lies up to 84 um from its pin, and a scratch session read -111.7 ps of setup through one such cell; the cells now stand beside the pin.
+
+On the tree that the route was built on (cluster-cts-2, the same views and RTL)::
+
+   final |     111 |     102 |            0 |    +0.4% | -25.360 | -32.559 | u_egress.out_data[99]$_DFFE_PP_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   post_cts: hold round 0, 10 endpoints within 10 ps, 10 delay cells, hold now 9.7 ps, setup -0.8 ps
+   post_cts: hold round 1, 3 endpoints within 10 ps, 3 delay cells, hold now 10.0 ps, setup -0.8 ps
+
+The setup figure here is the tree stage's own estimate; the repair after global route brought it to +16.5 ps (runs/cluster_route.rst).
+
