@@ -58,7 +58,7 @@ inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl fl
 inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl \
 	flow/mxu_cluster/pre_cts.tcl flow/mxu_cluster/post_cts.tcl $(filter-out %.lef,$(TILE_VIEWS)) $(TILE_LATENCY)
 inputs.mxu_cluster.route := $(cluster_config)@routing flow/mxu_cluster/global_route.tcl flow/mxu_cluster/detail_route.tcl
-inputs.mxu_cluster.final := $(cluster_config)@finishing flow/mxu_cluster/final_report.tcl
+inputs.mxu_cluster.final := $(cluster_config)@finishing flow/mxu_cluster/final_report.tcl build/mxu_tile/final.gds
 
 $(BUILD)/hash/%.sha: FORCE
 	@mkdir -p $(@D)

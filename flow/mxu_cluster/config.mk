@@ -82,6 +82,8 @@ export SLEW_MARGIN = 10
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
+# the tiles' layout, from the tile's hand-off
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/mxu_tile/final.gds
 
 # views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/mxu_tile_typ.lib
