@@ -70,3 +70,20 @@ In the flow (cluster-grt-4, on the tree of cluster-cts-2) 79 overflows stayed af
      - 0
 
 cluster-grt-4 and cluster-grt-5 ran on the tile views of the earlier tile ECO (without port buffers on its scan outputs), so they judge the routing approach, not the final cluster.
+
+Detailed route
+--------------
+
+On the global route of cluster-grt-5 the detailed router (fourteen threads, 1 h 18 min) went from 16,024 violations after its first iteration to none after its eighth (16,024, 3,062, 2,254, 127, 4, 1, 1, 0). It laid 551 mm of wire and 361,994 vias, 43.6 mm of the wire on M7 and none on M8, so the M8 given to the global router carried nothing.
+
+Two faults of the finishing steps showed up and were fixed. The SPEF reader refused the names that the tree hook gives the staging SRAMs' clock nets (clk_u_staging_g_bank\_0\__u_bank_u_macro, an escaped underscore), so the final report's hook renames those eight nets and buffers before anything is written. The GDS merge found no layout for mxu_tile, so the cluster's configuration now names the tile's hand-off GDS.
+
+The final report read -3.6 ps of setup; the threshold-swap ECO (14 cells to LVT) brings it to +6.3 ps, and its 53 slew drivers to LVT leave eight pins up to 12 ps over the 320 ps slew limit. Hold is missed by about 34 ps at the NoC inputs. Their budgets count from the mean register arrival (483 ps at SS on u_regfile.u_scratch.q[9]), but the ingress buffer registers that take them sit behind a clock gate and see the clock at 715 ps, so the hold buffers put in after global route fall short once the clock tree is extracted::
+
+   483.07 ^ u_regfile.u_scratch.q[9]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+   714.58 ^ u_ingress.u_buffer.q[204]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -57.12   slack (VIOLATED)
+
+The cause is the tree, as for the egress output register before it: the registers on port paths must see the clock near the mean, and a gated register does not. The next tree either loads the ingress registers through an enable, as the egress output register already is, or builds their branch early.
+

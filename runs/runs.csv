@@ -23,3 +23,5 @@ cluster-cts-2,mxu_cluster,clock tree (4_cts),-0.8 (15 ps margin),not read,+10.0 
 cluster-grt-4,mxu_cluster,global route (failed),not read,not read,not read,79 (M6 67 M4 10 M2 2),not routed,not read,M7 open over the tiles; platform's 0.25 on M2 to M6; overflow over the west and east bank pairs
 cluster-grt-5,mxu_cluster,global route (5_1_grt),+16.5 (15 ps margin),0.0,+10.0 (flow's repair margin),0,not routed,not read,M4 to M6 at 0.15; 309 hold buffers after global route; 19 min 38 s
 tile-eco-2,mxu_tile,ECO with scan-output buffers (stopped),not read,not read,not read,0 (global),199 after 56 iterations of the second route,not read,DRT-1231 on u_unpacker.pair[16]/SE in the first route; the retry in the same session routed the whole tile again and stalled; results put back to tile-eco-1
+cluster-drt-1,mxu_cluster,detailed route (5_route) and final (6_final),-3.6 (eco session SS/FF),not read,-34.6 (eco session),0,0 after iteration 8 of the router,not read,1 h 18 min on 14 threads; 551 mm of wire (M7 43.6 mm; M8 none); 361994 vias; hold misses at the NoC inputs
+cluster-eco-1,mxu_cluster,final after threshold-swap ECO (eco/6_final),+6.3 (flow's final report),0.0,-33.8 (eco session),0,0 (router),not read,14 cells RVT to LVT on setup; 53 slew drivers to LVT; 8 pins still up to 12 ps over the 320 ps slew limit
