@@ -58,7 +58,7 @@ reason = "acknowledge of the core back into reg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regport.u_core_rdata"]
+from = ["u_regport.u_core_rdata.q"]
 reason = "read data held in clk until the request falls, and loaded in reg_clk on the synchronized acknowledge"
 
 # scan ports carry no data in func mode, so they keep a nominal budget there; the shift mode holds them to the 4 ns of the specification
