@@ -167,6 +167,11 @@ $(eval $(call handoff,mxu_tile,tile))
 $(eval $(call handoff,mxu_cluster,cluster))
 handoff: tile-handoff cluster-handoff tile-views cluster-views
 
+# the cluster's GDS merges the tile's hand-off layout
+$(BUILD)/hash/mxu_cluster.final.sha: | build/mxu_tile/final.gds
+build/mxu_tile/final.gds: $(call final_results,mxu_tile)/6_final.odb
+	$(MAKE) --no-print-directory tile-handoff
+
 build/mxu_cluster/views/mxu_cluster.lef: $(call final_results,mxu_cluster)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
 	$(call orfs,mxu_cluster) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
