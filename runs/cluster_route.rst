@@ -78,12 +78,42 @@ On the global route of cluster-grt-5 the detailed router (fourteen threads, 1 h 
 
 Two faults of the finishing steps showed up and were fixed. The SPEF reader refused the names that the tree hook gives the staging SRAMs' clock nets (clk_u_staging_g_bank\_0\__u_bank_u_macro, an escaped underscore), so the final report's hook renames those eight nets and buffers before anything is written. The GDS merge found no layout for mxu_tile, so the cluster's configuration now names the tile's hand-off GDS.
 
-The final report read -3.6 ps of setup; the threshold-swap ECO (14 cells to LVT) brings it to +6.3 ps, and its 53 slew drivers to LVT leave eight pins up to 12 ps over the 320 ps slew limit. Hold is missed by about 34 ps at the NoC inputs. Their budgets count from the mean register arrival (483 ps at SS on u_regfile.u_scratch.q[9]), but the ingress buffer registers that take them sit behind a clock gate and see the clock at 715 ps, so the hold buffers put in after global route fall short once the clock tree is extracted::
+The final report read -3.6 ps of setup; the threshold-swap ECO (14 cells to LVT) brings it to +6.3 ps, and its 53 slew drivers to LVT leave seven pins up to 12 ps over the 320 ps slew limit in sign-off. The ECO session read about -34 ps of hold on one set of parasitics for both corners; sign-off, a corner a session, reads +1.6 ps at SS, -9.8 ps at TT (three NoC inputs into the ingress buffer) and -20.0 ps at FF (36 endpoints, worst u_regport.u_request.q[39] to u_bist.state[0]). The NoC inputs' budgets count from the mean register arrival, but the ingress buffer registers that take them sit behind a clock gate and see the clock late, and sign-off's clocks check finds the port registers 86 ps from the mean at SS (limit 44 ps). In the flow's final report, at SS::
 
    483.07 ^ u_regfile.u_scratch.q[9]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
    ...
    714.58 ^ u_ingress.u_buffer.q[204]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-   -57.12   slack (VIOLATED)
 
-The cause is the tree, as for the egress output register before it: the registers on port paths must see the clock near the mean, and a gated register does not. The next tree either loads the ingress registers through an enable, as the egress output register already is, or builds their branch early.
+The cause is the tree, as for the egress output register before it: the registers on port paths must see the clock near the mean, and a gated register does not. The next tree either loads the ingress registers through an enable, as the egress output register already is, or builds their branch early. The hold cells put in after global route fell short once the tree was extracted, and the ECO stage places none, since the resizer's repair faults on a routed database.
 
+Sign-off
+--------
+
+The first whole run (cluster-signoff-1) ended SIGNOFF FAIL, because 17 checks that now pass still had pending rows from before the route, and the read-data crossing was named by its module rather than its registers. With the rows brought to the run's misses and the crossing renamed (commit 91ed164), crossings passes alone. Open in that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+   * - slack (hold)
+     - -20.0 ps at FF, -9.8 ps at TT
+     - 0 ps
+   * - clocks
+     - port registers 86 ps from the mean (SS); clock-pin slew 178 ps (TT)
+     - 44 ps; 60 ps
+   * - electrical (slew)
+     - seven pins, worst 332 ps
+     - 320 ps
+   * - ir
+     - 4.77% (VDD), 4.61% (VSS) at 1 x
+     - 1.6%
+   * - drc
+     - 120 M4.W.3 markers on the west-edge pins (0.048 um tall on M4, twice the minimum width)
+     - none
+   * - levels, record
+     - the tile's run is OPEN; no record yet
+     - PASS; a record
+
+Setup is met at every corner (+6.3 ps SS, +152.6 ps TT, +211.6 ps FF), the routing has no marker, and LVS (traced) passes.
