@@ -26,3 +26,4 @@ tile-eco-2,mxu_tile,ECO with scan-output buffers (stopped),not read,not read,not
 cluster-drt-1,mxu_cluster,detailed route (5_route) and final (6_final),-3.6 (eco session SS/FF),not read,-34.6 (eco session),0,0 after iteration 8 of the router,not read,1 h 18 min on 14 threads; 551 mm of wire (M7 43.6 mm; M8 none); 361994 vias; hold misses at the NoC inputs
 cluster-eco-1,mxu_cluster,final after threshold-swap ECO (eco/6_final),+6.3 (flow's final report),0.0,-33.8 (eco session),0,0 (router),not read,14 cells RVT to LVT on setup; 53 slew drivers to LVT; 8 pins still up to 12 ps over the 320 ps slew limit
 cluster-signoff-1,mxu_cluster,signoff run (whole),+6.3 (SS),0.0,-20.0 (FF),0,120 (M4.W.3 on the west-edge pins),4409.8 (cell area),SIGNOFF FAIL: 17 checks failed only on pending rows written before the cluster was routed; open: crossings (a misnamed entry) and ir drc slack clocks electrical levels record
+cluster-signoff-2,mxu_cluster,signoff run (whole),+6.3 (SS),0.0,-20.0 (FF),0,120 (M4.W.3 on the west-edge pins),4409.8 (cell area),SIGNOFF OPEN: 23 passed; open ir drc slack clocks electrical levels record; each with its pending row

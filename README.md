@@ -2,7 +2,7 @@
 
 Lagos-MXU is one matrix cluster of a data-center inference accelerator, built for ASAP7 at 1.125 GHz with OpenROAD-flow-scripts. It multiplies INT8 activation vectors by INT8 weight matrices whose bit-planes are stored in the bi-directional sparse form, so that no weight column costs more than four lane cycles. The cluster `mxu_cluster` holds four hardened copies of the tile `mxu_tile` (12 lanes of 24-bit shift-accumulators each, two index buffers and two activation SRAMs) around a spine with the weight and activation staging SRAMs, a 256-bit NoC ingress, a 128-bit result egress, a register port on its own clock and memory BIST for all 22 macros.
 
-**Status: not signed off.** Both levels are routed to GDS and have been through a whole `signoff run`. The tile `mxu_tile` ends SIGNOFF OPEN: 27 checks pass, and the two open ones are its four scan outputs without a port buffer and the run record, which is written once a run passes. The cluster `mxu_cluster` is routed with no router violation, and its whole run passes lock, design, bench, coverage, mutants, gate-level simulation, equivalence, RTL, structure, crossings, placement, macros, grid, routing, power, LVS (traced), corners, parasitics, SDC, constraints and exceptions; open are setup-clean but hold-short timing, its clock tree's port skew and slew, seven pins over the slew limit, the static IR drop, 120 DRC markers on its west-edge pins, the tile's verdict and the record. Every open item has its row in `signoff/pending`. RTL is frozen at commit 7b45d06.
+**Status: not signed off.** Both levels are routed to GDS and have been through a whole `signoff run`. The tile `mxu_tile` ends SIGNOFF OPEN: 27 checks pass, and the two open ones are its four scan outputs without a port buffer and the run record, which is written once a run passes. The cluster `mxu_cluster` is routed with no router violation, and its whole run ends SIGNOFF OPEN with 23 checks passed: lock, design, bench, coverage, mutants, gate-level simulation, equivalence, RTL, structure, crossings, placement, macros, grid, routing, power, LVS (traced), corners, parasitics, SDC, constraints and exceptions; open are setup-clean but hold-short timing, its clock tree's port skew and slew, seven pins over the slew limit, the static IR drop, 120 DRC markers on its west-edge pins, the tile's verdict and the record. Every open item has its row in `signoff/pending`. RTL is frozen at commit 7b45d06.
 
 ![routed tile](runs/mxu_tile_routed.png)
 
@@ -10,7 +10,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ## Targets and results
 
-Each figure names the run that made it. Tile figures come from the flow of commit 77d2276 on the RTL of commit b04a8eb (the tile's RTL has not changed since; its tree was built with an earlier copy of flow/post_cts.tcl that chose the same SRAM leaves, runs/tile_route.rst), through the tile's threshold-swap ECO, timed by `signoff run signoff/mxu_tile.toml`. Cluster figures come from the RTL of commit 7b45d06 and the flow of commit 4b3169c (tree, route and finish of runs/cluster_clock_tree.rst and runs/cluster_route.rst), on the views of that tile, through the cluster's threshold-swap ECO, timed by `signoff run signoff/mxu_cluster.toml` with the configuration of commit 91ed164 and by the project's scripts on the same hand-off. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate, and the power and IR figures of the SRAMs rest on the specification's fixed figures.
+Each figure names the run that made it. Tile figures come from the flow of commit 77d2276 on the RTL of commit b04a8eb (the tile's RTL has not changed since; its tree was built with an earlier copy of flow/post_cts.tcl that chose the same SRAM leaves, runs/tile_route.rst), through the tile's threshold-swap ECO, timed by `signoff run signoff/mxu_tile.toml`. Cluster figures come from the RTL of commit 7b45d06 and the flow of commit 4b3169c (tree, route and finish of runs/cluster_clock_tree.rst and runs/cluster_route.rst), on the views of that tile, through the cluster's threshold-swap ECO, timed by the whole `signoff run signoff/mxu_cluster.toml` of run cluster-signoff-2 (configuration of commit 91ed164, pending list of commit c55c032) and by the project's scripts on the same hand-off. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate, and the power and IR figures of the SRAMs rest on the specification's fixed figures.
 
 | target | limit | measured | state | source |
 |---|---|---|---|---|
