@@ -117,3 +117,6 @@ The first whole run (cluster-signoff-1) ended SIGNOFF FAIL, because 17 checks th
      - PASS; a record
 
 Setup is met at every corner (+6.3 ps SS, +152.6 ps TT, +211.6 ps FF), the routing has no marker, and LVS (traced) passes.
+
+The second whole run (cluster-signoff-2), with that configuration and the pending rows of commit c55c032, ended SIGNOFF OPEN: 23 checks passed, and ir, drc, slack, clocks, electrical, levels and record stayed open with the figures above.
+

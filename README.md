@@ -2,7 +2,7 @@
 
 Lagos-MXU is one matrix cluster of a data-center inference accelerator, built for ASAP7 at 1.125 GHz with OpenROAD-flow-scripts. It multiplies INT8 activation vectors by INT8 weight matrices whose bit-planes are stored in the bi-directional sparse form, so that no weight column costs more than four lane cycles. The cluster `mxu_cluster` holds four hardened copies of the tile `mxu_tile` (12 lanes of 24-bit shift-accumulators each, two index buffers and two activation SRAMs) around a spine with the weight and activation staging SRAMs, a 256-bit NoC ingress, a 128-bit result egress, a register port on its own clock and memory BIST for all 22 macros.
 
-**Status: not signed off.** Both levels are routed to GDS and have been through a whole `signoff run`. The tile `mxu_tile` ends SIGNOFF OPEN: 27 checks pass, and the two open ones are its four scan outputs without a port buffer and the run record, which is written once a run passes. The cluster `mxu_cluster` is routed with no router violation, and its whole run ends SIGNOFF OPEN with 23 checks passed: lock, design, bench, coverage, mutants, gate-level simulation, equivalence, RTL, structure, crossings, placement, macros, grid, routing, power, LVS (traced), corners, parasitics, SDC, constraints and exceptions; open are setup-clean but hold-short timing, its clock tree's port skew and slew, seven pins over the slew limit, the static IR drop, 120 DRC markers on its west-edge pins, the tile's verdict and the record. Every open item has its row in `signoff/pending`. RTL is frozen at commit 7b45d06.
+**Status: not signed off.** Both levels are routed to GDS and have been through a whole `signoff run`. The tile `mxu_tile` ends SIGNOFF OPEN: 27 checks pass, and the two open ones are its four scan outputs without a port buffer and the run record, which is written once a run passes. The cluster `mxu_cluster` is routed with no router violation, and its whole run ends SIGNOFF OPEN with 23 checks passed: lock, design, bench, coverage, mutants, gate-level simulation, equivalence, RTL, structure, size, goals, crossings, placement, macros, grid, routing, power, LVS (traced), corners, parasitics, SDC, constraints and exceptions; open are setup-clean but hold-short timing, its clock tree's port skew and slew, seven pins over the slew limit, the static IR drop, 120 DRC markers on its west-edge pins, the tile's verdict and the record. Every open item has its row in `signoff/pending`. RTL is frozen at commit 7b45d06.
 
 ![routed tile](runs/mxu_tile_routed.png)
 
