@@ -34,3 +34,9 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_group_cycles"
 max = 40
+
+# 2:1 outline at 53% placed utilization, as sized from the netlist frozen at RTL freeze:
+# 207.41 x 105.84 um of die (21,953 um2), with 1% for row rounding and a later fix
+[[goal]]
+figure = "die_area_um2"
+max = 22200
