@@ -47,7 +47,7 @@ inputs.mxu_tile.floorplan := $(tile_config)@floorplan flow/mxu_tile/core_size.tc
 inputs.mxu_tile.place := $(tile_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl flow/detail_place_repair.tcl \
 	constraints/mxu_tile_shift.sdc
 inputs.mxu_tile.cts := $(tile_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl
-inputs.mxu_tile.route := $(tile_config)@routing flow/global_route.tcl
+inputs.mxu_tile.route := $(tile_config)@routing flow/global_route.tcl flow/scan_out_buffers.tcl
 inputs.mxu_tile.final := $(tile_config)@finishing
 inputs.mxu_cluster.synth := $(CLUSTER_RTL) $(cluster_config)@design $(cluster_config)@corners $(cluster_config)@synthesis \
 	flow/mxu_cluster/flow.sdc constraints/mxu_cluster_func.sdc

@@ -7,3 +7,9 @@ set_global_routing_layer_adjustment M3 0.35
 foreach layer $::env(UPPER_ROUTING_LAYERS) {
   set_global_routing_layer_adjustment $layer 0.15
 }
+
+# the scan outputs were stitched after the ports were buffered, so each gets
+# its buffer here, beside its pin, and the tile routes once with them
+source $::env(PROJECT_DIR)/flow/scan_out_buffers.tcl
+buffer_scan_outputs
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

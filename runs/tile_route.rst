@@ -99,3 +99,26 @@ A second try (a scratch copy of flow/eco.tcl, not committed) placed the four buf
      - 0.37% (2.33 mV)
 
 With the pending list reduced to the port buffers and the run record, the whole run ends SIGNOFF OPEN (27 checks pass; antenna, frozen, rebuilt, levels and faults have nothing to judge). Every other check passes on the tile: routing with no marker, DRC, LVS (traced, since the kit has no LVS deck), gate-level simulation, equivalence, crossings, power and IR, corners and clocks (95 ps of skew, 268 ps of latency). The per-rail maps at 1.25 x (runs/mxu_tile_ir_vdd.png, runs/mxu_tile_ir_vss.png, scripts/ir_maps.sh on sign-off's instance power) read 0.46% on each rail, against 1.0%.
+
+Scan-output buffers before global route
+---------------------------------------
+
+The four scan outputs now get their port buffers in the tile's global-route hook (flow/global_route.tcl, through flow/scan_out_buffers.tcl, which the cluster's hook shares), beside the pin and inside the core, before the global router runs. The tile was routed again from its clock-tree database, which did not change::
+
+   scan_out_buffers: 4 scan outputs buffered
+   final |       1 |      92 |        5 |      0 |     2 |    +0.0% |    0.264 |        0.0 |        0.0 |      0 | g_lane\[6\].u_lane.value_q\[10\]$_DFF_P_/D
+   final |       0 |     113 |            0 |    +0.1% |  10.005 |   0.000 | u_command.full[1]$_SDFFE_PP0P_/SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run tile-grt-3, tile-drt-3, tile-eco-3
+   * - global route
+     - 12 min 22 s, no overflow, 113 hold buffers in the repair after it (margin 10 ps)
+   * - detailed route
+     - 1 h 51 min on 10 threads, 17,702 violations after the first iteration and none at the end, 310 mm of wire, 508,588 vias
+   * - threshold-swap ECO
+     - 100 cells RVT to LVT, setup -12.2 ps before and +5.7 ps after, hold +1.2 ps (the ECO session's own timing)
+
+The tile's tree and its repair put about 2,900 hold cells in (run tile-cts-3), most on scan paths between clock-gate branches, and the repair after global route 113 more. The chains are still stitched by location, not by clock-gate branch, since that would need the tile placed again.
