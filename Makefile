@@ -57,7 +57,7 @@ inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl fl
 	constraints/mxu_cluster_shift.sdc
 inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl \
 	flow/mxu_cluster/pre_cts.tcl flow/mxu_cluster/post_cts.tcl $(filter-out %.lef,$(TILE_VIEWS)) $(TILE_LATENCY)
-inputs.mxu_cluster.route := $(cluster_config)@routing flow/mxu_cluster/global_route.tcl flow/mxu_cluster/detail_route.tcl
+inputs.mxu_cluster.route := $(cluster_config)@routing flow/mxu_cluster/global_route.tcl flow/scan_out_buffers.tcl flow/mxu_cluster/detail_route.tcl
 inputs.mxu_cluster.final := $(cluster_config)@finishing flow/mxu_cluster/final_report.tcl build/mxu_tile/final.gds
 
 $(BUILD)/hash/%.sha: FORCE
@@ -234,3 +234,10 @@ ci:
 .PHONY: signoff
 signoff: handoff
 	scripts/signoff.sh
+
+# sign-off's supply sources at the bump pads, from the cluster's grid
+.PHONY: bump-sources
+bump-sources: $(call results,mxu_cluster)/2_floorplan.odb
+	BUMP_ODB=$< BUMP_PITCH=50 BUMP_PAD=25 BUMP_STEP=2.5 BUMP_OUT=$(BUILD)/bump_sources.toml \
+		openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+	@echo "replace the [power] table of signoff/mxu_cluster.toml with $(BUILD)/bump_sources.toml"

@@ -14,26 +14,12 @@ foreach layer {M4 M5 M6} {
   set_global_routing_layer_adjustment $layer 0.15
 }
 
+# hold moved by 30 ps between this repair and the extracted sign-off of the
+# last route, so the repair after global route keeps that much margin
+set ::env(HOLD_SLACK_MARGIN) 30
+
 # the scan outputs were stitched after the ports were buffered, so each
 # gets its buffer here, beside its pin
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set count 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]]} {
-    continue
-  }
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set x [expr {max([$box xMin], [$core xMin]) / double($dbu) + 1.0}]
-  set y [expr {[$box yMin] / double($dbu)}]
-  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx4f_ASAP7_75t_R \
-    -location [list $x $y] -buffer_name scan_out_buffer_$count -net_name scan_out_net_$count
-  incr count
-}
-puts "global_route: $count scan outputs buffered"
+source $::env(PROJECT_DIR)/flow/scan_out_buffers.tcl
+buffer_scan_outputs
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

@@ -75,7 +75,8 @@ for {set i 0} {$i < $count} {incr i} {
     -pin_size {0.064 0.4} -force_to_die_boundary
 }
 
-# west edge: M4 tracks across the spine, from south to north
+# west edge: M4 tracks across the spine, from south to north; the pins are
+# drawn at M4's own width, since its width table has no 0.048 (M4.W.3)
 set y_pitch 0.048
 set y_offset 0.012
 set spine_bottom [expr {$::env(SPINE_BOTTOM) + 2.0}]
@@ -86,7 +87,7 @@ set step [expr {($last - $first) / ([llength $west] - 1)}]
 set track $first
 foreach name $west {
   place_pin -pin_name $name -layer M4 -location [list $west_edge [expr {$y_offset + $track * $y_pitch}]] \
-    -pin_size {0.4 0.048} -force_to_die_boundary
+    -pin_size {0.4 0.024} -force_to_die_boundary
   incr track $step
 }
 puts "pins: [llength $north] on the north edge, [llength $west] on the west edge"
