@@ -49,3 +49,40 @@ On the tree that the route was built on (cluster-cts-2, the same views and RTL):
 
 The setup figure here is the tree stage's own estimate; the repair after global route brought it to +16.5 ps (runs/cluster_route.rst).
 
+
+Three attempts at a designed tree
+---------------------------------
+
+The open clock items of run cluster-signoff-2 (port registers 86 ps from the mean at SS, clock-pin slew 178 ps at TT) come from the builder's handling of the 51 clock gates. Three designs of the gated branches were built on the new floorplan (M7 at 12.657 um, M8 and M9 at 7.2 um, west pins 0.024 um tall) and the routed tile's new views, each with the gates first placed at the centroid of their registers and the builder run without insertion delay, so that no balancing chain delays the free registers. Figures are the tree step's own, on placement parasitics. The hook of each attempt was kept outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - gated branches
+     - clock-pin slew
+     - port registers over 44 ps
+     - hold cells at the tree
+     - outcome
+   * - 1. gates moved up the tree or given delay cells; far loads of slow leaves behind new buffers
+     - within 14.7 ps of the free mean
+     - 54.4 ps (SS)
+     - not read
+     - 3,574 (4,045 endpoints)
+     - the far-load buffers put a stage between neighbouring registers on a chain
+   * - 2. as 1, with every load of a slow leaf behind the new buffers
+     - within 14.7 ps
+     - 54.5 ps (SS)
+     - 4 at SS (+65 ps, ingress control), 55 at FF (+46 to +48 ps, egress output register)
+     - 94
+     - at global route the hold repair met -139.8 ps at u_egress.out_data[80] over 6,056 endpoints (30 ps margin) and was stopped after 2,179 buffers with the worst unchanged (-131.7 ps)
+   * - 3. each gate fed by a buffer of its own beside the root; deep branches fed from the trunk
+     - 125 ps late from the root; from the trunk 47 ps late, then 235 ps early
+     - not read
+     - not read
+     - not reached
+     - the trunk feeds slowed the trunk, the free mean rose from 470 to 555 ps and, with 14 delay cells to meet the tiles, to 788 ps; stopped
+
+Attempt 2 came closest. Its cause of failure was read from the tree: a gate moved up the tree hangs up to 124 um of wire on a high-level net (clkbuf_0_clk_spine carried 20 loads, four of them egress gates 124 um away), so the free registers below that net move with the gates' wiring, and global-route parasitics moved them further than the placement estimate. A tree that keeps gate feeds off the free tree and still reaches the deep BIST result branch (198 registers spread over the spine, 190 um of average sink wire) needs its own trunk with early taps, which was not built in this run.
+
+The route therefore keeps the builder's own tree with insertion delay, as in run cluster-cts-2, now with the gates at their registers' centroids, and the clock items stay open with their figures.

@@ -40,6 +40,30 @@ foreach name $::tile_clock_pins {
   [[$block findInst $name] findITerm clk] disconnect
 }
 
+# each clock gate stands at the centroid of its registers, so that the
+# branch built through it is short and its arrival can be balanced after the tree
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+  if {![llength $loads]} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  $inst setLocation [expr {int($x / [llength $loads])}] [expr {int($y / [llength $loads])}]
+  $inst setPlacementStatus PLACED
+  incr gates
+}
+puts "pre_cts: $gates clock gates moved to the centroids of their registers"
+
 set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_spine_root]
 set spine_net [odb::dbNet_create $block clk_spine]
 $spine_net setSigType CLOCK
