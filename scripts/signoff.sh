@@ -44,6 +44,8 @@ openroad_check channel_width CHANNEL_ODB build/mxu_cluster/final.odb scripts/cha
 openroad_check pins_tile PIN_ODB build/mxu_tile/final.odb scripts/pin_check.tcl
 openroad_check pins_cluster PIN_ODB build/mxu_cluster/final.odb scripts/pin_check.tcl
 check ir_maps scripts/ir_maps.sh
+check dft_report python3 scripts/dft_report.py build/mxu_tile/final.v build/mxu_cluster/final.v
+check accumulate_loop sta -no_init -no_splash -exit scripts/accumulate_loop.tcl
 
 passed=$(cat "$out"/*.verdict | grep -c '^PASS')
 failed=$(cat "$out"/*.verdict | grep -c '^FAIL')

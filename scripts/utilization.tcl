@@ -72,7 +72,27 @@ if {[dict exists $targets $design]} {
   set ratio [expr {$width / $height}]
   set ok [expr {abs($width - $aspect * $height) <= 0.055}]
   incr failures [expr {!$ok}]
-  puts [format "outline %s: %.3f:1 (limit %.0f:1) %s" $design $ratio $aspect [expr {$ok ? "PASS" : "FAIL"}]]
+  puts [format "outline %s: core %.3f:1 (limit %.0f:1) %s" $design $ratio $aspect [expr {$ok ? "PASS" : "FAIL"}]]
+
+  # the 2:1 is the core's; the die adds one margin on every side, and its
+  # area is held to the locked goal
+  set die [$block getDieArea]
+  set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$die xMax] - [$core xMax]}] \
+    [expr {[$core yMin] - [$die yMin]}] [expr {[$die yMax] - [$core yMax]}]]
+  set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+  set limits_file $root/signoff/$design.limits.toml
+  if {![file readable $limits_file]} {
+    fail "$limits_file is missing"
+  }
+  set limits [read [open $limits_file]]
+  if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $limits -> die_limit]} {
+    fail "no die_area_um2 goal in $limits_file"
+  }
+  set ok [expr {$die_area <= $die_limit && [tcl::mathfunc::max {*}$margins] - [tcl::mathfunc::min {*}$margins] <= 1}]
+  incr failures [expr {!$ok}]
+  puts [format "outline %s: die %.3f x %.3f um, %.1f um2 (limit %.0f um2), margins %s um %s" $design \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $die_area $die_limit \
+    [join [lmap margin $margins {format %.2f [expr {$margin / double($dbu)}]}] /] [expr {$ok ? "PASS" : "FAIL"}]]
   if {$stage eq "placed"} {
     set ok [expr {abs($utilization - $target) <= $tolerance}]
     incr failures [expr {!$ok}]
