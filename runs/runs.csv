@@ -27,3 +27,7 @@ cluster-drt-1,mxu_cluster,detailed route (5_route) and final (6_final),-3.6 (eco
 cluster-eco-1,mxu_cluster,final after threshold-swap ECO (eco/6_final),+6.3 (flow's final report),0.0,-33.8 (eco session),0,0 (router),not read,14 cells RVT to LVT on setup; 53 slew drivers to LVT; 8 pins still up to 12 ps over the 320 ps slew limit
 cluster-signoff-1,mxu_cluster,signoff run (whole),+6.3 (SS),0.0,-20.0 (FF),0,120 (M4.W.3 on the west-edge pins),4409.8 (cell area),SIGNOFF FAIL: 17 checks failed only on pending rows written before the cluster was routed; open: crossings (a misnamed entry) and ir drc slack clocks electrical levels record
 cluster-signoff-2,mxu_cluster,signoff run (whole),+6.3 (SS),0.0,-20.0 (FF),0,120 (M4.W.3 on the west-edge pins),4409.8 (cell area),SIGNOFF OPEN: 23 passed; open ir drc slack clocks electrical levels record; each with its pending row
+tile-grt-3,mxu_tile,global route (5_1_grt),+0.26 (flow's repair),0.0,+10.0 (flow's repair margin),0,not detail-routed,not read,scan-output port buffers placed in the global-route hook; 113 hold buffers; 12 min 22 s
+tile-drt-3,mxu_tile,detailed route (5_route) and final (6_final),-12.2 (eco session before swaps),not read,+1.2 (eco session),0,0 at the end of the router,not read,1 h 51 min on 10 threads; 310 mm of wire; 508588 vias
+tile-eco-3,mxu_tile,final after threshold-swap ECO (eco/6_final),+5.7 (eco session),0.0,+1.2 (eco session),0,0 (router),not read,100 cells RVT to LVT
+tile-signoff-3,mxu_tile,signoff run (whole; --record),+5.7 (SS),0.0,+2.8 (FF),0,0,6037.8 (cell area),SIGNOFF PASS: 28 passed; 36.1 mW; IR 0.37% at 1 x; die 19849.9 um2; port skew 21 ps; clock slew 45 ps
