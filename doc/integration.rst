@@ -46,7 +46,11 @@ The NoC and result pins lie on the north edge in the order of ``noc_pin_order.tx
 Power
 -----
 
-The cluster's grid ends in M8 and M9 straps that are fed from bumps at a 50 um pitch, VDD and VSS in a checkerboard. The static drop limit of 3% at 1.25 times virus power is split as 1.6% for the top and 0.8% for each tile at 1 times virus power. The chip's bump and package drop must be budgeted on top of that.
+The cluster's grid ends in 2 um M9 straps at a 7.2 um pitch (a VDD and a VSS strap in each pitch), which are its supply pins. Bumps stand at a 50 um pitch, VDD and VSS in a checkerboard, each on a pad of 25 um square (half the pitch). Three or four M9 straps of each net lie under a pad, and a pad must join only the straps of its own net. The sign-off analysis feeds every pad on those straps at points 2.5 um apart, as listed in the ``[power]`` table of ``signoff/mxu_cluster.toml`` (written by ``scripts/bump_sources.tcl``).
+
+The pad lattice has its columns at x = 1.97 + 50 k um and its rows at y = 22.96 + 50 j um in the cluster's coordinates, and a pad is VDD where i + j is even, counting i from the column at 51.97 um and j from the row at 22.96 um. The columns then pass within 1.26 um of the four tiles' middles, where the analysis draws each tile's current. The chip must place every cluster on that phase of its bump grid, for example on a cluster pitch that is a multiple of 50 um in both directions.
+
+The static drop limit of 3% at 1.25 times virus power is split as 1.6% for the top and 0.8% for each tile at 1 times virus power. The chip's bump and package drop must be budgeted on top of that.
 
 Clocks and resets
 -----------------

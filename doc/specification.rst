@@ -487,7 +487,21 @@ The core period of 888 ps lies just under the 888.9 ps of 1.125 GHz. The tiles r
 
 Every tile port is registered on both sides of the boundary. The tile's constraints give the top 60% of the period outside the tile (533 ps), which leaves 355 ps inside, less the setup uncertainty, for the wire from the pin to the tile's port register. Flat timing across both levels then checks the sum.
 
-The tile's ``clk`` pin is at the middle of its port edge, and its clock tree is built inside the tile. The top's tree starts at the spine's center and reaches each tile's pin earlier by that tile's insertion delay, so registers on both sides of the spine see the same arrival. SRAM clock pins hang on the register tree. Wide registers that load on an enable are clocked through ``mxu_clock_gate``, whose test pin on ``scan_en`` keeps every gated clock running in ``shift``.
+Wide registers that load on an enable are clocked through ``mxu_clock_gate``, whose test pin on ``scan_en`` keeps every gated clock running in ``shift``. The tile's ``clk`` pin is at the middle of its port edge, and its clock tree is built inside the tile by the stock tree builder. SRAM clock pins hang on the register tree.
+
+Cluster clock tree
+~~~~~~~~~~~~~~~~~~
+
+The top's tree is built by ``flow/mxu_cluster/pre_cts.tcl`` and ``post_cts.tcl`` around the stock tree builder:
+
+#. Trunk. ``clk`` enters on the west edge and runs to a root buffer (``clk_spine_root``, BUFx12f) at the center of the spine, clear of the activation pair. Every sink of the top hangs below that root.
+#. Held-off sinks. The six staging SRAMs and the four tiles leave the clock net before the tree is built, since the builder would put them on a macro branch and delay the register tree to meet them.
+#. Clock gates. Each of the 51 clock gates is placed at the centroid of its registers, so that its branch is short.
+#. Register tree. The builder builds the tree of BUFx12f from the root. It treats the clock gates as sinks with insertion delay, builds their branches first, and delays the free registers to meet them.
+#. Tiles. A branch from the end of the trunk drives the four tile pins, through one root buffer and one buffer for each tile halfway to its pin. The tiles' registers run their view's mean latency behind the pin (292.2 ps at SS). Buffer stages after the spine root, or after the tile root, bring the tiles' registers within 15 ps of the top's mean.
+#. SRAMs. Each staging SRAM gets a BUFx12f beside its clock pin, fed from the input of the nearest register leaf buffer.
+
+Registers on port paths must lie within 44 ps (5% of the period) of the mean arrival at every corner, and clock pins see at most 60 ps of slew at TT. The builder's balancing of gated against free branches meets neither on this design (runs/cluster_clock_tree.rst gives the figures and three designed trees that were tried). Hold is repaired after the tree with a margin of 10 ps, and after global routing with 30 ps, the shift between the routing estimate and extraction measured on the first routed cluster.
 
 Resets
 ------
@@ -588,7 +602,9 @@ Layers and power grid
      -
      - straps fed from bumps at 50 um pitch, VDD and VSS in a checkerboard
 
-The bumps cover the whole cluster, about 7 x 5 sites at the floor outline. The IR analysis feeds the top at the bump sites and the tile at its M6 pins.
+The top's straps are 0.544 um pairs on M7 at a pitch of 12.657 um, and 2 um pairs on M8 and M9 at a pitch of 7.2 um, the closest that their 1.6 um spacing allows. The M9 straps are the cluster's supply pins. The sign-off solver draws a tile's whole current at the middle of each of its M6 straps, so the M7 pitch divides the 202.512 um between the two tile columns' middles 16 times, and one M7 pair straddles each middle, VSS at 0.544 um to the west of it and VDD at 0.544 um to the east.
+
+Bumps stand at a 50 um pitch over the whole cluster, VDD and VSS in a checkerboard. A bump at this pitch has a pad of about half the pitch, taken as 25 um square, and three or four M9 straps of each net lie under it. The pad joins only the straps of its own net, and the IR analysis feeds each pad at points 2.5 um apart along those straps. The pad lattice is placed so that its columns pass within 1.26 um of the tiles' middles. The chip places every cluster on the same lattice phase. The IR analysis feeds the tile at its M6 pins.
 
 Power and IR drop
 -----------------

@@ -27,6 +27,11 @@ supply_of() {
 declare -A share
 for level in mxu_tile mxu_cluster; do
   limit=$(limit_of $level)
+  # the run that wrote the voltage files, for the titles
+  case $level in
+    mxu_tile) run=${IR_RUN_TILE:-sign-off voltages} ;;
+    mxu_cluster) run=${IR_RUN_CLUSTER:-sign-off voltages} ;;
+  esac
   [ -n "$limit" ] || fail "no ir_drop_pct in $limits_dir/$level.limits.toml"
   for net in VDD VSS; do
     csv=$signoff_dir/$level/ir/$net.voltage.csv
@@ -43,9 +48,9 @@ for level in mxu_tile mxu_cluster; do
     pct=$(awk -v d=$drop -v s=$supply 'BEGIN { printf "%.3f", 100 * d / s }')
     level_limit=$(awk -v l=$limit -v k=$scale 'BEGIN { printf "%.2f", l * k }')
     share[$level,$net]=$pct
-    title=$(printf "%s %s at %s x virus power: worst %.2f mV (%s%%) at %s, limit %s%%, from %s" \
-      $level $net $scale "$(awk -v d=$drop 'BEGIN { print 1e3 * d }')" $pct "$where" $level_limit "$csv")
-    echo "ir_map: $title"
+    title=$(printf "%s %s at %s x virus power: worst %.2f mV (%s%%), limit %s%%, %s" \
+      $level $net $scale "$(awk -v d=$drop 'BEGIN { print 1e3 * d }')" $pct $level_limit "$run")
+    echo "ir_map: $title, worst at $where"
     $python scripts/ir_map.py "$csv" $net $supply $scale "$out/${level}_ir_${net,,}.png" "$title" \
       || fail "no map for $level $net"
   done
