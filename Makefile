@@ -159,6 +159,7 @@ $(2)-handoff: $(call final_results,$(1))/6_final.odb
 	cp $(call final_results,$(1))/6_final.v build/$(1)/final.v
 	cp $(call final_results,$(1))/6_final.spef build/$(1)/final.spef
 	cp $(call final_results,$(1))/6_final.sdc build/$(1)/final.sdc
+	echo 'read_db build/$(1)/final.odb; write_verilog -include_pwr_gnd build/$(1)/final_pg.v' | openroad -no_init -no_splash -exit
 $(2)-views: build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_typ.lib \
 		build/$(1)/views/$(1)_fast.lib
 .PHONY: $(2)-handoff $(2)-views
@@ -166,6 +167,7 @@ endef
 $(eval $(call handoff,mxu_tile,tile))
 $(eval $(call handoff,mxu_cluster,cluster))
 handoff: tile-handoff cluster-handoff tile-views cluster-views
+	$(PYTHON_EXE) scripts/manifest.py
 
 # the cluster's GDS merges the tile's hand-off layout
 $(BUILD)/hash/mxu_cluster.final.sha: | build/mxu_tile/final.gds
