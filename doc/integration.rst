@@ -6,7 +6,7 @@ The cluster is delivered as one hardened block, ``mxu_cluster``, that holds four
 Views
 -----
 
-``make handoff`` builds the views of both levels into ``build/handoff``. Each level delivers the same set.
+``make handoff`` builds the views of both levels into ``build/LEVEL`` and lists them in ``build/LEVEL/manifest.txt`` with their corner, mode and digest. Each level delivers the same set.
 
 .. list-table::
    :header-rows: 1
@@ -15,26 +15,28 @@ Views
      - file
      - note
    * - layout
-     - ``LEVEL.gds``
-     - the routed block, with the kit's cells and macros as references
+     - ``final.gds``
+     - the routed block; the cluster's holds the tiles' layout
    * - abstract
-     - ``LEVEL.lef``
+     - ``views/LEVEL.lef``
      - pins, obstructions and the power pins on the top supply layer
    * - timing
-     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
-     - each corner written in a session of its own
+     - ``views/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - each corner written in a session of its own, from constraints without a driving cell on the clock port
    * - netlist
-     - ``LEVEL.v``
-     - the final netlist with scan
+     - ``final.v``, ``final_pg.v``
+     - the final netlist with scan, without and with supply pins
    * - parasitics
-     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
-     - extracted from the final layout
+     - ``final.spef``
+     - extracted from the final layout; the kit has one set of RC rules for all corners
    * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
      - the block's own constraints, one file for each mode
    * - pin order
-     - ``pin_order.txt``, ``noc_pin_order.txt``
+     - ``flow/pin_order.txt``, ``flow/noc_pin_order.txt``
      - the tile's spine edge and the cluster's NoC edge, west to east
+
+The chip's tree must reach ``clk`` early by the cluster's mean register latency, and ``reg_clk`` by its own. In run cluster-signoff-2 these were 570 ps (SS), 432 ps (TT) and 355 ps (FF) at ``clk``, and 59 ps, 43 ps and 34 ps at ``reg_clk``. Port budgets count from those means.
 
 SRAM timing in every view rests on a typical-only Liberty view of the macros with a 10% derate, so slacks that depend on it are estimates.
 
