@@ -31,3 +31,7 @@ tile-grt-3,mxu_tile,global route (5_1_grt),+0.26 (flow's repair),0.0,+10.0 (flow
 tile-drt-3,mxu_tile,detailed route (5_route) and final (6_final),-12.2 (eco session before swaps),not read,+1.2 (eco session),0,0 at the end of the router,not read,1 h 51 min on 10 threads; 310 mm of wire; 508588 vias
 tile-eco-3,mxu_tile,final after threshold-swap ECO (eco/6_final),+5.7 (eco session),0.0,+1.2 (eco session),0,0 (router),not read,100 cells RVT to LVT
 tile-signoff-3,mxu_tile,signoff run (whole; --record),+5.7 (SS),0.0,+2.8 (FF),0,0,6037.8 (cell area),SIGNOFF PASS: 28 passed; 36.1 mW; IR 0.37% at 1 x; die 19849.9 um2; port skew 21 ps; clock slew 45 ps
+cluster-cts-3,mxu_cluster,clock tree (three designed trees),not read,not read,+10.0 (attempt 2),not routed,not routed,not read,new floorplan and tile views; gated branches balanced within 14.7 ps (attempts 1 and 2); 3574 and 94 hold cells; runs/cluster_clock_tree.rst
+cluster-grt-6,mxu_cluster,global route (stopped),not read,not read,-139.8 (30 ps margin),0,not routed,not read,tree of attempt 2; hold repair stopped after 2179 buffers at -131.7 ps on u_egress.out_data[127]
+cluster-cts-4,mxu_cluster,clock tree (4_cts),-31.5 (15 ps margin),-826,+10.0 (flow's repair margin),not routed,not routed,not read,builder's tree with the clock gates at their registers' centroids; registers 577.6 ps at SS before one delay stage for the tiles; 763 hold cells
+cluster-grt-7,mxu_cluster,global route (stopped),-9.6 (15 ps margin),-11.5,-2.5 (30 ps margin),0,not routed,not read,M6 28% and M7 4.1% use; hold repair stalled 1000 iterations on two scan inputs at +27.5 ps (1024 buffers)
