@@ -120,3 +120,16 @@ Setup is met at every corner (+6.3 ps SS, +152.6 ps TT, +211.6 ps FF), the routi
 
 The second whole run (cluster-signoff-2), with that configuration and the pending rows of commit c55c032, ended SIGNOFF OPEN: 23 checks passed, and ir, drc, slack, clocks, electrical, levels and record stayed open with the figures above.
 
+
+Global route on the new floorplan
+---------------------------------
+
+The cluster was placed again on the new grid (M7 at 12.657 um, M8 and M9 at 7.2 um), with the west pins at M4's width and the tile's new hand-off, and given the builder's tree with the clock gates at their registers' centroids (run cluster-cts-4). Its global route (run cluster-grt-8) ends with no overflow; M6 is the busiest layer at 28% and M7 carries 4.1%. The repair after it keeps 15 ps of setup, 25 ps of hold and 20 ps of slew margin::
+
+   final |       4 |      72 |        4 |      2 |    11 |    +0.0% |   -9.641 |       -9.6 |      -11.5 |     36 | u_egress.sending$_SDFFE_PN0P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 3568 endpoints with hold violations.
+   final |       0 |     115 |            0 |    +0.3% |  21.131 |   0.000 | u_egress.g_queue[3].u_queue.u_entry1.q[5]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Setup ends 9.6 ps short at u_egress.sending, on the enable of an egress gate, which the tree's shorter insertion (577.6 ps at the registers against 693.5 ps before) leaves less time; it was +16.5 ps at the same step of the last route. Hold ends at +21.1 ps on the estimate, 3.9 ps inside the margin. The hold repair took 41 of the step's 57 minutes. The detailed route of this database was running when this record was written, so its violations, the extracted timing and the sign-off run on it are not yet known.

@@ -35,3 +35,4 @@ cluster-cts-3,mxu_cluster,clock tree (three designed trees),not read,not read,+1
 cluster-grt-6,mxu_cluster,global route (stopped),not read,not read,-139.8 (30 ps margin),0,not routed,not read,tree of attempt 2; hold repair stopped after 2179 buffers at -131.7 ps on u_egress.out_data[127]
 cluster-cts-4,mxu_cluster,clock tree (4_cts),-31.5 (15 ps margin),-826,+10.0 (flow's repair margin),not routed,not routed,not read,builder's tree with the clock gates at their registers' centroids; registers 577.6 ps at SS before one delay stage for the tiles; 763 hold cells
 cluster-grt-7,mxu_cluster,global route (stopped),-9.6 (15 ps margin),-11.5,-2.5 (30 ps margin),0,not routed,not read,M6 28% and M7 4.1% use; hold repair stalled 1000 iterations on two scan inputs at +27.5 ps (1024 buffers)
+cluster-grt-8,mxu_cluster,global route (5_1_grt),-9.6 (repair's own figure; RSZ-0062),-11.5,+21.1 (25 ps margin; RSZ-0064),0,detailed route running at this landing,not read,new floorplan and grid; tree of cluster-cts-4; 115 hold buffers; repair 41 min of 56 min 54 s

@@ -4,7 +4,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status: the tile signs off, the cluster does not.** The tile `mxu_tile` ends SIGNOFF PASS with 28 checks passed (run tile-signoff-3, flow of commit 03fba91). The cluster `mxu_cluster` signed at its last whole run (cluster-signoff-2) as SIGNOFF OPEN with 23 checks passed; its hold, clock tree, slew, static IR drop, west-pin DRC, levels and record items are open, each with its row in `signoff/pending`. The grid, pin and bump fixes for the IR and DRC items are committed and judged on the floorplan, and the cluster's route with them was running when these figures were written (runs/runs.csv, cluster-cts-4 and the global routes after it). RTL is frozen at commit 7b45d06.
+**Status: the tile signs off, the cluster does not.** The tile `mxu_tile` ends SIGNOFF PASS with 28 checks passed (run tile-signoff-3, flow of commit 03fba91). The cluster `mxu_cluster` signed at its last whole run (cluster-signoff-2) as SIGNOFF OPEN with 23 checks passed; its hold, clock tree, slew, static IR drop, west-pin DRC, levels and record items are open, each with its row in `signoff/pending`. The grid, pin and bump fixes for the IR and DRC items are committed and judged on the floorplan, and the cluster's route with them reached global route with no overflow (run cluster-grt-8, setup -9.6 ps and hold +21.1 ps on the estimate) and was in detailed route when these figures were written (runs/cluster_route.rst). RTL is frozen at commit 7b45d06.
 
 ## Targets and results
 
