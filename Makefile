@@ -59,6 +59,8 @@ inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/pos
 	flow/mxu_cluster/pre_cts.tcl flow/mxu_cluster/post_cts.tcl $(filter-out %.lef,$(TILE_VIEWS)) $(TILE_LATENCY)
 inputs.mxu_cluster.route := $(cluster_config)@routing flow/mxu_cluster/global_route.tcl flow/scan_out_buffers.tcl flow/mxu_cluster/detail_route.tcl
 inputs.mxu_cluster.final := $(cluster_config)@finishing flow/mxu_cluster/final_report.tcl build/mxu_tile/final.gds
+inputs.mxu_tile.eco := $(tile_config)@eco flow/eco.tcl flow/eco_hold.tcl
+inputs.mxu_cluster.eco := $(cluster_config)@eco flow/eco.tcl flow/eco_hold.tcl
 
 $(BUILD)/hash/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -130,14 +132,15 @@ build/mxu_tile/views/mxu_tile_%.lib: $(BUILD)/results/asap7/mxu_tile/$(VIEW_VARI
 	$(call orfs,mxu_tile) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lib VIEW_FILE=$(CURDIR)/$@
 
-# threshold-swap ECO on the routed level, written as the density-fill result
+# ECO on the routed level (threshold swaps, then hold cells placed and routed
+# where hold is within the level's margin), written as the density-fill result
 # of the eco variant, whose final report and GDS the flow then writes;
 # hand-off and views come from there
 ECO_SETUP_MARGIN ?= 5
 final_results = $(BUILD)/results/asap7/$(1)/eco
 define eco
 $(2)-eco: $(call final_results,$(1))/6_final.odb
-$(call final_results,$(1))/6_final.odb: $(call results,$(1))/6_final.odb flow/eco.tcl
+$(call final_results,$(1))/6_final.odb: $(call results,$(1))/6_final.odb $(BUILD)/hash/$(1).eco.sha
 	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=eco ECO_RESULTS=$(call final_results,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	cp $(call final_results,$(1))/6_1_fill.sdc $(call final_results,$(1))/6_final.sdc

@@ -1,7 +1,8 @@
-# ECO on the routed database by threshold swaps alone: an LVT cell has the
-# RVT cell's footprint and pins, so the routing stands as it is. The
-# resizer's own repair cannot run here, since it stops with a fault in the
-# global router's database callback
+# ECO on the routed database: threshold swaps first (an LVT cell has the
+# RVT cell's footprint and pins, so the routing stands as it is), then hold
+# cells where hold is within the level's margin. The resizer stopped with a
+# fault in the global router's database callback when it edited the routed
+# database directly; eco_hold.tcl wraps its edits in an incremental global route
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set out $::env(ECO_RESULTS)
@@ -83,5 +84,11 @@ foreach {line pin} $pins {
 puts "eco: [expr {[llength $pins] / 2}] pins over the slew limit, $drivers drivers to LVT"
 
 puts [format "eco: after %d swaps, setup %.1f ps, hold %.1f ps" $swapped [sta::worst_slack -max] [sta::worst_slack -min]]
+# hold: where the routed level is within its margin, hold cells placed and
+# routed on this database (eco_hold.tcl; it changes nothing otherwise)
+if {[env_var_or_empty ECO_HOLD_MARGIN] ne ""} {
+  source $::env(PROJECT_DIR)/flow/eco_hold.tcl
+}
+
 orfs_write_db $out/6_1_fill.odb
 orfs_write_sdc $out/6_1_fill.sdc

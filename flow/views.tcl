@@ -1,7 +1,36 @@
 # abstract of a level for the one above: LEF, or one corner's Liberty in a
 # session that loads only that corner
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(VIEW_SOURCE).odb $::env(VIEW_SOURCE).sdc
+
+# the views come from the level's constraints without their port drivers
+# (set_driving_cell): a model written with them counts the driver into every
+# arc, the clock's too, and the level above drives the ports with its own
+# cells. write_sdc continues a long object list on the next line with a
+# backslash, so whole commands are read before one is dropped
+set sdc_name $::env(VIEW_SOURCE)_$::env(VIEW_KIND)_[env_var_or_empty CORNERS]_views.sdc
+set in [open $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).sdc]
+set out [open $::env(RESULTS_DIR)/$sdc_name w]
+set command ""
+set dropped 0
+foreach line [split [read $in] "\n"] {
+  append command $line "\n"
+  if {[string index $line end] eq "\\"} {
+    continue
+  }
+  if {[regexp {^\s*set_driving_cell\s} $command]} {
+    incr dropped
+  } else {
+    puts -nonewline $out $command
+  }
+  set command ""
+}
+close $in
+close $out
+if {$command ne ""} {
+  error "views: $::env(VIEW_SOURCE).sdc ends inside a continued command"
+}
+puts "views: $dropped set_driving_cell commands left out of $sdc_name"
+load_design $::env(VIEW_SOURCE).odb $sdc_name
 
 if {$::env(VIEW_KIND) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
@@ -17,8 +46,6 @@ if {[regexp {^[4-6]_} $::env(VIEW_SOURCE)]} {
   set_propagated_clock [all_clocks]
 }
 
-# the model would count the port drivers into every arc, the clock's too
-set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(VIEW_FILE)
 

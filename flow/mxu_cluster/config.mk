@@ -88,5 +88,17 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
 # the tiles' layout, from the tile's hand-off
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/mxu_tile/final.gds
 
+# eco
+# hold cells placed and routed on the routed database (flow/eco_hold.tcl)
+# where worst hold is below the margin, in ps;
+# hold moved by up to 30 ps between the repair after global route and
+# extraction; what is left is mended here on extracted parasitics
+export ECO_HOLD_MARGIN = 8
+# the detailed route's thread count, fixed so that the result repeats
+export ECO_ROUTE_CORES = 14
+# the global route gave signals M8 at no capacity (global_route.tcl), so the
+# ECO's incremental global route gets the same range
+export ECO_GLOBAL_ROUTE_LAYERS = M2-M8
+
 # views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/mxu_tile_typ.lib

@@ -68,5 +68,14 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export UPPER_ROUTING_LAYERS = M4 M5
 
+# eco
+# hold cells placed and routed on the routed database (flow/eco_hold.tcl)
+# where worst hold is below the margin, in ps;
+# flat timing of the cluster costs a tile 4 to 6 ps of hold inside the block,
+# so the tile keeps 8 ps at sign-off extraction
+export ECO_HOLD_MARGIN = 8
+# the detailed route's thread count, fixed so that the result repeats
+export ECO_ROUTE_CORES = 10
+
 # views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)

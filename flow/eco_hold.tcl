@@ -1,0 +1,153 @@
+proc hold_slacks {} {
+  set slacks {}
+  foreach corner [sta::scenes] {
+    lappend slacks [format "%s %.1f ps" $corner [sta::worst_slack -corner $corner -min]]
+  }
+  return [join $slacks ", "]
+}
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_before [sta::worst_slack -min]
+if {$hold_before >= $hold_margin} {
+  puts [format "eco: hold %.1f ps meets the %s ps margin, no hold repair" $hold_before $hold_margin]
+  return
+}
+puts "eco: hold before repair, [hold_slacks]"
+
+remove_fillers
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# set the global router's layer range again, since the database keeps the
+# hooks' layer adjustments but only the last signal range, which the
+# cluster's detailed route lowered to M7 (its global route had M8 at no capacity)
+set global_layers [env_var_or_empty ECO_GLOBAL_ROUTE_LAYERS]
+if {$global_layers eq ""} {
+  set global_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+set_routing_layers -signal $global_layers
+
+# an incremental global route gives the changed nets new guides, and without
+# it the resizer's edits on the routed tile crashed in the global router's callback
+global_route -start_incremental
+
+# hold repair
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+puts "eco: hold after repair, [hold_slacks] (parasitics of new nets estimated)"
+set hold_after [sta::worst_slack -min]
+if {$hold_after < $hold_margin} {
+  error [format "eco: hold repair stopped at %.1f ps, short of the %s ps margin" $hold_after $hold_margin]
+}
+
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    dict set changed $name $inst
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  }
+}
+
+# legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# reroute changed nets
+set nets {}
+foreach inst [dict values $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: $added hold cells added, [dict size $changed] cells placed, [dict size $nets] nets rerouted"
+
+# detailed route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set cores [env_var_or_empty ECO_ROUTE_CORES]
+if {$cores eq ""} {
+  set cores $::env(NUM_CORES)
+}
+set_thread_count $cores
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_hold_route_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# on DRT-1231 (a pin without access point, on a net that the repair did not
+# touch), destroy that net's wire as well and route again, a few times at most
+set retries [env_var_or_empty ECO_ROUTE_RETRIES]
+if {$retries eq ""} {
+  set retries 2
+}
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+    error "eco: detailed route failed: $message"
+  }
+  if {$attempt >= $retries} {
+    error "eco: detailed route still stops with DRT-1231 after $retries reroutes"
+  }
+  set cleared {}
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } else {
+      set net [[$block findBTerm $pin] getNet]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend cleared [$net getName]
+  }
+  puts "eco: DRT-1231 on [llength $cleared] pins, rerouting nets [join [lsort -unique $cleared] {, }]"
+}
+
+set violations [drt::detailed_route_num_drvs]
+puts "eco: detailed route ends with $violations violations"
+if {$violations > 0} {
+  error "eco: detailed route left $violations violations, see $::env(REPORTS_DIR)/eco_hold_route_drc.rpt"
+}
+if {![design_is_routed]} {
+  error "eco: detailed route left unrouted nets"
+}
+
+# fill
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
