@@ -114,7 +114,9 @@ $(eval $(call level,mxu_tile,tile))
 $(eval $(call level,mxu_cluster,cluster))
 # placement reads the tile's shape, and the tree and every repair after it its
 # timing, so each stage waits for the view it reads and reruns when its content changes
-$(BUILD)/hash/mxu_cluster.floorplan.sha: | build/mxu_tile/views/mxu_tile.lef
+# (the floorplan's first step reads the tile's Liberty as well, so it waits
+# for every view; only the LEF's content is among its inputs)
+$(BUILD)/hash/mxu_cluster.floorplan.sha: | $(TILE_VIEWS)
 $(BUILD)/hash/mxu_cluster.cts.sha: | $(TILE_VIEWS) $(TILE_LATENCY)
 
 # the cluster reads the tile as a macro, from views of the routed tile written

@@ -7,7 +7,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # arc, the clock's too, and the level above drives the ports with its own
 # cells. write_sdc continues a long object list on the next line with a
 # backslash, so whole commands are read before one is dropped
-set sdc_name $::env(VIEW_SOURCE)_$::env(VIEW_KIND)_[env_var_or_empty CORNERS]_views.sdc
+set sdc_name $::env(VIEW_SOURCE)_views_$::env(VIEW_KIND)
+if {$::env(VIEW_KIND) eq "lib"} {
+  append sdc_name _$::env(CORNERS)
+}
+append sdc_name .sdc
 set in [open $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).sdc]
 set out [open $::env(RESULTS_DIR)/$sdc_name w]
 set command ""
