@@ -36,3 +36,9 @@ cluster-grt-6,mxu_cluster,global route (stopped),not read,not read,-139.8 (30 ps
 cluster-cts-4,mxu_cluster,clock tree (4_cts),-31.5 (15 ps margin),-826,+10.0 (flow's repair margin),not routed,not routed,not read,builder's tree with the clock gates at their registers' centroids; registers 577.6 ps at SS before one delay stage for the tiles; 763 hold cells
 cluster-grt-7,mxu_cluster,global route (stopped),-9.6 (15 ps margin),-11.5,-2.5 (30 ps margin),0,not routed,not read,M6 28% and M7 4.1% use; hold repair stalled 1000 iterations on two scan inputs at +27.5 ps (1024 buffers)
 cluster-grt-8,mxu_cluster,global route (5_1_grt),-9.6 (repair's own figure; RSZ-0062),-11.5,+21.1 (25 ps margin; RSZ-0064),0,detailed route running at this landing,not read,new floorplan and grid; tree of cluster-cts-4; 115 hold buffers; repair 41 min of 56 min 54 s
+tile-grt-4,mxu_tile,global route (5_1_grt),+0.26 (flow's repair),0.0,+10.0 (flow's repair margin),0,not detail-routed,not read,make signoff from an empty build/ (commit ca2935f); the same figures as tile-grt-3; 113 hold buffers; 6 min 27 s
+tile-drt-4,mxu_tile,detailed route (5_route) and final (6_final),-12.2 (eco session before swaps),not read,+1.2 (eco session),0,0 at the end of the router,not read,43 min on 10 threads; the same figures as tile-drt-3
+tile-eco-4,mxu_tile,final after threshold-swap and hold ECO (eco/6_final),+5.7 (eco session),0.0,+8.1 (eco session; estimated on the 164 new nets),0,0 (router; 9 iterations from 347),not read,100 cells RVT to LVT; 82 hold cells placed and routed on the routed database; 27 min
+tile-signoff-4,mxu_tile,signoff run (whole; own --out),+5.6 (SS),0.0,+8.0 (FF),0,0,6043.8 (cell area),SIGNOFF PASS: 29 passed; 36.1 mW; IR 0.37% at 1 x; port skew 21 ps; clock slew 45 ps; 15 min with -j 4
+cluster-cts-5,mxu_cluster,clock tree (4_cts),-4.1 (15 ps margin),-8.8,+10.0 (flow's repair margin),not routed,not routed,not read,tile views without port drivers; registers 577.7 ps at SS and tile registers 0.5 ps earlier with no delay stage; 3343 hold buffers; 2 min 41 s
+cluster-grt-9,mxu_cluster,global route (5_1_grt),+10.5 (15 ps margin; RSZ-0062),0.0,+25.0 (25 ps margin),0,not routed,not read,no overflow; M6 27.8% and M7 4.2% use; 3625 hold buffers; 31 min 13 s of which the hold repair most

@@ -122,3 +122,35 @@ The four scan outputs now get their port buffers in the tile's global-route hook
      - 100 cells RVT to LVT, setup -12.2 ps before and +5.7 ps after, hold +1.2 ps (the ECO session's own timing)
 
 The tile's tree and its repair put about 2,900 hold cells in (run tile-cts-3), most on scan paths between clock-gate branches, and the repair after global route 113 more. The chains are still stitched by location, not by clock-gate branch, since that would need the tile placed again.
+
+Hold cells on the routed tile
+-----------------------------
+
+Flat timing costs a block 4 to 6 ps of hold, and the tile signed off at +2.8 ps (tile-signoff-3). The ECO now places hold cells on the routed database where worst hold is below the level's margin (8 ps for the tile; flow/eco_hold.tcl, sourced from flow/eco.tcl): it removes the fillers, opens an incremental global route, runs the resizer's hold repair with the setup margin kept, legalizes the new cells with every other cell locked, destroys the wires of the nets it touched, closes the global route, routes in detail on 10 threads and fills again. The tile was built again from an empty build/ by `make signoff` (commit ca2935f; synthesis to GDS in 1 h 33 min, detailed route 43 min, ECO 27 min), and its stages before the ECO repeated run tile-drt-3 and tile-eco-3 figure for figure::
+
+   eco: after 100 swaps, setup 5.7 ps, hold 1.2 ps
+   eco: hold before repair, slow 17.1 ps, fast 1.2 ps
+   final |       0 |      82 |            0 |    +0.1% |   8.070 |   0.000 | u_fill.response_data_q[81]$_DFF_P_/D
+   eco: hold after repair, slow 17.1 ps, fast 8.1 ps (parasitics of new nets estimated)
+   eco: 82 hold cells added, 82 cells placed, 164 nets rerouted
+   eco: detailed route ends with 0 violations
+
+The router's nine iterations went 347, 314, 314, 32, 8, 2, 1, 1 and 0 violations; no DRT-1231 stop came, so the retry was not exercised. The whole sign-off run on this hand-off (run tile-signoff-4, `signoff run signoff/mxu_tile.toml -j 4` into a folder of its own, 15 min) ends SIGNOFF PASS with 29 checks passed: setup +5.6 ps (SS), hold +8.0 ps (FF), +11.7 ps (TT) and +17.2 ps (SS) in both modes, port registers 21 ps from the mean, clock-pin slew 45 ps, IR 0.37% at 1 x, 36.1 mW.
+
+Where the tile's cells went between synthesis and the end (`scripts/cell_growth.py build/mxu_tile/synth.v build/mxu_tile/final.v`)::
+
+   synthesis: 39068 instances
+   final:     42188 instances
+   added:     6754
+     hold cells                      3095
+     repair buffers                  2194
+     clock tree                      1104
+     port buffers                     356
+     scan-output buffers                4
+     other: load_slew                   1
+   removed:   3634
+     BUFx2                           3600
+     ...
+   kept:      35434 (resized or not)
+
+The 3,095 hold cells are the tree's repair (2,900), the repair after global route (113) and the ECO (82). The 3,634 removed cells are synthesis buffers that the floorplan step takes out. The chains are still stitched by location, not by clock-gate branch, since that needs the tile placed again; it was not tried.

@@ -45,9 +45,12 @@ def instances(path):
 
 
 def group_of(name):
-    for group, prefixes in GROUPS:
-        if name.startswith(prefixes):
-            return group
+    # a tool's prefix leads the whole name (clkbuf_0_u_lane.gclk) or, inside
+    # a hierarchy flattened with dots, its last part (u_lane.hold12)
+    for part in (name, re.split(r'[./]', name)[-1]):
+        for group, prefixes in GROUPS:
+            if part.startswith(prefixes):
+                return group
     return 'other: ' + re.sub(r'[\d_]+$', '', re.split(r'[./\[]', name)[-1] or name)
 
 
@@ -57,13 +60,16 @@ def main():
     synth, final = instances(sys.argv[1]), instances(sys.argv[2])
     added = [name for name in final if name not in synth]
     removed = [name for name in synth if name not in final]
-    groups = Counter(group_of(name.split('/')[-1].split('.')[-1]) for name in added)
+    groups = Counter(group_of(name) for name in added)
     print(f'synthesis: {len(synth)} instances ({sys.argv[1]})')
     print(f'final:     {len(final)} instances ({sys.argv[2]})')
     print(f'added:     {len(added)}')
     for group, count in groups.most_common():
         print(f'  {group:28s} {count:7d}')
     print(f'removed:   {len(removed)}')
+    kinds = Counter(re.sub(r'_ASAP7.*', '', synth[name]) for name in removed)
+    for kind, count in kinds.most_common():
+        print(f'  {kind:28s} {count:7d}')
     print(f'kept:      {len(synth) - len(removed)} (resized or not)')
     if len(synth) - len(removed) + len(added) != len(final):
         sys.exit('cell_growth: counts do not add up')
