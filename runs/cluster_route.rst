@@ -133,3 +133,24 @@ The cluster was placed again on the new grid (M7 at 12.657 um, M8 and M9 at 7.2 
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
 Setup ends 9.6 ps short at u_egress.sending, on the enable of an egress gate, which the tree's shorter insertion (577.6 ps at the registers against 693.5 ps before) leaves less time; it was +16.5 ps at the same step of the last route. Hold ends at +21.1 ps on the estimate, 3.9 ps inside the margin. The hold repair took 41 of the step's 57 minutes. The detailed route of this database was running when this record was written, so its violations, the extracted timing and the sign-off run on it are not yet known.
+
+
+Route on the new tile views, and the hold ECO
+---------------------------------------------
+
+`make signoff` built the cluster from an empty build/ after the tile (commits ca2935f and 3aeec5c; the first call stopped at the cluster's floorplan, whose first step reads the tile's Liberty before the Makefile waited for it). The tile's views are now written from constraints without set_driving_cell (flow/views.tcl; 178 commands left out). On them the tree put the tiles' registers 0.5 ps before the top's (577.7 ps at SS) with no delay stage (run cluster-cts-5, 3,343 hold buffers after the tree). Global route (run cluster-grt-9, 31 min, most of it the hold repair) ended with no overflow, setup +10.5 ps on the estimate and hold at the 25 ps margin after 3,625 more hold buffers. The detailed route (run cluster-drt-2) took 34 min 46 s on 14 threads, 15,656 violations after the first iteration and none after the sixth, 565 mm of wire and 374,680 vias.
+
+The ECO session (run cluster-eco-2) read setup -11.7 ps and hold -20.9 ps on the extracted route: hold moved by some 45 ps between the repair after global route and extraction, more than the 25 ps margin was sized for. Twelve LVT swaps took setup to +12.1 ps, and 19 slew drivers went to LVT. The hold step then placed 75 hold cells and took hold to +8.2 ps (FF) and +9.5 ps (SS) on estimated parasitics of the new nets::
+
+   eco: hold before repair, slow -18.1 ps, fast -20.1 ps
+   eco: hold after repair, slow 9.5 ps, fast 8.2 ps (parasitics of new nets estimated)
+   eco: 75 hold cells added, 75 cells placed, 150 nets rerouted
+   [ERROR DRT-1231] Pin u_egress.g_queue\[2\].u_queue.u_entry0.q\[22\]$_DFF_P_/D does not have access point
+   eco: DRT-1231 on 1 pins, rerouting nets net6636
+   [ERROR DRT-1231] Pin u_egress.g_queue\[0\].u_queue.u_entry2.q\[103\]$_DFF_P_/SI does not have access point
+   eco: DRT-1231 on 1 pins, rerouting nets net9563
+   eco: detailed route ends with 573 violations
+
+The bounded retry worked as written: each DRT-1231 stop came in the router's third iteration (whether the repair had touched those two nets was not read), and the third attempt ran through. But it ran all 64 iterations and stayed at 573 violations from the 59th on: 458 metal spacing, 75 rect-only, 32 shorts and 8 cut or end-of-line markers; 390 on M2, 98 on M1 and 79 on M7; 456 of them touch a clock net (the roots of the gated trees and `reg_clk`), 322 a supply rail. The stage failed, as it is written to, and wrote no database. Why the incremental route moved clock nets onto the rails was not read; the tile's same step routed clean (runs/tile_route.rst). The hold cells therefore are not in this hand-off.
+
+The cluster was then finished with the threshold swaps alone (run cluster-eco-3: `make signoff ECO_HOLD_MARGIN=`, which turns the hold step off from the command line; the committed configuration keeps it on), so that the rest of sign-off could be read on the new floorplan, grid and pins. Its hold stays at the figure above.

@@ -42,3 +42,6 @@ tile-eco-4,mxu_tile,final after threshold-swap and hold ECO (eco/6_final),+5.7 (
 tile-signoff-4,mxu_tile,signoff run (whole; own --out),+5.6 (SS),0.0,+8.0 (FF),0,0,6043.8 (cell area),SIGNOFF PASS: 29 passed; 36.1 mW; IR 0.37% at 1 x; port skew 21 ps; clock slew 45 ps; 15 min with -j 4
 cluster-cts-5,mxu_cluster,clock tree (4_cts),-4.1 (15 ps margin),-8.8,+10.0 (flow's repair margin),not routed,not routed,not read,tile views without port drivers; registers 577.7 ps at SS and tile registers 0.5 ps earlier with no delay stage; 3343 hold buffers; 2 min 41 s
 cluster-grt-9,mxu_cluster,global route (5_1_grt),+10.5 (15 ps margin; RSZ-0062),0.0,+25.0 (25 ps margin),0,not routed,not read,no overflow; M6 27.8% and M7 4.2% use; 3625 hold buffers; 31 min 13 s of which the hold repair most
+cluster-drt-2,mxu_cluster,detailed route (5_route) and final (6_final),-11.7 (eco session),not read,-20.9 (eco session),0,0 after iteration 6 of the router,not read,34 min 46 s on 14 threads; 565 mm of wire; 374680 vias
+cluster-eco-2,mxu_cluster,hold ECO (failed),+12.1 (eco session after 12 swaps),not read,+8.2 (eco session; estimated on the new nets),0,573 after 64 iterations of the third route attempt,not read,75 hold cells; two DRT-1231 stops retried; 456 of the 573 markers touch a clock net; no database written
+cluster-eco-3,mxu_cluster,final after threshold-swap ECO (eco/6_final; hold step off),+12.1 (eco session),not read,-20.1 (eco session),0,0 (router),not read,12 cells RVT to LVT on setup; 19 slew drivers to LVT; make signoff ECO_HOLD_MARGIN=
