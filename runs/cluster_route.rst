@@ -154,3 +154,33 @@ The ECO session (run cluster-eco-2) read setup -11.7 ps and hold -20.9 ps on the
 The bounded retry worked as written: each DRT-1231 stop came in the router's third iteration (whether the repair had touched those two nets was not read), and the third attempt ran through. But it ran all 64 iterations and stayed at 573 violations from the 59th on: 458 metal spacing, 75 rect-only, 32 shorts and 8 cut or end-of-line markers; 390 on M2, 98 on M1 and 79 on M7; 456 of them touch a clock net (the roots of the gated trees and `reg_clk`), 322 a supply rail. The stage failed, as it is written to, and wrote no database. Why the incremental route moved clock nets onto the rails was not read; the tile's same step routed clean (runs/tile_route.rst). The hold cells therefore are not in this hand-off.
 
 The cluster was then finished with the threshold swaps alone (run cluster-eco-3: `make signoff ECO_HOLD_MARGIN=`, which turns the hold step off from the command line; the committed configuration keeps it on), so that the rest of sign-off could be read on the new floorplan, grid and pins. Its hold stays at the figure above.
+
+Where the top's cells went between synthesis and the end of run cluster-eco-3 (`scripts/cell_growth.py build/mxu_cluster/synth.v build/mxu_cluster/final.v`; the clk_tile, clk_sram and clk_spine_root cells are the tree's own drivers from flow/mxu_cluster/pre_cts.tcl and post_cts.tcl)::
+
+   synthesis: 22621 instances (build/mxu_cluster/synth.v)
+   final:     31940 instances (build/mxu_cluster/final.v)
+   added:     11324
+     hold cells                      6967
+     repair buffers                  2741
+     clock tree                      1229
+     port buffers                     359
+     other: load_slew                  14
+     other: clk_tile_u_tile             4
+     scan-output buffers                2
+     other: clk_spine_root              1
+     other: clk_sram_u_staging_g_bank_0__u_bank_u_macro       1
+     other: clk_sram_u_staging_g_bank_1__u_bank_u_macro       1
+     other: clk_sram_u_staging_g_bank_2__u_bank_u_macro       1
+     other: clk_sram_u_staging_g_bank_3__u_bank_u_macro       1
+     other: clk_sram_u_staging_u_activation_high_u_macro       1
+     other: clk_sram_u_staging_u_activation_low_u_macro       1
+     other: clk_tile_root               1
+   removed:   2005
+     BUFx2                           1969
+     BUFx3                             25
+     BUFx6f                             9
+     BUFx4f                             1
+     TIELOx1                            1
+   kept:      20616 (resized or not)
+
+The 6,967 hold cells are the tree's repair (3,343) and the repair after global route at its 25 ps margin (3,625); they are 61% of the added cells. Which of them the tree's skew made necessary, and which only the margins, was not read. The 2,005 removed cells are synthesis buffers that the floorplan step takes out.
