@@ -22,7 +22,7 @@ Views
      - pins, obstructions and the power pins on the top supply layer
    * - timing
      - ``views/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - each corner written in a session of its own, from constraints without a driving cell on the clock port
+     - each corner written in a session of its own, from the level's constraints with every ``set_driving_cell`` left out (178 commands at the tile), so that no arc counts a port driver
    * - netlist
      - ``final.v``, ``final_pg.v``
      - the final netlist with scan, without and with supply pins
@@ -36,7 +36,7 @@ Views
      - ``flow/pin_order.txt``, ``flow/noc_pin_order.txt``
      - the tile's spine edge and the cluster's NoC edge, west to east
 
-The chip's tree must reach ``clk`` early by the cluster's mean register latency, and ``reg_clk`` by its own. In run cluster-signoff-2 these were 570 ps (SS), 432 ps (TT) and 355 ps (FF) at ``clk``, and 59 ps, 43 ps and 34 ps at ``reg_clk``. Port budgets count from those means.
+The chip's tree must reach ``clk`` early by the cluster's mean register latency, and ``reg_clk`` by its own. In run cluster-signoff-3 these were 476 ps (SS), 364 ps (TT) and 302 ps (FF) at ``clk``, and 60 ps, 44 ps and 35 ps at ``reg_clk``. Inside each tile the registers sit 262.5 ps (SS), 196.7 ps (TT) and 160.2 ps (FF) after the tile's clock pin (``build/mxu_tile/views/mxu_tile_*_latency.tcl``), and the top's tree reaches the tiles' pins early by that much. Port budgets count from those means.
 
 SRAM timing in every view rests on a typical-only Liberty view of the macros with a 10% derate, so slacks that depend on it are estimates.
 

@@ -501,7 +501,7 @@ The top's tree is built by ``flow/mxu_cluster/pre_cts.tcl`` and ``post_cts.tcl``
 #. Tiles. A branch from the end of the trunk drives the four tile pins, through one root buffer and one buffer for each tile halfway to its pin. The tiles' registers run their view's mean latency behind the pin (292.2 ps at SS). Buffer stages after the spine root, or after the tile root, bring the tiles' registers within 15 ps of the top's mean.
 #. SRAMs. Each staging SRAM gets a BUFx12f beside its clock pin, fed from the input of the nearest register leaf buffer.
 
-Registers on port paths must lie within 44 ps (5% of the period) of the mean arrival at every corner, and clock pins see at most 60 ps of slew at TT. The builder's balancing of gated against free branches meets neither on this design (runs/cluster_clock_tree.rst gives the figures and three designed trees that were tried). Hold is repaired after the tree with a margin of 10 ps, and after global routing with 30 ps, the shift between the routing estimate and extraction measured on the first routed cluster.
+Registers on port paths must lie within 44 ps (5% of the period) of the mean arrival at every corner, and clock pins see at most 60 ps of slew at TT. The builder's balancing of gated against free branches meets neither on this design (runs/cluster_clock_tree.rst gives the figures and three designed trees that were tried). Hold is repaired after the tree with a margin of 10 ps and after global routing with 25 ps (at 30 ps the repair stalled). On the last route hold still moved by some 45 ps between that repair and extraction (-20.9 ps in the ECO session, run cluster-drt-2), so the ECO places hold cells on the routed, extracted database up to a margin of 8 ps at both levels (``flow/eco_hold.tcl``). The tile keeps those 8 ps because flat timing costs a block 4 to 6 ps of hold. At the cluster that step mended hold to +8.2 ps but its incremental route did not end clean (runs/cluster_route.rst), so the cluster's sign-off figures are without it.
 
 Resets
 ------
