@@ -45,3 +45,7 @@ cluster-grt-9,mxu_cluster,global route (5_1_grt),+10.5 (15 ps margin; RSZ-0062),
 cluster-drt-2,mxu_cluster,detailed route (5_route) and final (6_final),-11.7 (eco session),not read,-20.9 (eco session),0,0 after iteration 6 of the router,not read,34 min 46 s on 14 threads; 565 mm of wire; 374680 vias
 cluster-eco-2,mxu_cluster,hold ECO (failed),+12.1 (eco session after 12 swaps),not read,+8.2 (eco session; estimated on the new nets),0,573 after 64 iterations of the third route attempt,not read,75 hold cells; two DRT-1231 stops retried; 456 of the 573 markers touch a clock net; no database written
 cluster-eco-3,mxu_cluster,final after threshold-swap ECO (eco/6_final; hold step off),+12.1 (eco session),not read,-20.1 (eco session),0,0 (router),not read,12 cells RVT to LVT on setup; 19 slew drivers to LVT; make signoff ECO_HOLD_MARGIN=
+tile-signoff-5,mxu_tile,signoff run (whole; make signoff),+5.6 (SS),0.0,+8.0 (FF),0,0,6043.8 (cell area),SIGNOFF PASS: 29 passed; the same figures as tile-signoff-4; 346 s
+cluster-signoff-3,mxu_cluster,signoff run (whole; make signoff ECO_HOLD_MARGIN=),+12.1 (SS),0.0,-12.5 (FF; 6 endpoints at noc_in_data),0,0 judged (246 of 1230 windows),4539.2 (cell area),SIGNOFF FAIL: 23 passed; ir drc levels failed only on their stale pending rows (IR 1.38%/1.40% at 1 x); open slack clocks electrical record; 190.9 mW; 1053 s
+cluster-only-1,mxu_cluster,signoff run (--only ir drc levels; own --out),not run,not run,not run,not run,0 judged,not read,SIGNOFF PARTIAL: ir drc levels pass on the cluster-signoff-3 hand-off once their pending rows are removed
+tile-signoff-6,mxu_tile,signoff run (whole; --record; own --out),+5.6 (SS),0.0,+8.0 (FF),0,0,6043.8 (cell area),SIGNOFF PASS: 28 passed (record not applicable in a recording run); runs/signoff.csv rewritten for mxu_tile

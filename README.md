@@ -45,7 +45,7 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 
 ## What is closed and what is open
 
-Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and the tile: rebuilt from an empty build/ by `make signoff`, with hold cells placed and routed on its routed database by the ECO, and signed off (SIGNOFF PASS, run tile-signoff-5). At the cluster the static IR drop (1.38% and 1.40% against 1.6%), the per-rail maps (2.18% and 2.21% at 1.25 x against 3%), the west-pin DRC and the `levels` check are closed by the new grid, bump pads and pins (run cluster-signoff-3). Every project check had been seen to fail on a planted fault (runs/own_checks.rst); the new `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist.
+Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and the tile: rebuilt from an empty build/ by `make signoff`, with hold cells placed and routed on its routed database by the ECO, and signed off (SIGNOFF PASS, run tile-signoff-5; recorded in runs/signoff.csv by run tile-signoff-6). At the cluster the static IR drop (1.38% and 1.40% against 1.6%), the per-rail maps (2.18% and 2.21% at 1.25 x against 3%), the west-pin DRC and the `levels` check are closed by the new grid, bump pads and pins (run cluster-signoff-3). Every project check had been seen to fail on a planted fault (runs/own_checks.rst); the new `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist.
 
 Open at the cluster, each with its row in `signoff/pending` and the figures of run cluster-signoff-3:
 
