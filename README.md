@@ -4,7 +4,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status: the tile signs off, the cluster does not.** `make signoff` rebuilt both levels from an empty build/ (flow of commits ca2935f and 3aeec5c, RTL frozen at commit 7b45d06). The tile `mxu_tile` ends SIGNOFF PASS with 29 checks passed (run tile-signoff-5). The cluster `mxu_cluster` ends SIGNOFF FAIL (run cluster-signoff-3): 23 checks passed; `ir`, `drc` and `levels` failed only because their pending rows had nothing left under them, and those rows are now removed (a run of those three checks alone on the same hand-off, after the removal, is run cluster-only-1 in runs/runs.csv); hold (-12.5 ps on one NoC input), the clock tree's port skew and clock-pin slew, four slew pins and the run record stay open, each with its row in `signoff/pending`. The ECO's new hold step lifted the cluster's hold to +8.2 ps but could not route its 75 cells clean, so the cluster's hand-off was finished without it (runs/cluster_route.rst). Every figure below was built by the flow of commit 3aeec5c, which has not changed since; the pending rows that cluster-signoff-3 read are those of commit 4424d84, and commit de34070 removed the three that had nothing under them.
+**Status: the tile signs off, the cluster does not.** `make signoff` rebuilt both levels from an empty build/ (flow of commits ca2935f and 3aeec5c, RTL frozen at commit 7b45d06). The tile `mxu_tile` ends SIGNOFF PASS with 29 checks passed (run tile-signoff-5). The cluster `mxu_cluster` ends SIGNOFF FAIL (run cluster-signoff-3): 23 checks passed; `ir`, `drc` and `levels` failed only because their pending rows had nothing left under them, and those rows are now removed (a run of those three checks alone on the same hand-off, after the removal, is run cluster-only-1 in runs/runs.csv); hold (-12.5 ps at FF on the NoC inputs), the clock tree's port skew and clock-pin slew, four slew pins and the run record stay open, each with its row in `signoff/pending`. The ECO's new hold step lifted the cluster's hold to +8.2 ps but could not route its 75 cells clean, so the cluster's hand-off was finished without it (runs/cluster_route.rst). Every figure below was built by the flow of commit 3aeec5c, which has not changed since; the pending rows that cluster-signoff-3 read are those of commit 4424d84, and commit de34070 removed the three that had nothing under them.
 
 ## Targets and results
 
