@@ -177,3 +177,54 @@ Its log and the trial script's measurement on its database, against the committe
      - -1.7 ps
 
 The move was not routed, not extracted and not signed off, and it is not in the flow: the 41 pins left over 60 ps (slow corner) would still miss the typical-corner limit unless the route improves them, and its global route (about 1 h 40 min on this machine) did not fit in the session. The clocks row stays open with the figures of cluster-signoff-4. What it gives the next tree: place each leaf buffer of a gated tree at its registers and rebuild the branch above it with buffers on the way, then judge the clock-pin slew at global route.
+
+A fourth tree: the register trees built again below the builder
+---------------------------------------------------------------
+
+The leaf buffers far from their registers, read above, stand where the builder's H-tree points fell on a staging SRAM (banks at x = 84.0 to 117.4 um and 286.5 to 319.9 um, activation pair at 185.2 to 218.7 um, all in the spine): the legalizer moved them to the SRAM's west edge, which is where the lines at x = 80.1 and 282.6 um come from. The H-tree also pairs sinks by grid point rather than by place: on cluster-cts-6, the leaf clknet_4_9 of the BIST result tree hangs in the east half of the tree with its 12 registers at x = 154 to 158 um. Moving only the leaves (cluster-cts-7) put the long wires one level up. The tree step now builds these trees itself (`flow/mxu_cluster/clock_trees.tcl`, called first in `flow/mxu_cluster/post_cts.tcl`):
+
+#. Selection. Every gated tree whose registers see more than 45 ps of slew (slow corner, placement parasitics, the flow's clock-wire setting of M5): the BIST result register, the eight egress queue entries of ports 1 and 2, the scratch register and the two register-port registers, 12 trees; and the free register tree below the builder's register root (`clk_spine_regs`, 668 registers).
+#. Topology. The registers of a tree are halved along the longer side of their box, at the cut (within the middle half of the count) where the larger half's span is least, and every group is halved the same number of times, the smallest number at which every leaf drives at most 14 registers within 25 um (half-perimeter), plus one at most for the span. Every register of a tree thus sees the same number of BUFx12f.
+#. Placement. Each leaf buffer stands at its registers' centroid, each buffer above it midway between its two halves, and the gate (or the builder's register root) beside the top buffer.
+#. Leaf nets of the builder's remaining trees whose registers still see more than 45 ps are split into groups of at most 25 um, each fed in parallel from the leaf buffer's input, so that no register gains a level (the four leaf nets of the NoC ingress registers).
+#. Balance. The builder's 67 balancing buffers (`delaybuf_*`, nine of them in series ahead of the free registers) are taken out. The target is the latest tree's mean register arrival as rebuilt, held fixed. In rounds, each tree whose mean arrival is more than 8 ps (about half a BUFx4f at SS) ahead of the target gets one BUFx4f in front of its gate, or in front of the free root, until none is.
+
+The same step then builds the tiles' branch, the SRAM buffers, runs the flow's repair and mends hold, as before.
+
+The first version (run cluster-cts-8) kept the builder's balancing buffers and balanced the gated trees against the free tree; the free registers then reached their mean 70 ps later than on cluster-cts-6, 122 BUFx4f were added in front of gates, and setup after the flow's repair read -17.2 ps. Taking the builder's buffers out and balancing every tree against the latest one (run cluster-cts-9, 283 BUFx4f) keeps the mean arrival where it was. Figures below are read on each run's tree database in a scratch session with the flow's corners and wire settings (`set_wire_rc -clock -layer M5`, placement parasitics): slews and arrivals are slow-corner estimates, the fast-corner figure is the earliest arrival, and the port registers are those reached from or reaching a port other than the clocks, scan and test ports through logic alone (720 of the clock `clk`; sign-off counts 684 by its own rule). None of this is sign-off's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - cluster-cts-6 (builder's tree)
+     - cluster-cts-9 (rebuilt trees)
+   * - worst register clock-pin slew
+     - 190.6 ps
+     - 26.9 ps
+   * - register clock pins over 60 ps
+     - 264
+     - 0
+   * - mean register arrival, SS
+     - 578.6 ps
+     - 580.7 ps
+   * - register arrivals about the mean, SS
+     - -57.3 to +56.0 ps
+     - -13.3 to +40.5 ps
+   * - worst port register from the mean, SS
+     - 44.9 ps (u_regport.u_request.q[8])
+     - 28.6 ps (u_egress.out_data[70])
+   * - worst port register from the mean, FF
+     - 38.5 ps
+     - 21.0 ps
+   * - setup after the flow's repair (its own figure)
+     - -4.2 ps
+     - -9.1 ps (res_out_ready to u_egress.sending)
+   * - hold after repair and mending
+     - +9.7 ps, 3,343 hold buffers
+     - +9.8 ps, 3,587 hold buffers
+   * - tree step's run time
+     - 8 min 47 s
+     - 7 min 13 s
+
+The clock-pin slew and port skew estimates now lie well inside the limits (60 ps at TT, 44.4 ps), where the builder's tree missed both. The hold buffers did not fall with the skew: 244 more were placed, and why was not read. Setup lost 5 ps on the NoC result handshake into u_egress.sending, whose -max input budget counts from the mean arrival; this is left to the repair after global route.

@@ -60,3 +60,5 @@ tile-eco-5,mxu_tile,final after threshold-swap and hold ECO (eco/6_final),+5.7 (
 cluster-cts-6,mxu_cluster,clock tree (4_cts),not read,not read,not read,not routed,not routed,not read,same run; registers 577.7 ps at SS and tile registers 0.5 ps earlier with no delay stage and 3343 hold buffers as in cluster-cts-5; 8 min 47 s; its global route was still running when the session's work landed
 tile-signoff-8,mxu_tile,signoff run (whole; -j 4; own --out) on the hand-off of tile-eco-5,+5.6 (SS),0.0,+8.0 (FF),0,0,6043.8 (cell area),SIGNOFF PASS: 29 passed; record 18 of 18 (the figures of runs/signoff.csv); 36.1 mW; 2502 s beside the cluster's placement and tree
 cluster-cts-7,mxu_cluster,clock tree (4_cts),-1.9 (15 ps margin),-1.9,+10.0 (flow's repair margin),not routed,not routed,not read,trial outside the flow (runs/cluster_clock_tree.rst): 61 leaf buffers moved onto their loads' centroids; register clock-pin slew 124.5 ps (slow corner; placement parasitics) against 190.6 in cluster-cts-6; 41 pins over 60 against 266; 3398 hold buffers
+cluster-cts-8,mxu_cluster,clock tree (4_cts),-17.2 (scratch session; flow's repair at 15 ps margin),-73.8,+9.9 (flow's repair margin),not routed,not routed,not read,first version of flow/mxu_cluster/clock_trees.tcl: 13 trees rebuilt and gated trees balanced against the free tree with the builder's balancing buffers kept; 122 BUFx4f; mean register arrival 647.4 ps (70 ps later); 3653 hold buffers; slew 26.9 ps (slow-corner estimate); superseded by cluster-cts-9
+cluster-cts-9,mxu_cluster,clock tree (4_cts),-9.1 (scratch session; flow's repair at 15 ps margin),-95.6,+9.8 (flow's repair margin),not routed,not routed,not read,flow/mxu_cluster/clock_trees.tcl: builder's 67 balancing buffers out; 13 trees rebuilt (373 leaves); every tree balanced to the latest with 283 BUFx4f; slew 26.9 ps and 0 pins over 60 ps (slow-corner estimate); port registers within 28.6 ps (SS) and 21.0 ps (FF) of the mean; mean 580.7 ps; 3587 hold buffers; 7 min 13 s

@@ -3,6 +3,11 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 source $::env(TILE_VIEWS)/mxu_tile_slow_latency.tcl
 
+# the register trees built again and the gated ones balanced against the free
+# one, before anything is timed against their mean
+source $::env(PROJECT_DIR)/flow/mxu_cluster/clock_trees.tcl
+clock_trees_rebuild
+
 proc place_at {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -103,7 +108,7 @@ foreach entry $::sram_clock_pins {
   set best ""
   set best_distance 1e12
   foreach leaf [$block getInsts] {
-    if {![string match clkbuf_leaf_*_regs [$leaf getName]]} {
+    if {![string match clkbuf_gt_regs_leaf_* [$leaf getName]]} {
       continue
     }
     set box [$leaf getBBox]
