@@ -498,12 +498,12 @@ The top's tree is built by ``flow/mxu_cluster/pre_cts.tcl`` and ``post_cts.tcl``
 #. Held-off sinks. The six staging SRAMs and the four tiles leave the clock net before the tree is built, since the builder would put them on a macro branch and delay the register tree to meet them.
 #. Clock gates. Each of the 51 clock gates is placed at the centroid of its registers, so that its branch is short.
 #. Register tree. The builder builds the tree of BUFx12f from the root. It treats the clock gates as sinks with insertion delay, builds their branches first, and delays the free registers to meet them.
-#. Rebuilt trees (``flow/mxu_cluster/clock_trees.tcl``). The builder's H-tree puts buffers on the staging SRAMs, whence the legalizer moves them to an SRAM's edge, up to 135 um from their registers. So the free register tree, and every gated tree whose registers see more than 45 ps of slew at SS on placement parasitics, are built again: registers are halved along the longer side of their box where the larger half's span is least, the same number of times throughout a tree, until each leaf drives at most 14 registers within 25 um; each buffer (BUFx12f) stands at the centroid of what it drives, the gate beside the top buffer. Leaf nets of the other trees over 45 ps are split into groups fed in parallel from the leaf's input, so that no register gains a level.
-#. Balance. The builder's balancing buffers come out. Every tree, gated or free, then gets BUFx4f in front of its gate or root until its registers' mean arrival at SS is within 8 ps (about half a BUFx4f) below that of the latest tree as rebuilt. The insertion delay stays that of the builder's tree (about 580 ps to the registers at SS on placement parasitics), and the register arrivals lie within about -13 to +41 ps of their mean (run cluster-cts-9, runs/cluster_clock_tree.rst).
+#. Rebuilt trees (``flow/mxu_cluster/clock_trees.tcl``). The builder's H-tree puts buffers on the staging SRAMs, whence the legalizer moves them to an SRAM's edge, up to 135 um from their registers. So the free register tree, and every gated tree whose registers see more than 45 ps of slew at SS on placement parasitics, are built again: registers are halved along the longer side of their box where the larger half's span is least, the same number of times throughout a tree, until each leaf drives at most 14 registers within 25 um; each buffer (BUFx12f) stands at the centroid of what it drives, the gate beside the top buffer, except that a buffer whose midpoint falls on a macro stands at the nearer half's buffer, since the legalizer would move it to the macro's edge, off the way. Leaf nets of the other trees over 45 ps are split into groups fed in parallel from the leaf's input, so that no register gains a level.
+#. Balance. Within each rebuilt tree, a leaf whose registers' mean arrival at SS is more than 8 ps ahead of the tree's mean gets a BUFx4f in front of its buffer. The builder's balancing buffers come out. Every tree, gated or free, then gets BUFx4f in front of its gate or root until its registers' mean arrival at SS is within 8 ps (about half a BUFx4f) below that of the latest tree as rebuilt. The insertion delay stays close to that of the builder's tree (588.5 ps to the registers at SS on placement parasitics, against 578.6), and the register arrivals lie within -9.3 to +20.9 ps of their mean (run cluster-cts-10, runs/cluster_clock_tree.rst).
 #. Tiles. A branch from the end of the trunk drives the four tile pins, through one root buffer and one buffer for each tile halfway to its pin. The tiles' registers run their view's mean latency behind the pin (292.2 ps at SS). Buffer stages after the spine root, or after the tile root, bring the tiles' registers within 15 ps of the top's mean.
 #. SRAMs. Each staging SRAM gets a BUFx12f beside its clock pin, fed from the input of the nearest register leaf buffer.
 
-Registers on port paths must lie within 44 ps (5% of the period) of the mean arrival at every corner, and clock pins see at most 60 ps of slew at TT. The builder's balancing of gated against free branches met neither on this design (run cluster-signoff-4 read 51.8 ps and 174.3 ps, and three designed trees for the gates each missed; runs/cluster_clock_tree.rst). The rebuilt and balanced trees above read, as slow-corner estimates on placement parasitics, 26.9 ps of clock-pin slew at worst and port registers within 28.6 ps of the mean (21.0 ps at FF); sign-off's figures on the routed tree are in the README. Hold is repaired after the tree with a margin of 10 ps and after global routing with 25 ps (at 30 ps the repair stalled). In that repair the 259 NoC inputs see their -min input delay 30 ps lower (``flow/mxu_cluster/noc_hold.tcl``, taken off again before the stage's SDC is written): their port wires run 110 to 125 um from the north edge to the spine, and on an earlier route hold on noc_in_data[200] fell 40 ps between that repair's estimate and extraction. The ECO then places hold cells on the routed, extracted database up to a margin of 8 ps at both levels (``flow/eco_hold.tcl``). The tile keeps those 8 ps because flat timing costs a block 4 to 6 ps of hold. At the cluster the ECO's route destroys every signal wire and routes the level again from its guides (``ECO_REROUTE_ALL``), since an incremental route there stopped at 573 markers; on the route of run cluster-signoff-4 it added 12 hold cells (runs/cluster_route.rst).
+Registers on port paths must lie within 44 ps (5% of the period) of the mean arrival at every corner, and clock pins see at most 60 ps of slew at TT. The builder's balancing of gated against free branches met neither on this design (run cluster-signoff-4 read 51.8 ps and 174.3 ps, and three designed trees for the gates each missed; runs/cluster_clock_tree.rst). The rebuilt and balanced trees above read, as slow-corner estimates on placement parasitics, 26.9 ps of clock-pin slew at worst and port registers within 11.5 ps of the mean (11.3 ps at FF) (run cluster-cts-10). Without the leaf balance and the macro rule (run cluster-cts-9) the estimate read 28.6 ps at the tree, but 51.7 ps once routed globally (cluster-grt-11), so these figures are judged at global route and at sign-off, not at the tree. Hold is repaired after the tree with a margin of 10 ps and after global routing with 25 ps (at 30 ps the repair stalled). In that repair the 259 NoC inputs see their -min input delay 30 ps lower (``flow/mxu_cluster/noc_hold.tcl``, taken off again before the stage's SDC is written): their port wires run 110 to 125 um from the north edge to the spine, and on an earlier route hold on noc_in_data[200] fell 40 ps between that repair's estimate and extraction. The ECO then places hold cells on the routed, extracted database up to a margin of 8 ps at both levels (``flow/eco_hold.tcl``). The tile keeps those 8 ps because flat timing costs a block 4 to 6 ps of hold. At the cluster the ECO's route destroys every signal wire and routes the level again from its guides (``ECO_REROUTE_ALL``), since an incremental route there stopped at 573 markers; on the route of run cluster-signoff-4 it added 12 hold cells (runs/cluster_route.rst).
 
 Resets
 ------

@@ -228,3 +228,32 @@ The first version (run cluster-cts-8) kept the builder's balancing buffers and b
      - 7 min 13 s
 
 The clock-pin slew and port skew estimates now lie well inside the limits (60 ps at TT, 44.4 ps), where the builder's tree missed both. The hold buffers did not fall with the skew: 244 more were placed, and why was not read. Setup lost 5 ps on the NoC result handshake into u_egress.sending, whose -max input budget counts from the mean arrival; this is left to the repair after global route.
+
+Global route of the rebuilt trees (run cluster-grt-11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow of commit 7f81e26 routed the tree of cluster-cts-9 globally in 1 h 39 min (`make cluster-global-route`): no overflow (M6 26.9%, M7 4.2% use), the repair's own setup figure +16.1 ps (15 ps margin met), and hold +4.5 ps on u_ingress.u_skid.q[18] against its 25 ps margin after 12 hold buffers (RSZ-0064; the hold repair took 74 min). Its database, read in a scratch session with global-route parasitics (slow-corner estimates, not sign-off's)::
+
+   M ALL 5214 registers mean 573.8 ps worst slew 29.7 ps, 0 pins over 60 ps
+   M PORTSKEW 720 clk port registers, worst +51.7 ps (u_egress.out_data\[70\]$_DFFE_PP_), 183 beyond 30 ps
+   M PORTSKEW_FAST mean 315.2 worst +38.7 ps (u_egress.out_data\[70\]$_DFFE_PP_)
+
+The slew stays well inside the limit, but the port registers of the egress output, on the free tree's east end, read 51.7 ps late at SS, over the 44.4 ps limit. The free tree's leaves then spread from 556.3 to 629.2 ps of mean arrival. The latest lie beside staging bank 3, and the path to them detours: a buffer whose midpoint fell on bank 3 (x = 303.2 to 319.9 um) was legalized to the bank's top edge at (302.4, 191.7) um, between its parent at (322.9, 182.0) and its child at (324.0, 180.4)::
+
+   TRACE clkbuf_gt_regs_714  (324.0 180.4) out arrival 586.9
+   TRACE clkbuf_gt_regs_706  (302.4 191.7) out arrival 558.9
+   TRACE clkbuf_gt_regs_705  (322.9 182.0) out arrival 528.6
+
+The tree step balanced whole trees but not the leaves within one, and the placement estimate (M5 clock wires, no detours) did not show that spread.
+
+Leaves balanced and macros avoided (run cluster-cts-10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes to `flow/mxu_cluster/clock_trees.tcl` answer the two causes read on cluster-grt-11: a tree buffer whose midpoint falls on a macro (or within 2 um of one) stands at the nearer half's buffer instead of being legalized to the macro's edge (14 buffers), and within each rebuilt tree every leaf whose registers' mean arrival is more than 8 ps ahead of the tree's mean gets a BUFx4f in front of its buffer, in rounds (97 buffers in five rounds), before the trees are balanced against each other (297 BUFx4f). The tree step ran in a separate build from the same placement (`make cluster-global-route` in a clone of this commit's flow, 14 min 42 s beside the detailed route of cluster-grt-11). The same scratch measurement as above, on its tree database::
+
+   SLACK setup -12.7 hold 9.8
+   M ALL 5214 registers mean 588.5 ps worst slew 26.9 ps, 0 pins over 60 ps
+   M PORTSKEW 720 clk port registers, worst +11.5 ps (u_egress.out_data\[69\]$_DFFE_PP_), 0 beyond 30 ps
+   M PORTSKEW_FAST mean 329.5 worst -11.3 ps (u_ingress.u_buffer.q\[63\]$_DFF_P_)
+
+Register arrivals lie within -9.3 to +20.9 ps of the mean (cluster-cts-9: -13.3 to +40.5), the flow placed 3,346 hold buffers (cluster-cts-9: 3,587; cluster-cts-6: 3,343), and the repair's own setup figure is -16.3 ps, on the same path into u_egress.sending that the repair after global route brought from -9.1 to +16.1 ps on cluster-grt-11. Its global route was running when this was written; cluster-grt-11 showed that the tree's estimate can be 23 ps better than the global route's, so the tree is judged there.

@@ -28,6 +28,7 @@ set ::clock_trees_tolerance 8
 set ::gt_count 0
 set ::gt_trees 0
 set ::gt_leaves 0
+set ::gt_snapped 0
 set ::gt_free_root ""
 
 # registers and the builder's buffers below a gated clock net
@@ -147,6 +148,30 @@ proc gt_depth {points} {
   }
 }
 
+# whether a point (dbu) lies on a macro or within 2 um of one
+proc gt_on_macro {at} {
+  set block [ord::get_db_block]
+  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {![info exists ::gt_macro_boxes]} {
+    set ::gt_macro_boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::gt_macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      }
+    }
+  }
+  lassign $at x y
+  foreach box $::gt_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # builds the tree of a group of sinks, halved at the median $depth more times,
 # so that every register sees the same number of buffers; returns its buffer,
 # placed at the centroid of what it drives (midway between its two halves)
@@ -177,6 +202,19 @@ proc gt_build {points prefix depth} {
       lappend children [list [$box xMin] [$box yMin]]
     }
     set at [gt_centre $children]
+    # a point on a macro would be legalized to its edge, off the way between
+    # the halves; the buffer then stands at the nearer half's buffer instead
+    if {[gt_on_macro $at]} {
+      set best ""
+      foreach child $children {
+        set distance [expr {abs([lindex $child 0] - [lindex $at 0]) + abs([lindex $child 1] - [lindex $at 1])}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set at $child
+        }
+      }
+      incr ::gt_snapped
+    }
   }
   $buffer setLocation [expr {int([lindex $at 0])}] [expr {int([lindex $at 1])}]
   $buffer setPlacementStatus PLACED
@@ -388,6 +426,49 @@ proc gt_remove_delays {} {
   return $removed
 }
 
+# within each rebuilt tree, a leaf whose registers' mean arrival is more than
+# the tolerance ahead of the tree's mean gets a BUFx4f in front of its buffer;
+# returns the number added
+proc gt_balance_leaves {} {
+  set block [ord::get_db_block]
+  set added 0
+  array set sum {}
+  array set count {}
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_gt_(.*)_leaf_[0-9]+$} [$net getName] -> tree] || $tree eq "split"} {
+      continue
+    }
+    set total 0.0
+    set n 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$arrival eq "INF" || $arrival eq ""} {
+        continue
+      }
+      set total [expr {$total + $arrival}]
+      incr n
+    }
+    if {$n == 0} {
+      continue
+    }
+    set sum($tree) [expr {[info exists sum($tree)] ? $sum($tree) + $total : $total}]
+    incr count($tree) $n
+    lappend leaves [list $tree [[$net getFirstOutput] getInst] [expr {$total / $n}]]
+  }
+  foreach leaf $leaves {
+    lassign $leaf tree buffer mean
+    if {$mean < $sum($tree) / $count($tree) - $::clock_trees_tolerance} {
+      gt_delay $buffer
+      incr added
+    }
+  }
+  return $added
+}
+
 # worst slow-corner slew at the registers below a gate's output
 proc gt_worst_slew {net} {
   set worst 0
@@ -429,6 +510,19 @@ proc clock_trees_rebuild {} {
   detailed_placement
   puts [format "clock_trees: %d trees rebuilt with %d leaves and %d buffers in all, %d leaf nets split" \
     $::gt_trees $::gt_leaves $::gt_count $split]
+  # leaves first, trees after
+  set leaf_delays 0
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set added [gt_balance_leaves]
+    puts "clock_trees: leaf round $round, $added leaves more than $::clock_trees_tolerance ps ahead of their tree's mean get a delay"
+    if {$added == 0} {
+      break
+    }
+    incr leaf_delays $added
+    detailed_placement
+  }
+  puts "clock_trees: $leaf_delays delay buffers ahead of leaves; $::gt_snapped tree buffers moved off macros onto a half's buffer"
   set delays 0
   for {set round 0} {$round < 24} {incr round} {
     estimate_parasitics -placement

@@ -4,7 +4,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status: the tile signs off; the cluster does not (its clock tree stays open).** The tile `mxu_tile` ends SIGNOFF PASS with 29 checks passed (runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by tile-signoff-6). The cluster `mxu_cluster` ends SIGNOFF OPEN with 28 checks passed (run cluster-signoff-4): setup, hold, slew and every other check pass, and only the clock tree's port skew and clock-pin slew (`clocks`) and the run record, which is written only once a whole run passes, stay open, each with its row in `signoff/pending`. Cluster figures below come from the flow of commit 66fa126 (a new global-route hook and a whole-level ECO route), run from the cluster's clock-tree database onward after that commit, and `make signoff` on that hand-off; the tile's hand-off is the one built by the flow of commits ca2935f and 3aeec5c from an empty build/ (RTL frozen at commit 7b45d06), unchanged since and bit-identical to the tile of a second build from an empty build/ on commit 66fa126. A third build, `make signoff` as one command in a fresh clone of commit 36c96d7 with an empty build/, repeated the tile's stages figure for figure and its tile hand-off signed off again (SIGNOFF PASS, 29 passed, run tile-signoff-8); on this slower machine its tile took 4 h 13 min, and it was in the cluster's global route, its clock tree again the same as that of cluster-cts-5 (run cluster-cts-6), when these figures were written. No build of both levels from a clean checkout has yet finished in one session. The cluster's tree step has since been changed (`flow/mxu_cluster/clock_trees.tcl`: the register trees are built again below the tree builder and balanced; run cluster-cts-9 in runs/cluster_clock_tree.rst); its route had not finished when this was written, so every cluster figure below is still that of the earlier tree.
+**Status: the tile signs off; the cluster does not (its clock tree stays open).** The tile `mxu_tile` ends SIGNOFF PASS with 29 checks passed (runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by tile-signoff-6). The cluster `mxu_cluster` ends SIGNOFF OPEN with 28 checks passed (run cluster-signoff-4): setup, hold, slew and every other check pass, and only the clock tree's port skew and clock-pin slew (`clocks`) and the run record, which is written only once a whole run passes, stay open, each with its row in `signoff/pending`. Cluster figures below come from the flow of commit 66fa126 (a new global-route hook and a whole-level ECO route), run from the cluster's clock-tree database onward after that commit, and `make signoff` on that hand-off; the tile's hand-off is the one built by the flow of commits ca2935f and 3aeec5c from an empty build/ (RTL frozen at commit 7b45d06), unchanged since and bit-identical to the tile of a second build from an empty build/ on commit 66fa126. A third build, `make signoff` as one command in a fresh clone of commit 36c96d7 with an empty build/, repeated the tile's stages figure for figure and its tile hand-off signed off again (SIGNOFF PASS, 29 passed, run tile-signoff-8); on this slower machine its tile took 4 h 13 min, and it was in the cluster's global route, its clock tree again the same as that of cluster-cts-5 (run cluster-cts-6), when these figures were written. No build of both levels from a clean checkout has yet finished in one session. The cluster's tree step has since been changed (`flow/mxu_cluster/clock_trees.tcl`: the register trees are built again below the tree builder, balanced leaf by leaf and tree by tree; runs cluster-cts-9 and cluster-cts-10 in runs/cluster_clock_tree.rst). No route of the new tree has reached sign-off, so every cluster figure below is still that of the earlier tree.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ Closed: the interface and specification, the reference model, the RTL of both le
 
 Open at the cluster, each with its row in `signoff/pending` and the figures of run cluster-signoff-4:
 
-- the clock tree's port skew (51.8 ps at SS against 44.4 ps, 3 of 684 port registers, u_regport.u_request.q[18] early) and clock-pin slew (174.3 ps at TT against 60 ps, 248 pins of the gated BIST result tree). Three designed trees for the 51 clock gates were built and each missed (runs/cluster_clock_tree.rst), so this row stays open with its best figure; the route keeps the builder's tree with the gates at their registers' centroids. The slew's cause has since been read on the tree of cluster-cts-6: 55 of the tree's 376 leaf buffers stand more than 30 um from their registers (up to 135 um, on the BIST result, egress queue and register-port gates), and a trial that moved 61 of them onto their registers' centroids cut the slow-corner estimate of the worst register clock-pin slew from 190.6 to 124.5 ps and the pins over 60 ps from 266 to 41, with the mean arrival unchanged; run inside the tree step (cluster-cts-7) the same move left setup at -1.9 ps against -4.1 ps after the flow's repair and needed 3,398 hold buffers against 3,343. That move was not routed. The tree step now goes further: it builds the free register tree and the 12 gated trees over 45 ps again, halving their registers the same number of times so that every register sees the same number of buffers, with each buffer at the centroid of what it drives, takes out the builder's 67 balancing buffers and balances every tree against the latest one with 283 BUFx4f. On its tree database (run cluster-cts-9; slow-corner estimates on placement parasitics, not sign-off's figures) the worst register clock-pin slew is 26.9 ps against 190.6, no pin is over 60 ps, the port registers lie within 28.6 ps of the mean (21.0 ps at FF) against 44.9, the mean arrival stays at 580.7 ps, setup after the flow's repair reads -9.1 ps against -4.2 and 3,587 hold buffers are placed against 3,343 (runs/cluster_clock_tree.rst). Its route and sign-off had not finished when this was written.
+- the clock tree's port skew (51.8 ps at SS against 44.4 ps, 3 of 684 port registers, u_regport.u_request.q[18] early) and clock-pin slew (174.3 ps at TT against 60 ps, 248 pins of the gated BIST result tree). Three designed trees for the 51 clock gates were built and each missed (runs/cluster_clock_tree.rst), so this row stays open with its best figure; the route keeps the builder's tree with the gates at their registers' centroids. The slew's cause has since been read on the tree of cluster-cts-6: 55 of the tree's 376 leaf buffers stand more than 30 um from their registers (up to 135 um, on the BIST result, egress queue and register-port gates), and a trial that moved 61 of them onto their registers' centroids cut the slow-corner estimate of the worst register clock-pin slew from 190.6 to 124.5 ps and the pins over 60 ps from 266 to 41, with the mean arrival unchanged; run inside the tree step (cluster-cts-7) the same move left setup at -1.9 ps against -4.1 ps after the flow's repair and needed 3,398 hold buffers against 3,343. That move was not routed. The tree step now goes further: it builds the free register tree and the 12 gated trees over 45 ps again, halving their registers the same number of times so that every register sees the same number of buffers, with each buffer at the centroid of what it drives, takes out the builder's 67 balancing buffers and balances every tree against the latest one with 283 BUFx4f. On its tree database (run cluster-cts-9; slow-corner estimates on placement parasitics, not sign-off's figures) the worst register clock-pin slew is 26.9 ps against 190.6, no pin is over 60 ps, the port registers lie within 28.6 ps of the mean (21.0 ps at FF) against 44.9, the mean arrival stays at 580.7 ps, setup after the flow's repair reads -9.1 ps against -4.2 and 3,587 hold buffers are placed against 3,343 (runs/cluster_clock_tree.rst). Routed globally (cluster-grt-11: no overflow, setup +16.1 ps and hold +4.5 ps by the repair's own figures), the same estimate on global-route parasitics kept the slew at 29.7 ps but read the egress output registers 51.7 ps late at SS, over the limit: the free tree's leaves spread from 556 to 629 ps, since a buffer legalized off staging bank 3 made a detour and leaves were not balanced within a tree. The flow now also keeps tree buffers off macros and balances leaves within each tree (cluster-cts-10: port registers within 11.5 ps at SS and 11.3 ps at FF of the mean, register arrivals -9.3 to +20.9 ps about it, 3,346 hold buffers, setup -12.7 ps before the route's repair; placement estimates). Its global route, and the detailed route of cluster-grt-11 (kept as a record of commit 7f81e26), were running when this was written; neither tree has a sign-off figure yet.
 - the run record, written only once a whole run passes.
 
 `make signoff` as one command from a clean checkout and an empty build/ has been started twice and has not finished: on commit 66fa126 it was cut off by a restart of the machine in the cluster's detailed route (its tile and its cluster global route had matched the step-wise run's bit for bit and line for line where they were compared), and on commit 36c96d7 (the same flow), on a machine with 2.0 GHz cores, the tile alone took 4 h 13 min (detailed route 1 h 55 min against 43 min before, the ECO 1 h 17 min against 27 min), so the cluster's stages (about 2.5 h on the earlier machine) could not end within the session; its tile hand-off passed sign-off (tile-signoff-8), and its cluster tree matched cluster-cts-5 (runs/tile_route.rst, runs/runs.csv). The cluster's figures above therefore still come from the flow run in steps. No release has been made (see Releases).
