@@ -257,3 +257,11 @@ Two changes to `flow/mxu_cluster/clock_trees.tcl` answer the two causes read on 
    M PORTSKEW_FAST mean 329.5 worst -11.3 ps (u_ingress.u_buffer.q\[63\]$_DFF_P_)
 
 Register arrivals lie within -9.3 to +20.9 ps of the mean (cluster-cts-9: -13.3 to +40.5), the flow placed 3,346 hold buffers (cluster-cts-9: 3,587; cluster-cts-6: 3,343), and the repair's own setup figure is -16.3 ps, on the same path into u_egress.sending that the repair after global route brought from -9.1 to +16.1 ps on cluster-grt-11. Its global route was running when this was written; cluster-grt-11 showed that the tree's estimate can be 23 ps better than the global route's, so the tree is judged there.
+
+Its global route (run cluster-grt-12, 1 h 25 min, no overflow) ended with the repair's own setup at +3.4 ps (short of its 15 ps margin, on u_egress.sending) and hold at -1.8 ps on u_regport.u_request.q[1]/SI after 14 hold buffers. The same scratch measurement on global-route parasitics::
+
+   M ALL 5214 registers mean 578.8 ps worst slew 29.9 ps, 0 pins over 60 ps
+   M PORTSKEW 720 clk port registers, worst +23.2 ps (u_regport.u_request.q\[3\]$_DFF_P_), 0 beyond 30 ps
+   M PORTSKEW_FAST mean 318.3 worst +20.1 ps (u_egress.out_data\[91\]$_DFFE_PP_)
+
+These are estimates inside both clock limits (60 ps, 44.4 ps), not sign-off's figures; detailed route, ECO and sign-off of this tree were not run.
