@@ -265,3 +265,16 @@ Its global route (run cluster-grt-12, 1 h 25 min, no overflow) ended with the re
    M PORTSKEW_FAST mean 318.3 worst +20.1 ps (u_egress.out_data\[91\]$_DFFE_PP_)
 
 These are estimates inside both clock limits (60 ps, 44.4 ps), not sign-off's figures; detailed route, ECO and sign-off of this tree were not run.
+
+Where the hold buffers stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Halving the register skew left the hold buffers at about 3,300 (above). `scripts/hold_buffer_links.tcl`, a report, walks back from every scan register's SI input through the hold cells to the launching register, and counts the pins that each hold chain finally feeds. Read on the tree database of cluster-cts-10 (in openroad after read_db)::
+
+   hold_buffer_links: 3346 hold cells; 5202 scan inputs, 9 fed from a port or logic
+   hold_buffer_links: launch and capture on one clock net: 0 links with hold cells (0 cells), 1014 without
+   hold_buffer_links: launch and capture on two clock nets: 3011 links with hold cells (3013 cells), 1168 without
+   hold_buffer_links: hold chains ending on logic: 645
+   hold_buffer_links: hold chains ending on register SI: 3015
+
+Nine hold cells in ten sit on shift paths, one each on a link from a register to the next on a chain. No link inside one leaf carries one; 3,011 of the 4,179 links between two leaves do. A shift path has no logic, so its hold slack is the launch's clock-to-output less the SI hold time and the 10 ps margin, plus the launch leaf's arrival less the capture leaf's: at FF a few picoseconds of skew between two leaves uses it up, whichever tree the leaves belong to. The chains are stitched by place after global placement (`flow/scan_stitch.tcl`), before any leaf exists, so four links in five run between two leaves, however well the tree is balanced. That is why the hold buffers did not follow the skew.
