@@ -232,7 +232,7 @@ The clock-pin slew and port skew estimates now lie well inside the limits (60 ps
 Global route of the rebuilt trees (run cluster-grt-11)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow of commit 7f81e26 routed the tree of cluster-cts-9 globally in 1 h 39 min (`make cluster-global-route`): no overflow (M6 26.9%, M7 4.2% use), the repair's own setup figure +16.1 ps (15 ps margin met), and hold +4.5 ps on u_ingress.u_skid.q[18] against its 25 ps margin after 12 hold buffers (RSZ-0064; the hold repair took 74 min). Its database, read in a scratch session with global-route parasitics (slow-corner estimates, not sign-off's)::
+The flow of commit 7f81e26 routed the tree of cluster-cts-9 globally in 1 h 39 min (`make cluster-global-route`): no overflow (M6 26.9%, M7 4.2% use), the repair's own setup figure +16.1 ps (15 ps margin met), and hold +4.5 ps on u_ingress.u_skid.q[18] against its 25 ps margin (RSZ-0064; the hold repair took 74 min and took the database from 3,587 to 8,974 cells named hold*, though it reported 12). Its database, read in a scratch session with global-route parasitics (slow-corner estimates, not sign-off's)::
 
    M ALL 5214 registers mean 573.8 ps worst slew 29.7 ps, 0 pins over 60 ps
    M PORTSKEW 720 clk port registers, worst +51.7 ps (u_egress.out_data\[70\]$_DFFE_PP_), 183 beyond 30 ps
@@ -258,7 +258,7 @@ Two changes to `flow/mxu_cluster/clock_trees.tcl` answer the two causes read on 
 
 Register arrivals lie within -9.3 to +20.9 ps of the mean (cluster-cts-9: -13.3 to +40.5), the flow placed 3,346 hold buffers (cluster-cts-9: 3,587; cluster-cts-6: 3,343), and the repair's own setup figure is -16.3 ps, on the same path into u_egress.sending that the repair after global route brought from -9.1 to +16.1 ps on cluster-grt-11. Its global route was running when this was written; cluster-grt-11 showed that the tree's estimate can be 23 ps better than the global route's, so the tree is judged there.
 
-Its global route (run cluster-grt-12, 1 h 25 min, no overflow) ended with the repair's own setup at +3.4 ps (short of its 15 ps margin, on u_egress.sending) and hold at -1.8 ps on u_regport.u_request.q[1]/SI after 14 hold buffers. The same scratch measurement on global-route parasitics::
+Its global route (run cluster-grt-12, 1 h 25 min, no overflow) ended with the repair's own setup at +3.4 ps (short of its 15 ps margin, on u_egress.sending) and hold at -1.8 ps on u_regport.u_request.q[1]/SI; the database went from 3,346 to 8,099 cells named hold* (the repair reported 14). The same scratch measurement on global-route parasitics::
 
    M ALL 5214 registers mean 578.8 ps worst slew 29.9 ps, 0 pins over 60 ps
    M PORTSKEW 720 clk port registers, worst +23.2 ps (u_regport.u_request.q\[3\]$_DFF_P_), 0 beyond 30 ps
@@ -278,3 +278,32 @@ Halving the register skew left the hold buffers at about 3,300 (above). `scripts
    hold_buffer_links: hold chains ending on register SI: 3015
 
 Nine hold cells in ten sit on shift paths, one each on a link from a register to the next on a chain. No link inside one leaf carries one; 3,011 of the 4,179 links between two leaves do. A shift path has no logic, so its hold slack is the launch's clock-to-output less the SI hold time and the 10 ps margin, plus the launch leaf's arrival less the capture leaf's: at FF a few picoseconds of skew between two leaves uses it up, whichever tree the leaves belong to. The chains are stitched by place after global placement (`flow/scan_stitch.tcl`), before any leaf exists, so four links in five run between two leaves, however well the tree is balanced. That is why the hold buffers did not follow the skew.
+
+Scan chains ordered by clock leaf (trial runs cluster-cts-11 and cluster-grt-13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If links inside one leaf need no hold cell, chains ordered by leaf should need few. `scripts/scan_reorder_trial.tcl` orders each of the level's five chains, once the tree is built and before hold is repaired: a chain keeps its registers, ports and length, and its registers are grouped by the net that clocks them, the groups in the order in which the chain first reached them. It was sourced in `flow/mxu_cluster/post_cts.tcl` just before `flow/post_cts.tcl`, in a clone of the flow of commit bfd03e8 with its own build from the same placement (`make cluster-cts NUM_CORES=1`, 21 min 21 s; then `make cluster-global-route NUM_CORES=1`, 2 h 23 min, beside the detailed route of cluster-grt-12). The tree step was unchanged and gave the same tree (registers 588.4 ps, tile registers -11.2 ps from the top's). The tree stage's log::
+
+   scan_reorder: chain 0, 1292 registers on 201 clock nets
+   scan_reorder: chain 1, 1292 registers on 210 clock nets
+   scan_reorder: chain 2, 1292 registers on 219 clock nets
+   scan_reorder: chain 3, 1293 registers on 211 clock nets
+   scan_reorder: chain 4, 33 registers on 4 clock nets
+   scan_reorder: 5 chains, 5197 links, 4183 between clock nets before and 840 after
+
+and `scripts/hold_buffer_links.tcl` on its tree database::
+
+   hold_buffer_links: 1051 hold cells; 5202 scan inputs, 5 fed from a port or logic
+   hold_buffer_links: launch and capture on one clock net: 0 links with hold cells (0 cells), 4357 without
+   hold_buffer_links: launch and capture on two clock nets: 545 links with hold cells (546 cells), 295 without
+
+After the tree, the hold cells fell from 3,346 to 1,051 at the same setup (the repair's own figure -16.3 ps in both). The global route told another story. Counted in each database (instances named hold*), the repair after global route, at its 25 ps hold margin (30 ps more on the NoC inputs), added 4,753 hold cells to the flow's tree of cluster-cts-10 (run cluster-grt-12: 8,099 after global route) and 6,886 to the trial's (cluster-grt-13: 7,937)::
+
+   cluster-grt-12  launch and capture on one clock net: 774 links with hold cells (801 cells), 238 without
+                   launch and capture on two clock nets: 3904 links with hold cells (4672 cells), 261 without
+   cluster-grt-13  launch and capture on one clock net: 3420 links with hold cells (3494 cells), 932 without
+                   launch and capture on two clock nets: 754 links with hold cells (858 cells), 77 without
+
+At a 25 ps margin a shift link needs a cell even inside one leaf, so the number of hold cells is set by the margin of the repair after global route, not by the order of the chains or by the tree's skew. The trial ended global route with no overflow, setup +8.1 ps and hold +11.0 ps by the repair's own figures (cluster-grt-12: +3.4 and -1.8 ps), but only 2% fewer hold cells, and it was not routed further; the flow does not use it. That margin covers the shift of up to 30 ps in hold between the global route's repair and sign-off's extraction; what makes that shift was not read, and it is where the hold cells would next be cut.
+
+The repair's own message misstates what it placed: it printed "Inserted 14 hold buffers" (RSZ-0032) in cluster-grt-12 and "Inserted 34" in cluster-grt-13, where the databases gained 4,753 and 6,886 cells named hold*; on cluster-grt-11 it printed 12 where the database went from 3,587 to 8,974. Hold-cell counts in these records are therefore read from the databases.

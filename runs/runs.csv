@@ -62,6 +62,8 @@ tile-signoff-8,mxu_tile,signoff run (whole; -j 4; own --out) on the hand-off of 
 cluster-cts-7,mxu_cluster,clock tree (4_cts),-1.9 (15 ps margin),-1.9,+10.0 (flow's repair margin),not routed,not routed,not read,trial outside the flow (runs/cluster_clock_tree.rst): 61 leaf buffers moved onto their loads' centroids; register clock-pin slew 124.5 ps (slow corner; placement parasitics) against 190.6 in cluster-cts-6; 41 pins over 60 against 266; 3398 hold buffers
 cluster-cts-8,mxu_cluster,clock tree (4_cts),-17.2 (scratch session; flow's repair at 15 ps margin),-73.8,+9.9 (flow's repair margin),not routed,not routed,not read,first version of flow/mxu_cluster/clock_trees.tcl: 13 trees rebuilt and gated trees balanced against the free tree with the builder's balancing buffers kept; 122 BUFx4f; mean register arrival 647.4 ps (70 ps later); 3653 hold buffers; slew 26.9 ps (slow-corner estimate); superseded by cluster-cts-9
 cluster-cts-9,mxu_cluster,clock tree (4_cts),-9.1 (scratch session; flow's repair at 15 ps margin),-95.6,+9.8 (flow's repair margin),not routed,not routed,not read,flow/mxu_cluster/clock_trees.tcl: builder's 67 balancing buffers out; 13 trees rebuilt (373 leaves); every tree balanced to the latest with 283 BUFx4f; slew 26.9 ps and 0 pins over 60 ps (slow-corner estimate); port registers within 28.6 ps (SS) and 21.0 ps (FF) of the mean; mean 580.7 ps; 3587 hold buffers; 7 min 13 s
-cluster-grt-11,mxu_cluster,global route (5_1_grt),+16.1 (repair's own figure; 15 ps margin),0.0,+4.5 (25 ps margin and 30 ps more on the NoC inputs; RSZ-0064),0,not routed,not read,commit 7f81e26 (tree of cluster-cts-9); 12 hold buffers; 1 h 39 min of which the hold repair 74 min; scratch estimate on global-route parasitics: clock-pin slew 29.7 ps; port registers up to +51.7 ps (SS) and +38.7 ps (FF) from the mean at u_egress.out_data[70]; free-tree leaves 556.3 to 629.2 ps
+cluster-grt-11,mxu_cluster,global route (5_1_grt),+16.1 (repair's own figure; 15 ps margin),0.0,+4.5 (25 ps margin and 30 ps more on the NoC inputs; RSZ-0064),0,not routed,not read,commit 7f81e26 (tree of cluster-cts-9); 3587 to 8974 hold cells counted in the database (RSZ-0032 printed 12); 1 h 39 min of which the hold repair 74 min; scratch estimate on global-route parasitics: clock-pin slew 29.7 ps; port registers up to +51.7 ps (SS) and +38.7 ps (FF) from the mean at u_egress.out_data[70]; free-tree leaves 556.3 to 629.2 ps
 cluster-cts-10,mxu_cluster,clock tree (4_cts),-12.7 (scratch session; repair's own figure -16.3),-32.3,+9.8 (flow's repair margin),not routed,not routed,not read,commit of this row: leaves balanced within each rebuilt tree (97 BUFx4f) and tree buffers kept off macros (14); 297 BUFx4f between trees; slew 26.9 ps and 0 pins over 60 ps; port registers within 11.5 ps (SS) and 11.3 ps (FF) of the mean (slow-corner and earliest estimates; placement parasitics); registers -9.3 to +20.9 ps about the mean 588.5 ps; 3346 hold buffers; 14 min 42 s beside another run; global route running at landing
-cluster-grt-12,mxu_cluster,global route (5_1_grt),+3.4 (repair's own figure; 15 ps margin not met),0.0,-1.8 (repair's own figure at u_regport.u_request.q[1]/SI; 25 ps margin),0,not routed,not read,commit bfd03e8 (tree of cluster-cts-10) in a separate build; 14 hold buffers; 1 h 25 min; scratch estimate on global-route parasitics: clock-pin slew 29.9 ps; port registers within 23.2 ps (SS) and 20.1 ps (FF) of the mean; finished after the session's closing note
+cluster-grt-12,mxu_cluster,global route (5_1_grt),+3.4 (repair's own figure; 15 ps margin not met),0.0,-1.8 (repair's own figure at u_regport.u_request.q[1]/SI; 25 ps margin),0,not routed,not read,commit bfd03e8 (tree of cluster-cts-10) in a separate build; 3346 to 8099 hold cells counted in the database (RSZ-0032 printed 14); 1 h 25 min; scratch estimate on global-route parasitics: clock-pin slew 29.9 ps; port registers within 23.2 ps (SS) and 20.1 ps (FF) of the mean; finished after the session's closing note
+cluster-cts-11,mxu_cluster,clock tree (4_cts),-16.3 (repair's own figure; 15 ps margin),not read,+10.0 (flow's repair margin),not routed,not routed,not read,trial outside the flow (scripts/scan_reorder_trial.tcl in post_cts; separate build; 1 thread): scan chains ordered by clock leaf; links between clock nets 4183 to 840; 1051 hold cells against 3346 in cluster-cts-10; same tree; 21 min 21 s
+cluster-grt-13,mxu_cluster,global route (5_1_grt),+8.1 (repair's own figure; 15 ps margin not met),0.0,+11.0 (repair's own figure; 25 ps margin),0,not routed,not read,trial of cluster-cts-11; 7937 hold cells counted in the database against 8099 in cluster-grt-12 (RSZ-0032 printed 34); 3494 hold cells on links inside one leaf; not routed further; 2 h 23 min on 1 thread beside another run
