@@ -60,8 +60,8 @@ inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/pos
 inputs.mxu_cluster.route := $(cluster_config)@routing flow/mxu_cluster/global_route.tcl flow/mxu_cluster/noc_hold.tcl \
 	flow/mxu_cluster/post_global_route.tcl flow/scan_out_buffers.tcl flow/mxu_cluster/detail_route.tcl
 inputs.mxu_cluster.final := $(cluster_config)@finishing flow/mxu_cluster/final_report.tcl build/mxu_tile/final.gds
-inputs.mxu_tile.eco := $(tile_config)@eco flow/eco.tcl flow/eco_hold.tcl flow/eco_setup.tcl
-inputs.mxu_cluster.eco := $(cluster_config)@eco flow/eco.tcl flow/eco_hold.tcl flow/eco_setup.tcl
+inputs.mxu_tile.eco := $(tile_config)@eco flow/eco.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_setup.tcl
+inputs.mxu_cluster.eco := $(cluster_config)@eco flow/eco.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_setup.tcl
 
 $(BUILD)/hash/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -146,6 +146,8 @@ $(2)-eco: $(call final_results,$(1))/6_final.odb
 $(call final_results,$(1))/6_final.odb: $(call results,$(1))/6_final.odb $(BUILD)/hash/$(1).eco.sha
 	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=eco ECO_RESULTS=$(call final_results,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=eco_extract
 	$(call orfs,$(1)) DONT_USE_CELLS="$(BASE_DONT_USE)" FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl \
 		RUN_LOG_NAME_STEM=eco_setup ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	cp $(call final_results,$(1))/6_1_fill.sdc $(call final_results,$(1))/6_final.sdc

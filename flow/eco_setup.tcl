@@ -1,5 +1,5 @@
 # after the ECO's route (eco.tcl): setup again, on the level's own extraction
-# of the routed wires. The ECO's swaps are judged on the parasitics of the
+# of the routed wires (eco_extract.tcl). The ECO's swaps are judged on the parasitics of the
 # route before it, and a level whose every wire is routed again
 # (ECO_REROUTE_ALL) can lose a few picoseconds (cluster-eco-5: +5.8 ps in the
 # ECO's session, -0.76 ps at sign-off). Each RVT cell on a path within the
@@ -10,12 +10,12 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-if {![env_var_exists_and_non_empty RCX_RULES]} {
-  error "eco_setup: no RCX_RULES to extract the routed level with"
-}
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# extracted in a session of its own (eco_extract.tcl): a database written
+# after extraction in the same session failed the routing check
 set spef $::env(RESULTS_DIR)/eco_setup.spef
-write_spef $spef
+if {![file exists $spef]} {
+  error "eco_setup: no $spef from eco_extract.tcl"
+}
 # the kit has one set of extraction rules, so both corners read the same file
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
