@@ -307,3 +307,35 @@ After the tree, the hold cells fell from 3,346 to 1,051 at the same setup (the r
 At a 25 ps margin a shift link needs a cell even inside one leaf, so the number of hold cells is set by the margin of the repair after global route, not by the order of the chains or by the tree's skew. The trial ended global route with no overflow, setup +8.1 ps and hold +11.0 ps by the repair's own figures (cluster-grt-12: +3.4 and -1.8 ps), but only 2% fewer hold cells, and it was not routed further; the flow does not use it. That margin covers the shift of up to 30 ps in hold between the global route's repair and sign-off's extraction; what makes that shift was not read, and it is where the hold cells would next be cut.
 
 The repair's own message misstates what it placed: it printed "Inserted 14 hold buffers" (RSZ-0032) in cluster-grt-12 and "Inserted 34" in cluster-grt-13, where the databases gained 4,753 and 6,886 cells named hold*; on cluster-grt-11 it printed 12 where the database went from 3,587 to 8,974. Hold-cell counts in these records are therefore read from the databases.
+
+Route, ECO and sign-off of the leaf-balanced tree (runs cluster-drt-4 to cluster-eco-7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route of cluster-grt-12 (flow of commit bfd03e8, in its own build) went on through the flow's later stages:
+
+- cluster-drt-4, `make cluster-route` (14 threads): 1 h 20 min 25 s, 12,252 markers after the first pass and none after the seventh stubborn-tiles pass, 563.2 mm of wire. The flow's final report read setup -19.2 ps.
+- cluster-eco-5, `make cluster-eco`: 1 h 40 min. The ECO's own lines::
+
+     eco: before, setup -19.2 ps, hold 2.8 ps
+     eco: round 0, 47 endpoints within 5 ps, 29 cells to LVT, setup now 5.8 ps
+     eco: hold after repair, slow 24.7 ps, fast 9.2 ps (parasitics of new nets estimated)
+     eco: 6 hold cells added, 6 cells placed, 12 nets rerouted
+     eco: every signal wire destroyed (36102 nets), the level is routed again from its guides
+     eco: detailed route ends with 0 violations
+
+  The flow's final report on the result read setup -0.76 ps.
+- cluster-signoff-5, `signoff run signoff/mxu_cluster.toml -j 14` on that hand-off, stopped by hand after 20 of its checks once the slack check had failed: 19 passed, among them `clocks` (16 of 16 items; its only failing item was the stale pending row, "nothing fails under the pending row mxu_cluster:clocks: remove the row"), `electrical`, `gatesim`, `power` and `routing` (6 of 6). `slack` failed on one endpoint of 11,871::
+
+     fail setup/func/SS: -0.000759 ns (at least 0), u_ingress.bank0[0]$_DFFE_PP_/QN to u_staging.g_bank[0].u_bank.u_macro/wd_in[24]
+
+  Routing every wire again after the hold cells cost the 6.5 ps by which the ECO's session had met its 5 ps margin.
+- cluster-eco-6: a new step after the ECO's route, `flow/eco_setup.tcl` (commit a127823), extracted the routed level and moved each RVT cell on a path within 5 ps to LVT: "routed level, setup -0.8 ps", "round 0, 2 endpoints within 5 ps, 16 cells to LVT, setup now 8.6 ps"; the flow's final report then read +8.63 ps. That session also wrote the database it had extracted.
+- cluster-signoff-6, the whole run again on that hand-off with both pending rows taken out, stopped by hand after 26 checks: `slack` (36 of 36) and `clocks` (16 of 16) passed, with `ir`, `electrical`, `gatesim`, `power` and the rest, but `routing` failed with some 28,000 markers (Min_Area 20,061 on M2, 1,740 on M3 and 1,968 on M4; Corner_Spacing 479 on M2, 2,650 on M3, 933 on M4, 145 on M5 and 1 on M6; 21 of end-of-line and metal spacing) and `lvs` with "8 wires, vias or pins of the database are missing from the GDS", all on M2. The same level had passed the routing check in cluster-signoff-5, and the swap of 16 cells to cells of the same footprint cannot place so many markers, so the database written after extraction in the same session is taken as the cause; what the extraction changed in it was not read. The step now extracts in a session of its own that writes no database (`flow/eco_extract.tcl`, commit 1c6dd91), and `flow/eco_setup.tcl` reads that SPEF.
+- cluster-eco-7: the ECO from the routed database of cluster-drt-4 again, with the two-session step (its own --out run and the project's checks follow in the next section when they have run).
+
+The project's checks (build/checks), SLVT share, utilization, channel width, both pin checks, `scripts/dft_report.py` and the accumulate loop on the hand-off of cluster-eco-5 and the others on that of cluster-eco-6, which differs from it by the 16 swaps: scan shift through all 21 chains, the four-state reset check, the fill-latency probe, SLVT share, utilization, channel width, both pin checks, `scripts/dft_report.py` and the accumulate loop passed (12 checks); the IR maps were not run, since they read a finished sign-off run's voltage files; flat timing failed in `func` at SS::
+
+   flat setup WNS func slow: -19.1 ps (limit 0) FAIL
+        -19.1 ps  u_core_reset.u_sync.second_stage$_DFF_P_/QN -> u_tile3/tile_rst_n$_DFF_P_/D
+
+The path runs from the top's core reset synchronizer (clock arrival 547.2 ps) through 412 ps of buffers across the top to tile 3, into the tile's reset register behind two of the tile's own hold cells (172.4 and 105.2 ps), captured at 461.6 ps; the tile's timing view gave the same path more than the ECO's 5 ps margin, so neither ECO step touched it. Everything else in flat timing passed: hold +2.9 ps at FF and +14.2 ps at SS in both modes, setup +182.1 ps in `func` at FF and +531.0 ps in `shift` at SS. What makes the view read this path more than 24 ps better than flat timing was not read.

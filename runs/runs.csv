@@ -67,3 +67,8 @@ cluster-cts-10,mxu_cluster,clock tree (4_cts),-12.7 (scratch session; repair's o
 cluster-grt-12,mxu_cluster,global route (5_1_grt),+3.4 (repair's own figure; 15 ps margin not met),0.0,-1.8 (repair's own figure at u_regport.u_request.q[1]/SI; 25 ps margin),0,not routed,not read,commit bfd03e8 (tree of cluster-cts-10) in a separate build; 3346 to 8099 hold cells counted in the database (RSZ-0032 printed 14); 1 h 25 min; scratch estimate on global-route parasitics: clock-pin slew 29.9 ps; port registers within 23.2 ps (SS) and 20.1 ps (FF) of the mean; finished after the session's closing note
 cluster-cts-11,mxu_cluster,clock tree (4_cts),-16.3 (repair's own figure; 15 ps margin),not read,+10.0 (flow's repair margin),not routed,not routed,not read,trial outside the flow (scripts/scan_reorder_trial.tcl in post_cts; separate build; 1 thread): scan chains ordered by clock leaf; links between clock nets 4183 to 840; 1051 hold cells against 3346 in cluster-cts-10; same tree; 21 min 21 s
 cluster-grt-13,mxu_cluster,global route (5_1_grt),+8.1 (repair's own figure; 15 ps margin not met),0.0,+11.0 (repair's own figure; 25 ps margin),0,not routed,not read,trial of cluster-cts-11; 7937 hold cells counted in the database against 8099 in cluster-grt-12 (RSZ-0032 printed 34); 3494 hold cells on links inside one leaf; not routed further; 2 h 23 min on 1 thread beside another run
+cluster-drt-4,mxu_cluster,detailed route (5_route) and final (6_final),-19.2 (flow's final report),-25.5 (flow's final report),not read,0,0 after the 7th stubborn-tiles pass (12252 after the first),not read,flow of commit bfd03e8 (tree of cluster-cts-10) in its own build; 1 h 20 min 25 s on 14 threads; 563.2 mm of wire
+cluster-eco-5,mxu_cluster,final after threshold-swap and hold ECO (eco/6_final),-0.76 (flow's final report; +5.8 in the eco session),-0.76,+9.2 (eco session; FF; new nets estimated),0,0 after the ECO's route,not read,29 cells to LVT; 6 hold cells; every signal wire routed again from its guides; 1 h 40 min
+cluster-signoff-5,mxu_cluster,signoff run (-j 14; stopped by hand after 20 checks) on the hand-off of cluster-eco-5,-0.76 (SS; 1 of 11871 endpoints),-0.76,not read (slack check failed on setup only),0,routing passed (6 of 6),not read,19 passed; clocks 16 of 16 items passed (the stale pending row its only failing item); slack failed at u_ingress.bank0[0] to staging bank 0 wd_in[24]
+cluster-eco-6,mxu_cluster,setup ECO after the ECO's route (flow/eco_setup.tcl of commit a127823),+8.6 (eco_setup session; +8.63 flow's final report),0.0,+9.5 (eco_setup session),0,not judged,not read,16 cells to LVT on 2 endpoints; the database was written in the session that extracted it; 1 min 35 s
+cluster-signoff-6,mxu_cluster,signoff run (-j 14; stopped by hand after 26 checks) on the hand-off of cluster-eco-6,passed (slack 36 of 36),0.0,passed,0,routing failed: about 28000 markers (Min_Area 23769; Corner_Spacing 4208); lvs failed: 8 database shapes on M2 missing from the GDS,not read,clocks 16 of 16 and slack 36 of 36 passed; project checks on the same hand-off: flat timing failed at -19.1 ps (func; SS; u_core_reset.u_sync.second_stage to u_tile3/tile_rst_n); the 12 others run passed; the IR maps were not run

@@ -4,7 +4,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status: the tile signs off; the cluster does not (its clock tree stays open).** The tile `mxu_tile` ends SIGNOFF PASS with 29 checks passed (runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by tile-signoff-6). The cluster `mxu_cluster` ends SIGNOFF OPEN with 28 checks passed (run cluster-signoff-4): setup, hold, slew and every other check pass, and only the clock tree's port skew and clock-pin slew (`clocks`) and the run record, which is written only once a whole run passes, stay open, each with its row in `signoff/pending`. Cluster figures below come from the flow of commit 66fa126 (a new global-route hook and a whole-level ECO route), run from the cluster's clock-tree database onward after that commit, and `make signoff` on that hand-off; the tile's hand-off is the one built by the flow of commits ca2935f and 3aeec5c from an empty build/ (RTL frozen at commit 7b45d06), unchanged since and bit-identical to the tile of a second build from an empty build/ on commit 66fa126. A third build, `make signoff` as one command in a fresh clone of commit 36c96d7 with an empty build/, repeated the tile's stages figure for figure and its tile hand-off signed off again (SIGNOFF PASS, 29 passed, run tile-signoff-8); on this slower machine its tile took 4 h 13 min, and it was in the cluster's global route, its clock tree again the same as that of cluster-cts-5 (run cluster-cts-6), when these figures were written. No build of both levels from a clean checkout has yet finished in one session. The cluster's tree step has since been changed (`flow/mxu_cluster/clock_trees.tcl`: the register trees are built again below the tree builder, balanced leaf by leaf and tree by tree; runs cluster-cts-9 and cluster-cts-10 in runs/cluster_clock_tree.rst). No route of the new tree has reached sign-off, so every cluster figure below is still that of the earlier tree.
+**Status: the tile signs off; the cluster does not yet (its new clock tree passes sign-off's clock check, but no whole run of its hand-off has finished, and flat timing misses by 19.1 ps).** The tile `mxu_tile` ends SIGNOFF PASS with 29 checks passed (runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by tile-signoff-6). The cluster `mxu_cluster` ends SIGNOFF OPEN with 28 checks passed (run cluster-signoff-4): setup, hold, slew and every other check pass, and only the clock tree's port skew and clock-pin slew (`clocks`) and the run record, which is written only once a whole run passes, stay open, each with its row in `signoff/pending`. Cluster figures below come from the flow of commit 66fa126 (a new global-route hook and a whole-level ECO route), run from the cluster's clock-tree database onward after that commit, and `make signoff` on that hand-off; the tile's hand-off is the one built by the flow of commits ca2935f and 3aeec5c from an empty build/ (RTL frozen at commit 7b45d06), unchanged since and bit-identical to the tile of a second build from an empty build/ on commit 66fa126. A third build, `make signoff` as one command in a fresh clone of commit 36c96d7 with an empty build/, repeated the tile's stages figure for figure and its tile hand-off signed off again (SIGNOFF PASS, 29 passed, run tile-signoff-8); on this slower machine its tile took 4 h 13 min, and it was in the cluster's global route, its clock tree again the same as that of cluster-cts-5 (run cluster-cts-6), when these figures were written. No build of both levels from a clean checkout has yet finished in one session. The cluster's tree step has since been changed (`flow/mxu_cluster/clock_trees.tcl`: the register trees are built again below the tree builder, balanced leaf by leaf and tree by tree; runs cluster-cts-9 and cluster-cts-10 in runs/cluster_clock_tree.rst). The new tree has since been routed and put through the ECO (flow of commit bfd03e8, with the setup step after the ECO's route of commits a127823 and 1c6dd91; runs cluster-drt-4 to cluster-eco-6 in runs/cluster_clock_tree.rst), and sign-off's `clocks` check passes on it: port registers within 29.3 ps of the mean at SS and clock-pin slew at most 25.2 ps at TT (run cluster-clocks-7, `--only clocks`; also passed inside the stopped whole runs cluster-signoff-5 and -6). No whole sign-off run of that hand-off has finished: the first missed setup by 0.76 ps at one endpoint, which the new step mends (+8.6 ps), and the second ran on a database that the step had written after extracting it, which failed `routing` and `lvs`; the step now extracts in a session of its own, and the ECO with it (run cluster-eco-7) was running when this was written. On that hand-off the project's flat timing misses setup by 19.1 ps at SS on the core reset into tile 3. Cluster figures in the table below are those of cluster-signoff-4 (the earlier tree) unless a row names a later run.
 
 ## Targets and results
 
@@ -18,9 +18,9 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 | tile setup and hold at 1.125 GHz, SS/TT/FF, extracted, `func` and `shift` | 0 ps | setup +5.6 ps (SS), hold +8.0 ps (FF), +11.7 ps (TT), +17.2 ps (SS), after 82 hold cells placed and routed by the ECO | met | `signoff` slack, tile-signoff-5 |
 | cluster setup at 1.125 GHz, extracted, `func` and `shift` | 0 ps | +9.3 ps (SS), +137.2 ps (TT), +194.2 ps (FF) | met | `signoff` slack, cluster-signoff-4 |
 | cluster hold, extracted | 0 ps | +25.2 ps (SS), +19.9 ps (TT), +7.0 ps (FF), after 12 hold cells placed by the ECO and the level routed again | met | `signoff` slack, cluster-signoff-4 |
-| flat timing across the hierarchy, `func` and `shift` | 0 ps | setup +1.9 ps (SS), hold +3.4 ps (FF) and +14.8 ps (SS); across the tiles' boundary setup +5.9 ps (SS) and hold +21.2 ps (FF) | met | `scripts/flat_timing.sh` on the cluster-signoff-4 hand-off |
+| flat timing across the hierarchy, `func` and `shift` | 0 ps | new tree: setup -19.1 ps (SS, `func`; u_core_reset.u_sync.second_stage to u_tile3/tile_rst_n), hold +2.9 ps (FF) and +14.2 ps (SS); earlier tree: setup +1.9 ps (SS), hold +3.4 ps (FF) | missed on the new tree (met on the earlier one) | `scripts/flat_timing.sh` on the hand-offs of cluster-eco-6 and cluster-signoff-4 |
 | tile clock tree | port registers within 44 ps of the mean, clock-pin slew at most 60 ps (TT) | 21 ps, 45 ps | met | `signoff` clocks, tile-signoff-5 |
-| cluster clock tree | as the tile | 51.8 ps (SS; 3 of 684 port registers over), 174.3 ps (248 pins over, the gated BIST result tree) | missed | `signoff` clocks, cluster-signoff-4 |
+| cluster clock tree | as the tile | 29.3 ps (SS; 0 of 684 port registers over; 24.2 ps at TT, 23.1 ps at FF), 25.2 ps (0 of 5,214 pins over); insertion 504.5 ps at SS (693 ps before) | met by the `clocks` check; the hand-off's whole run has not finished | `signoff` clocks, cluster-clocks-7 (`--only clocks` on the hand-off of cluster-eco-6); 51.8 ps and 174.3 ps in cluster-signoff-4 |
 | routing, DRC, LVS, grid | clean | both levels: no router marker, no judged DRC marker (the cluster's deck on 246 of 1,230 windows), LVS (traced) and grid pass | met | `signoff` routing, drc, lvs, grid; tile-signoff-7, cluster-signoff-4 |
 | tile static IR drop at 1 x virus power | 0.8% | 0.37% (2.3 mV), at 36.1 mW | met | `signoff` ir, tile-signoff-5 |
 | cluster static IR drop at 1 x virus power | 1.6% | 1.38% (VDD, 8.68 mV at u_tile0), 1.40% (VSS, 8.81 mV at u_tile1), at 191.0 mW | met | `signoff` ir, cluster-signoff-4; runs/cluster_ir.rst |
@@ -45,20 +45,22 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 
 ## What is closed and what is open
 
-Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and the tile: rebuilt from an empty build/ by `make signoff`, with hold cells placed and routed on its routed database by the ECO, and signed off (SIGNOFF PASS, runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by run tile-signoff-6). At the cluster, setup, hold, slew, flat timing, static IR drop, the per-rail maps, DRC, LVS, the grid and `levels` pass (run cluster-signoff-4 and build/checks): hold and slew closed once the NoC port wires were kept off M3 beside the top-row tiles, the repair after global route aimed at 55% of the slew limit and gave the NoC inputs 30 ps more hold, and the ECO routed the whole level again after its 12 hold cells (runs/cluster_route.rst). Every project check had been seen to fail on a planted fault (runs/own_checks.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist.
+Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and the tile: rebuilt from an empty build/ by `make signoff`, with hold cells placed and routed on its routed database by the ECO, and signed off (SIGNOFF PASS, runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by run tile-signoff-6). At the cluster's earlier tree, setup, hold, slew, flat timing, static IR drop, the per-rail maps, DRC, LVS, the grid and `levels` passed (run cluster-signoff-4 and build/checks): hold and slew closed once the NoC port wires were kept off M3 beside the top-row tiles, the repair after global route aimed at 55% of the slew limit and gave the NoC inputs 30 ps more hold, and the ECO routed the whole level again after its 12 hold cells (runs/cluster_route.rst). Every project check had been seen to fail on a planted fault (runs/own_checks.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist.
 
-Open at the cluster, each with its row in `signoff/pending` and the figures of run cluster-signoff-4:
+Open at the cluster, each with its row in `signoff/pending`:
 
-- the clock tree's port skew (51.8 ps at SS against 44.4 ps, 3 of 684 port registers, u_regport.u_request.q[18] early) and clock-pin slew (174.3 ps at TT against 60 ps, 248 pins of the gated BIST result tree). Three designed trees for the 51 clock gates were built and each missed (runs/cluster_clock_tree.rst), so this row stays open with its best figure; the route keeps the builder's tree with the gates at their registers' centroids. The slew's cause has since been read on the tree of cluster-cts-6: 55 of the tree's 376 leaf buffers stand more than 30 um from their registers (up to 135 um, on the BIST result, egress queue and register-port gates), and a trial that moved 61 of them onto their registers' centroids cut the slow-corner estimate of the worst register clock-pin slew from 190.6 to 124.5 ps and the pins over 60 ps from 266 to 41, with the mean arrival unchanged; run inside the tree step (cluster-cts-7) the same move left setup at -1.9 ps against -4.1 ps after the flow's repair and needed 3,398 hold buffers against 3,343. That move was not routed. The tree step now goes further: it builds the free register tree and the 12 gated trees over 45 ps again, halving their registers the same number of times so that every register sees the same number of buffers, with each buffer at the centroid of what it drives, takes out the builder's 67 balancing buffers and balances every tree against the latest one with 283 BUFx4f. On its tree database (run cluster-cts-9; slow-corner estimates on placement parasitics, not sign-off's figures) the worst register clock-pin slew is 26.9 ps against 190.6, no pin is over 60 ps, the port registers lie within 28.6 ps of the mean (21.0 ps at FF) against 44.9, the mean arrival stays at 580.7 ps, setup after the flow's repair reads -9.1 ps against -4.2 and 3,587 hold buffers are placed against 3,343 (runs/cluster_clock_tree.rst). Routed globally (cluster-grt-11: no overflow, setup +16.1 ps and hold +4.5 ps by the repair's own figures), the same estimate on global-route parasitics kept the slew at 29.7 ps but read the egress output registers 51.7 ps late at SS, over the limit: the free tree's leaves spread from 556 to 629 ps, since a buffer legalized off staging bank 3 made a detour and leaves were not balanced within a tree. The flow now also keeps tree buffers off macros and balances leaves within each tree (cluster-cts-10: port registers within 11.5 ps at SS and 11.3 ps at FF of the mean, register arrivals -9.3 to +20.9 ps about it, 3,346 hold buffers, setup -12.7 ps before the route's repair; placement estimates). Its global route, and the detailed route of cluster-grt-11 (kept as a record of commit 7f81e26), were running when this was written; neither tree has a sign-off figure yet.
-- the run record, written only once a whole run passes.
+- a whole sign-off run of the new tree's hand-off, and with it the run record (runs/signoff.csv), written only once a whole run passes. The ECO with the corrected setup step (cluster-eco-7) was running when this was written.
+- flat timing (`checks:flat_timing`, a row of the project's own): setup -19.1 ps at SS in `func` on the path from the top's core reset synchronizer to tile 3's reset register, through 412 ps of buffers at the top and two of the tile's hold cells; the tile's timing view gives it more than the ECO's 5 ps margin, and why the view reads it more than 24 ps better than flat timing was not read.
+
+The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
 `make signoff` as one command from a clean checkout and an empty build/ has been started twice and has not finished: on commit 66fa126 it was cut off by a restart of the machine in the cluster's detailed route (its tile and its cluster global route had matched the step-wise run's bit for bit and line for line where they were compared), and on commit 36c96d7 (the same flow), on a machine with 2.0 GHz cores, the tile alone took 4 h 13 min (detailed route 1 h 55 min against 43 min before, the ECO 1 h 17 min against 27 min), so the cluster's stages (about 2.5 h on the earlier machine) could not end within the session; its tile hand-off passed sign-off (tile-signoff-8), and its cluster tree matched cluster-cts-5 (runs/tile_route.rst, runs/runs.csv). The cluster's figures above therefore still come from the flow run in steps. No release has been made (see Releases).
 
-Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carries 7,712 hold cells, 59% of what the flow added, and which of them the tree's skew made necessary was not read; the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines.
+Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines.
 
 ## Releases
 
-None yet. The cluster is not signed off: its clock tree misses the port-skew and clock-pin-slew limits after three designed trees. Release 1.0 waits for a `make signoff` run from a clean checkout that finishes, to be compared with this README; two such runs were started and neither finished (see above). The tile alone passes (tile-signoff-5, tile-signoff-7, and tile-signoff-8 from the clean build of commit 36c96d7).
+None yet. The cluster is not signed off: its new clock tree passes the clock check, but no whole sign-off run of its hand-off has finished, and flat timing misses by 19.1 ps. Release 1.0 waits for a `make signoff` run from a clean checkout that finishes, to be compared with this README; two such runs were started and neither finished (see above). The tile alone passes (tile-signoff-5, tile-signoff-7, and tile-signoff-8 from the clean build of commit 36c96d7).
 
 ## Use
 
