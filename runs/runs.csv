@@ -72,3 +72,4 @@ cluster-eco-5,mxu_cluster,final after threshold-swap and hold ECO (eco/6_final),
 cluster-signoff-5,mxu_cluster,signoff run (-j 14; stopped by hand after 20 checks) on the hand-off of cluster-eco-5,-0.76 (SS; 1 of 11871 endpoints),-0.76,not read (slack check failed on setup only),0,routing passed (6 of 6),not read,19 passed; clocks 16 of 16 items passed (the stale pending row its only failing item); slack failed at u_ingress.bank0[0] to staging bank 0 wd_in[24]
 cluster-eco-6,mxu_cluster,setup ECO after the ECO's route (flow/eco_setup.tcl of commit a127823),+8.6 (eco_setup session; +8.63 flow's final report),0.0,+9.5 (eco_setup session),0,not judged,not read,16 cells to LVT on 2 endpoints; the database was written in the session that extracted it; 1 min 35 s
 cluster-signoff-6,mxu_cluster,signoff run (-j 14; stopped by hand after 26 checks) on the hand-off of cluster-eco-6,passed (slack 36 of 36),0.0,passed,0,routing failed: about 28000 markers (Min_Area 23769; Corner_Spacing 4208); lvs failed: 8 database shapes on M2 missing from the GDS,not read,clocks 16 of 16 and slack 36 of 36 passed; project checks on the same hand-off: flat timing failed at -19.1 ps (func; SS; u_core_reset.u_sync.second_stage to u_tile3/tile_rst_n); the 12 others run passed; the IR maps were not run
+cluster-clocks-7,mxu_cluster,signoff run --only clocks (own --out; -j 2) on the hand-off of cluster-eco-6,not run,not run,not run,not run,not run,not read,clocks passed every item but the stale pending row: port skew 29.3 ps (SS) 24.2 (TT) 23.1 (FF) against 44.4; clock-pin slew 25.2 ps (TT) against 60; 0 of 684 port registers and 0 of 5214 pins over; insertion 504.5 ps (SS); clock skew 60.1 ps; 743 s
