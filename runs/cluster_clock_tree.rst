@@ -331,7 +331,8 @@ The global route of cluster-grt-12 (flow of commit bfd03e8, in its own build) we
   Routing every wire again after the hold cells cost the 6.5 ps by which the ECO's session had met its 5 ps margin.
 - cluster-eco-6: a new step after the ECO's route, `flow/eco_setup.tcl` (commit a127823), extracted the routed level and moved each RVT cell on a path within 5 ps to LVT: "routed level, setup -0.8 ps", "round 0, 2 endpoints within 5 ps, 16 cells to LVT, setup now 8.6 ps"; the flow's final report then read +8.63 ps. That session also wrote the database it had extracted.
 - cluster-signoff-6, the whole run again on that hand-off with both pending rows taken out, stopped by hand after 26 checks: `slack` (36 of 36) and `clocks` (16 of 16) passed, with `ir`, `electrical`, `gatesim`, `power` and the rest, but `routing` failed with some 28,000 markers (Min_Area 20,061 on M2, 1,740 on M3 and 1,968 on M4; Corner_Spacing 479 on M2, 2,650 on M3, 933 on M4, 145 on M5 and 1 on M6; 21 of end-of-line and metal spacing) and `lvs` with "8 wires, vias or pins of the database are missing from the GDS", all on M2. The same level had passed the routing check in cluster-signoff-5, and the swap of 16 cells to cells of the same footprint cannot place so many markers, so the database written after extraction in the same session is taken as the cause; what the extraction changed in it was not read. The step now extracts in a session of its own that writes no database (`flow/eco_extract.tcl`, commit 1c6dd91), and `flow/eco_setup.tcl` reads that SPEF.
-- cluster-eco-7: the ECO from the routed database of cluster-drt-4 again, with the two-session step (its own --out run and the project's checks follow in the next section when they have run).
+- cluster-eco-7: the ECO from the routed database of cluster-drt-4 again (the same 29 swaps, 6 hold cells and route as cluster-eco-5), then the two-session step: "routed level, setup -0.8 ps", "16 cells to LVT, setup now 8.6 ps", hold 9.5 ps; the flow's final report read +8.63 ps.
+- cluster-signoff-8, `signoff run signoff/mxu_cluster.toml -j 14 --record` on that hand-off (35 min): SIGNOFF PASS, 29 checks passed. Setup +8.6 ps (SS), +124.2 (TT), +183.0 (FF); hold +9.5 ps (FF), +19.3 (TT), +24.7 (SS); port skew 29.3 ps at SS against 44.4; clock-pin slew 25.2 ps at TT against 60; insertion 504.5 ps at SS; no router marker; DRC clean on the 246 judged windows; LVS (traced) passed; IR drop 1.40% at 192.7 mW; 34,689 placed cells. Its figures are recorded in runs/signoff.csv. The project's checks on the same hand-off: scan shift, the four-state check, fill latency, SLVT share, utilization, channel width, both pin checks, `scripts/dft_report.py`, the accumulate loop and the IR maps (sums 2.18% and 2.21% against 3%) passed; flat timing failed with the same -19.1 ps as below.
 
 The project's checks (build/checks), SLVT share, utilization, channel width, both pin checks, `scripts/dft_report.py` and the accumulate loop on the hand-off of cluster-eco-5 and the others on that of cluster-eco-6, which differs from it by the 16 swaps: scan shift through all 21 chains, the four-state reset check, the fill-latency probe, SLVT share, utilization, channel width, both pin checks, `scripts/dft_report.py` and the accumulate loop passed (12 checks); the IR maps were not run, since they read a finished sign-off run's voltage files; flat timing failed in `func` at SS::
 

@@ -73,3 +73,5 @@ cluster-signoff-5,mxu_cluster,signoff run (-j 14; stopped by hand after 20 check
 cluster-eco-6,mxu_cluster,setup ECO after the ECO's route (flow/eco_setup.tcl of commit a127823),+8.6 (eco_setup session; +8.63 flow's final report),0.0,+9.5 (eco_setup session),0,not judged,not read,16 cells to LVT on 2 endpoints; the database was written in the session that extracted it; 1 min 35 s
 cluster-signoff-6,mxu_cluster,signoff run (-j 14; stopped by hand after 26 checks) on the hand-off of cluster-eco-6,passed (slack 36 of 36),0.0,passed,0,routing failed: about 28000 markers (Min_Area 23769; Corner_Spacing 4208); lvs failed: 8 database shapes on M2 missing from the GDS,not read,clocks 16 of 16 and slack 36 of 36 passed; project checks on the same hand-off: flat timing failed at -19.1 ps (func; SS; u_core_reset.u_sync.second_stage to u_tile3/tile_rst_n); the 12 others run passed; the IR maps were not run
 cluster-clocks-7,mxu_cluster,signoff run --only clocks (own --out; -j 2) on the hand-off of cluster-eco-6,not run,not run,not run,not run,not run,not read,clocks passed every item but the stale pending row: port skew 29.3 ps (SS) 24.2 (TT) 23.1 (FF) against 44.4; clock-pin slew 25.2 ps (TT) against 60; 0 of 684 port registers and 0 of 5214 pins over; insertion 504.5 ps (SS); clock skew 60.1 ps; 743 s
+cluster-eco-7,mxu_cluster,final after the ECO and the setup step in two sessions (eco/6_final),+8.63 (flow's final report; eco_setup session +8.6),0.0,+9.5 (eco_setup session),0,0 after the ECO's route,not read,ECO from the routed database of cluster-drt-4 again: the same 29 swaps and 6 hold cells and the same route as cluster-eco-5; then flow/eco_extract.tcl and flow/eco_setup.tcl (commit 1c6dd91): 16 cells to LVT; about 1 h 25 min
+cluster-signoff-8,mxu_cluster,signoff run (whole; -j 14; --record) on the hand-off of cluster-eco-7,+8.6 (SS; +124.2 TT; +183.0 FF),0.0,+9.5 (FF; +19.3 TT; +24.7 SS),0,0 judged (246 of 1230 windows),4943.9 (cell area),SIGNOFF PASS: 29 passed; clocks: port skew 29.3 ps (SS) and clock-pin slew 25.2 ps (TT); insertion 504.5 ps (SS); 192.7 mW; IR 1.40%; 34689 placed cells; 2096 s; project checks on the same hand-off: 13 of 14 passed (flat timing -19.1 ps at SS in func)

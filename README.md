@@ -4,7 +4,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status: the tile signs off; the cluster does not yet (its new clock tree passes sign-off's clock check, but no whole run of its hand-off has finished, and flat timing misses by 19.1 ps).** The tile `mxu_tile` ends SIGNOFF PASS with 29 checks passed (runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by tile-signoff-6). The cluster `mxu_cluster` ends SIGNOFF OPEN with 28 checks passed (run cluster-signoff-4): setup, hold, slew and every other check pass, and only the clock tree's port skew and clock-pin slew (`clocks`) and the run record, which is written only once a whole run passes, stay open, each with its row in `signoff/pending`. Cluster figures below come from the flow of commit 66fa126 (a new global-route hook and a whole-level ECO route), run from the cluster's clock-tree database onward after that commit, and `make signoff` on that hand-off; the tile's hand-off is the one built by the flow of commits ca2935f and 3aeec5c from an empty build/ (RTL frozen at commit 7b45d06), unchanged since and bit-identical to the tile of a second build from an empty build/ on commit 66fa126. A third build, `make signoff` as one command in a fresh clone of commit 36c96d7 with an empty build/, repeated the tile's stages figure for figure and its tile hand-off signed off again (SIGNOFF PASS, 29 passed, run tile-signoff-8); on this slower machine its tile took 4 h 13 min, and it was in the cluster's global route, its clock tree again the same as that of cluster-cts-5 (run cluster-cts-6), when these figures were written. No build of both levels from a clean checkout has yet finished in one session. The cluster's tree step has since been changed (`flow/mxu_cluster/clock_trees.tcl`: the register trees are built again below the tree builder, balanced leaf by leaf and tree by tree; runs cluster-cts-9 and cluster-cts-10 in runs/cluster_clock_tree.rst). The new tree has since been routed and put through the ECO (flow of commit bfd03e8, with the setup step after the ECO's route of commits a127823 and 1c6dd91; runs cluster-drt-4 to cluster-eco-6 in runs/cluster_clock_tree.rst), and sign-off's `clocks` check passes on it: port registers within 29.3 ps of the mean at SS and clock-pin slew at most 25.2 ps at TT (run cluster-clocks-7, `--only clocks`; also passed inside the stopped whole runs cluster-signoff-5 and -6). No whole sign-off run of that hand-off has finished: the first missed setup by 0.76 ps at one endpoint, which the new step mends (+8.6 ps), and the second ran on a database that the step had written after extracting it, which failed `routing` and `lvs`; the step now extracts in a session of its own, and the ECO with it (run cluster-eco-7) was running when this was written. On that hand-off the project's flat timing misses setup by 19.1 ps at SS on the core reset into tile 3. Cluster figures in the table below are those of cluster-signoff-4 (the earlier tree) unless a row names a later run.
+**Status: both levels sign off (SIGNOFF PASS: the tile in tile-signoff-5/7/8, the cluster in cluster-signoff-8 on the new clock tree); the project's flat timing misses setup by 19.1 ps on one path, and no clean `make signoff` of both levels has finished.** The tile `mxu_tile` ends SIGNOFF PASS with 29 checks passed (runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by tile-signoff-6). With its earlier clock tree the cluster `mxu_cluster` ended SIGNOFF OPEN with 28 checks passed (run cluster-signoff-4): setup, hold, slew and every other check pass, and only the clock tree's port skew and clock-pin slew (`clocks`) and the run record, which is written only once a whole run passes, stay open, each with its row in `signoff/pending`. Cluster figures below come from the flow of commit 66fa126 (a new global-route hook and a whole-level ECO route), run from the cluster's clock-tree database onward after that commit, and `make signoff` on that hand-off; the tile's hand-off is the one built by the flow of commits ca2935f and 3aeec5c from an empty build/ (RTL frozen at commit 7b45d06), unchanged since and bit-identical to the tile of a second build from an empty build/ on commit 66fa126. A third build, `make signoff` as one command in a fresh clone of commit 36c96d7 with an empty build/, repeated the tile's stages figure for figure and its tile hand-off signed off again (SIGNOFF PASS, 29 passed, run tile-signoff-8); on this slower machine its tile took 4 h 13 min, and it was in the cluster's global route, its clock tree again the same as that of cluster-cts-5 (run cluster-cts-6), when these figures were written. No build of both levels from a clean checkout has yet finished in one session. The cluster's tree step has since been changed (`flow/mxu_cluster/clock_trees.tcl`: the register trees are built again below the tree builder, balanced leaf by leaf and tree by tree; runs cluster-cts-9 and cluster-cts-10 in runs/cluster_clock_tree.rst). The new tree has since been routed and put through the ECO (flow of commit bfd03e8 for the cluster's stages up to the ECO, with the setup step after the ECO's route of commits a127823 and 1c6dd91, which the flow of this commit runs; runs cluster-drt-4 and cluster-eco-7 in runs/cluster_clock_tree.rst), and the whole `signoff run signoff/mxu_cluster.toml -j 14 --record` on that hand-off ends SIGNOFF PASS with 29 checks passed (run cluster-signoff-8, 35 min; its figures recorded in runs/signoff.csv). The project's checks on the same hand-off: 13 of 14 pass (build/checks and the IR maps); flat timing misses setup by 19.1 ps at SS on the core reset into tile 3. Cluster figures in the table below are those of cluster-signoff-8 unless a row names another run.
 
 ## Targets and results
 
@@ -16,15 +16,15 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 | fill latency, no contention | at most 6 cycles | 5 cycles | met | `scripts/fill_latency.sh` |
 | each lane's 24-bit accumulate in one cycle | one cycle at 1.125 GHz, no exception | worst loop path g_lane[1].u_lane.accumulator[9] to accumulator[23], +43.0 ps at SS; no exception, false or multicycle path touches the 288 loop registers | met | `scripts/accumulate_loop.tcl` on the tile's final netlist and SPEF |
 | tile setup and hold at 1.125 GHz, SS/TT/FF, extracted, `func` and `shift` | 0 ps | setup +5.6 ps (SS), hold +8.0 ps (FF), +11.7 ps (TT), +17.2 ps (SS), after 82 hold cells placed and routed by the ECO | met | `signoff` slack, tile-signoff-5 |
-| cluster setup at 1.125 GHz, extracted, `func` and `shift` | 0 ps | +9.3 ps (SS), +137.2 ps (TT), +194.2 ps (FF) | met | `signoff` slack, cluster-signoff-4 |
-| cluster hold, extracted | 0 ps | +25.2 ps (SS), +19.9 ps (TT), +7.0 ps (FF), after 12 hold cells placed by the ECO and the level routed again | met | `signoff` slack, cluster-signoff-4 |
-| flat timing across the hierarchy, `func` and `shift` | 0 ps | new tree: setup -19.1 ps (SS, `func`; u_core_reset.u_sync.second_stage to u_tile3/tile_rst_n), hold +2.9 ps (FF) and +14.2 ps (SS); earlier tree: setup +1.9 ps (SS), hold +3.4 ps (FF) | missed on the new tree (met on the earlier one) | `scripts/flat_timing.sh` on the hand-offs of cluster-eco-6 and cluster-signoff-4 |
+| cluster setup at 1.125 GHz, extracted, `func` and `shift` | 0 ps | +8.6 ps (SS), +124.2 ps (TT), +183.0 ps (FF), after 29 + 16 cells moved to LVT by the ECO | met | `signoff` slack, cluster-signoff-8 |
+| cluster hold, extracted | 0 ps | +24.7 ps (SS), +19.3 ps (TT), +9.5 ps (FF), after 6 hold cells placed by the ECO and the level routed again | met | `signoff` slack, cluster-signoff-8 |
+| flat timing across the hierarchy, `func` and `shift` | 0 ps | new tree: setup -19.1 ps (SS, `func`; u_core_reset.u_sync.second_stage to u_tile3/tile_rst_n), hold +2.9 ps (FF) and +14.2 ps (SS); earlier tree: setup +1.9 ps (SS), hold +3.4 ps (FF) | missed on the new tree (met on the earlier one) | `scripts/flat_timing.sh` on the hand-offs of cluster-eco-7 (and cluster-eco-6) and cluster-signoff-4 |
 | tile clock tree | port registers within 44 ps of the mean, clock-pin slew at most 60 ps (TT) | 21 ps, 45 ps | met | `signoff` clocks, tile-signoff-5 |
-| cluster clock tree | as the tile | 29.3 ps (SS; 0 of 684 port registers over; 24.2 ps at TT, 23.1 ps at FF), 25.2 ps (0 of 5,214 pins over); insertion 504.5 ps at SS (693 ps before) | met by the `clocks` check; the hand-off's whole run has not finished | `signoff` clocks, cluster-clocks-7 (`--only clocks` on the hand-off of cluster-eco-6); 51.8 ps and 174.3 ps in cluster-signoff-4 |
+| cluster clock tree | as the tile | 29.3 ps (SS; 0 of 684 port registers over; 24.2 ps at TT, 23.1 ps at FF), 25.2 ps (0 of 5,214 pins over); insertion 504.5 ps at SS (693 ps before) | met | `signoff` clocks, cluster-signoff-8 (the same figures in cluster-clocks-7); 51.8 ps and 174.3 ps with the earlier tree in cluster-signoff-4 |
 | routing, DRC, LVS, grid | clean | both levels: no router marker, no judged DRC marker (the cluster's deck on 246 of 1,230 windows), LVS (traced) and grid pass | met | `signoff` routing, drc, lvs, grid; tile-signoff-7, cluster-signoff-4 |
 | tile static IR drop at 1 x virus power | 0.8% | 0.37% (2.3 mV), at 36.1 mW | met | `signoff` ir, tile-signoff-5 |
-| cluster static IR drop at 1 x virus power | 1.6% | 1.38% (VDD, 8.68 mV at u_tile0), 1.40% (VSS, 8.81 mV at u_tile1), at 191.0 mW | met | `signoff` ir, cluster-signoff-4; runs/cluster_ir.rst |
-| per-rail IR maps at 1.25 x virus power | 3% per rail, tile and top together | tile 0.46% on each rail; top 1.72% (VDD), 1.75% (VSS); sums 2.18% and 2.21% | met | `scripts/ir_maps.sh` on the voltage files of tile-signoff-7 and cluster-signoff-4, runs/mxu_tile_ir_vdd.png, runs/mxu_cluster_ir_vdd.png and the VSS maps |
+| cluster static IR drop at 1 x virus power | 1.6% | 1.40% (8.82 mV), at 192.7 mW | met | `signoff` ir, cluster-signoff-8; runs/cluster_ir.rst (cluster-signoff-4: 1.38% VDD, 1.40% VSS) |
+| per-rail IR maps at 1.25 x virus power | 3% per rail, tile and top together | tile 0.46% on each rail; top 1.72% (VDD), 1.75% (VSS); sums 2.18% and 2.21% | met | `scripts/ir_maps.sh` on the voltage files of tile-signoff-8 and cluster-signoff-8, runs/mxu_tile_ir_vdd.png, runs/mxu_cluster_ir_vdd.png and the VSS maps |
 | port buffers | a buffer at each switching port | every port buffered at both levels | met | `signoff` electrical |
 | slew | Liberty's limit (320 ps at SS) | tile: none over; cluster: none over, worst _22502_/Y 270.5 ps (SS) | met | `signoff` electrical, tile-signoff-7, cluster-signoff-4 |
 | tile die area | at most 22,200 um2 | 19,849.9 um2 (197.1 x 100.71 um) | met | `signoff` goals, `scripts/utilization.tcl` |
@@ -37,8 +37,8 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 | memory BIST on the final netlists | all 22 macros collared and reached by the BIST engine and controller | 22 collars connected, 4 in each tile and 6 at the top; the bench's BIST test passes on both final netlists (gate-level items final/test=bist), with results in the cluster's u_bist.u_result and each tile's bist_fail | met | `scripts/dft_report.py`; `signoff` gatesim, tile-signoff-7 and cluster-signoff-4 |
 | channel between tiles | at most 12 um | 5.41 um at the end | met | `scripts/channel_width.tcl` |
 | tile cells | 52,000 planned (26,000 estimated); the size check allows 78,000 synthesized logic cells | 35,430 synthesized logic cells (39,064 cells with buffers and ties), 42,184 placed at the end (3,095 hold cells, 2,194 repair buffers, 1,104 tree cells, 356 port buffers added; 3,634 synthesis buffers removed) | met | `signoff` size, tile-signoff-7; `scripts/cell_growth.py`, runs/tile_route.rst |
-| top cells of its own | 32,000 planned (16,000 estimated); the size check allows 48,000 synthesized logic cells | 20,606 synthesized logic cells (22,611 with buffers and ties), 33,626 placed at the end, 5% over the planned figure (7,712 hold cells, 3,380 repair buffers, 1,229 tree cells, 359 port buffers, 326 load-slew buffers added; 2,005 synthesis buffers removed) | size met; final count recorded | `signoff` size, cluster-signoff-4; `scripts/cell_growth.py`, runs/cluster_route.rst |
-| power on the virus workload (SS) | none set | tile 36.1 mW (SRAMs 24.3 mW of it, 11.4 mW of that the specification's fixed figure); cluster 191.0 mW (cluster-signoff-4), of which its macros (the four tiles, each counted with its own run's 36.1 mW, and the six staging SRAMs) 182.4 mW | recorded | `signoff` power, tile-signoff-7 and cluster-signoff-4 |
+| top cells of its own | 32,000 planned (16,000 estimated); the size check allows 48,000 synthesized logic cells | 20,606 synthesized logic cells (22,611 with buffers and ties), 34,689 placed at the end on the new tree (cluster-signoff-8); on the earlier tree 33,626, 5% over the planned figure (7,712 hold cells, 3,380 repair buffers, 1,229 tree cells, 359 port buffers, 326 load-slew buffers added; 2,005 synthesis buffers removed) | size met; final count recorded | `signoff` size, cluster-signoff-4; `scripts/cell_growth.py`, runs/cluster_route.rst |
+| power on the virus workload (SS) | none set | tile 36.1 mW (SRAMs 24.3 mW of it, 11.4 mW of that the specification's fixed figure); cluster 192.7 mW (cluster-signoff-8), of which its macros (the four tiles, each counted with its own run's 36.1 mW, and the six staging SRAMs) 182.4 mW | recorded | `signoff` power, tile-signoff-7 and cluster-signoff-4 |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (cluster), 27 of 30 and 17 of 20 (tile) | met | `signoff` mutants, tile-signoff-7 and cluster-signoff-4 |
 | coverage | 90% of lines and branches | 99.8% and 99.7% (cluster), 99.7% and 99.6% (tile) | met | `signoff` coverage, in CI |
 | project checks seen to fail | each on a planted fault | 13 of 13 caught | met | `scripts/check_faults.sh`, runs/own_checks.rst |
@@ -47,10 +47,9 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 
 Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and the tile: rebuilt from an empty build/ by `make signoff`, with hold cells placed and routed on its routed database by the ECO, and signed off (SIGNOFF PASS, runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by run tile-signoff-6). At the cluster's earlier tree, setup, hold, slew, flat timing, static IR drop, the per-rail maps, DRC, LVS, the grid and `levels` passed (run cluster-signoff-4 and build/checks): hold and slew closed once the NoC port wires were kept off M3 beside the top-row tiles, the repair after global route aimed at 55% of the slew limit and gave the NoC inputs 30 ps more hold, and the ECO routed the whole level again after its 12 hold cells (runs/cluster_route.rst). Every project check had been seen to fail on a planted fault (runs/own_checks.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist.
 
-Open at the cluster, each with its row in `signoff/pending`:
+Open at the cluster, with its row in `signoff/pending`:
 
-- a whole sign-off run of the new tree's hand-off, and with it the run record (runs/signoff.csv), written only once a whole run passes. The ECO with the corrected setup step (cluster-eco-7) was running when this was written.
-- flat timing (`checks:flat_timing`, a row of the project's own): setup -19.1 ps at SS in `func` on the path from the top's core reset synchronizer to tile 3's reset register, through 412 ps of buffers at the top and two of the tile's hold cells; the tile's timing view gives it more than the ECO's 5 ps margin, and why the view reads it more than 24 ps better than flat timing was not read.
+- flat timing (`checks:flat_timing`, a row of the project's own): setup -19.1 ps at SS in `func` on the path from the top's core reset synchronizer to tile 3's reset register, through 412 ps of buffers at the top and two of the tile's hold cells (hand-offs of cluster-eco-6 and cluster-eco-7); the tile's timing view gives it more than the ECO's 5 ps margin, and why the view reads it more than 24 ps better than flat timing was not read.
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
@@ -60,7 +59,7 @@ Weaknesses found and listed: the cluster's tree step balances its trees on place
 
 ## Releases
 
-None yet. The cluster is not signed off: its new clock tree passes the clock check, but no whole sign-off run of its hand-off has finished, and flat timing misses by 19.1 ps. Release 1.0 waits for a `make signoff` run from a clean checkout that finishes, to be compared with this README; two such runs were started and neither finished (see above). The tile alone passes (tile-signoff-5, tile-signoff-7, and tile-signoff-8 from the clean build of commit 36c96d7).
+None yet. Both levels pass the sign-off command (tile-signoff-8, cluster-signoff-8), but from hand-offs built in steps, and flat timing misses by 19.1 ps. Release 1.0 waits for a `make signoff` run from a clean checkout that finishes, to be compared with this README; two such runs were started and neither finished (see above). The tile alone passes (tile-signoff-5, tile-signoff-7, and tile-signoff-8 from the clean build of commit 36c96d7).
 
 ## Use
 
