@@ -1,0 +1,9 @@
+// Level above the block of view_derate_block.v: a launch register whose output
+// reaches every block input through one buffer.
+module view_top(input clk, input x, output q);
+  wire c1, ln, b1;
+  BUFx4_ASAP7_75t_R tb(.A(clk), .Y(c1));
+  DFFHQNx1_ASAP7_75t_R lr(.CLK(c1), .D(x), .QN(ln));
+  BUFx2_ASAP7_75t_R bb(.A(ln), .Y(b1));
+  view_block u(.clk(c1), .d(b1), .a({b1, b1}), .q(q));
+endmodule
