@@ -22,7 +22,7 @@ Views
      - pins, obstructions and the power pins on the top supply layer
    * - timing
      - ``views/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - each corner written in a session of its own, from the level's constraints with every ``set_driving_cell`` left out (178 commands at the tile), so that no arc counts a port driver
+     - each corner written in a session of its own, from the level's constraints with every ``set_driving_cell`` left out (178 commands at the tile), so that no arc counts a port driver; each setup and hold arc carries the level's on-chip-variation derate (0.95 early, 1.05 late) on its inner data and clock delay (``flow/view_derate.tcl``), which the model writer leaves out and the level above does not apply to check arcs. The delay arcs carry no derate, since the level above derates them as cell delays. The check arcs are scalars written at an ideal input slew, so a slow edge at a pin is not seen: on the small block of ``scripts/view_derate_test.sh`` the derated view still read setup 2.3 ps and hold 3.7 ps better than flat timing
    * - netlist
      - ``final.v``, ``final_pg.v``
      - the final netlist with scan, without and with supply pins

@@ -6,7 +6,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # (set_driving_cell): a model written with them counts the driver into every
 # arc, the clock's too, and the level above drives the ports with its own
 # cells. write_sdc continues a long object list on the next line with a
-# backslash, so whole commands are read before one is dropped
+# backslash, so whole commands are read before one is dropped. The port delays
+# go too: the model writer sets them aside in any case (the tile's view at
+# 4_cts came out the same with and without them), and the derate step below
+# sets its own, with no delay given against a reference pin left to replace
 set sdc_name $::env(VIEW_SOURCE)_views_$::env(VIEW_KIND)
 if {$::env(VIEW_KIND) eq "lib"} {
   append sdc_name _$::env(CORNERS)
@@ -16,6 +19,7 @@ set in [open $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).sdc]
 set out [open $::env(RESULTS_DIR)/$sdc_name w]
 set command ""
 set dropped 0
+set port_delays 0
 foreach line [split [read $in] "\n"] {
   append command $line "\n"
   if {[string index $line end] eq "\\"} {
@@ -23,6 +27,8 @@ foreach line [split [read $in] "\n"] {
   }
   if {[regexp {^\s*set_driving_cell\s} $command]} {
     incr dropped
+  } elseif {[regexp {^\s*set_(input|output)_delay\s} $command]} {
+    incr port_delays
   } else {
     puts -nonewline $out $command
   }
@@ -33,7 +39,7 @@ close $out
 if {$command ne ""} {
   error "views: $::env(VIEW_SOURCE).sdc ends inside a continued command"
 }
-puts "views: $dropped set_driving_cell commands left out of $sdc_name"
+puts "views: $dropped set_driving_cell and $port_delays port delay commands left out of $sdc_name"
 load_design $::env(VIEW_SOURCE).odb $sdc_name
 
 if {$::env(VIEW_KIND) eq "lef"} {
