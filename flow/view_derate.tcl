@@ -78,7 +78,7 @@ proc view_derate_margins {inputs clocks} {
   return $margins
 }
 
-proc view_derate_checks {lib_file} {
+proc view_derate_checks {lib_file {report ""}} {
   set clocks [all_clocks]
   if {![llength $clocks]} {
     error "view derate: no clock in the session"
@@ -114,6 +114,7 @@ proc view_derate_checks {lib_file} {
   set largest 0.0
   set seen [dict create]
   set out {}
+  set table {}
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
       set pin $name
@@ -149,6 +150,8 @@ proc view_derate_checks {lib_file} {
       set shift [expr {[dict get $derated $key] - [dict get $plain $key]}]
       set largest [expr {max($largest, $shift)}]
       set line [format "%s%.5f%s" $head [expr {$value + $shift}] $tail]
+      lappend table [format "%-28s %-8s %-5s %-4s %12.5f %12.5f %+9.3f" [lindex $key 0] [lindex $key 1] $check $rf \
+        $value [expr {$value + $shift}] $shift]
       dict set seen $key 1
       incr rewritten
       set rf ""
@@ -163,6 +166,12 @@ proc view_derate_checks {lib_file} {
   set file [open $lib_file w]
   puts -nonewline $file [join $out "\n"]
   close $file
+  if {$report ne ""} {
+    set file [open $report w]
+    puts $file [format "%-28s %-8s %-5s %-4s %12s %12s %9s" input clock check data model derated shift]
+    puts $file [join [lsort -real -decreasing -index end $table] "\n"]
+    close $file
+  }
   puts [format "view derate: %d check arcs rewritten with the derate, largest shift %+.2f ps;\
     the search met the model within %.5f ps on every arc (%d s)" $rewritten $largest $worst $seconds]
 }

@@ -75,4 +75,4 @@ close $file
 # the model's check arcs carry no derate (flow/view_derate.tcl); this replaces
 # the session's port delays and derates, so it comes last
 source $::env(PROJECT_DIR)/flow/view_derate.tcl
-view_derate_checks $::env(VIEW_FILE)
+view_derate_checks $::env(VIEW_FILE) $::env(REPORTS_DIR)/views_$::env(CORNERS)_derate.rpt
