@@ -130,7 +130,7 @@ build/mxu_tile/views/mxu_tile.lef: $(BUILD)/results/asap7/mxu_tile/$(VIEW_VARIAN
 	$(call orfs,mxu_tile) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
 		VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lef VIEW_FILE=$(CURDIR)/$@
 $(TILE_LATENCY): build/mxu_tile/views/mxu_tile_slow.lib
-build/mxu_tile/views/mxu_tile_%.lib: $(BUILD)/results/asap7/mxu_tile/$(VIEW_VARIANT)/$(ABSTRACT_SOURCE).odb flow/views.tcl flow/view_derate.tcl
+build/mxu_tile/views/mxu_tile_%.lib: $(BUILD)/results/asap7/mxu_tile/$(VIEW_VARIANT)/$(ABSTRACT_SOURCE).odb flow/views.tcl flow/view_checks.tcl
 	@mkdir -p $(@D)
 	$(call orfs,mxu_tile) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lib VIEW_FILE=$(CURDIR)/$@
@@ -188,7 +188,7 @@ build/mxu_cluster/views/mxu_cluster.lef: $(call final_results,mxu_cluster)/6_fin
 	@mkdir -p $(@D)
 	$(call orfs,mxu_cluster) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
 		VIEW_SOURCE=6_final VIEW_KIND=lef VIEW_FILE=$(CURDIR)/$@
-build/mxu_cluster/views/mxu_cluster_%.lib: $(call final_results,mxu_cluster)/6_final.odb flow/views.tcl flow/view_derate.tcl
+build/mxu_cluster/views/mxu_cluster_%.lib: $(call final_results,mxu_cluster)/6_final.odb flow/views.tcl flow/view_checks.tcl
 	@mkdir -p $(@D)
 	$(call orfs,mxu_cluster) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEW_SOURCE=6_final VIEW_KIND=lib VIEW_FILE=$(CURDIR)/$@

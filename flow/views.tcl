@@ -72,7 +72,8 @@ set file [open [file rootname $::env(VIEW_FILE)]_latency.tcl w]
 puts $file [format "set tile_latency(%s) %.1f" $::env(CORNERS) [expr {$sum / $count}]]
 close $file
 
-# the model's check arcs carry no derate (flow/view_derate.tcl); this replaces
+# the check arcs again, derated and over the pins' transitions
+# (flow/view_checks.tcl); this replaces
 # the session's port delays and derates, so it comes last
-source $::env(PROJECT_DIR)/flow/view_derate.tcl
-view_derate_checks $::env(VIEW_FILE) $::env(REPORTS_DIR)/views_$::env(CORNERS)_derate.rpt
+source $::env(PROJECT_DIR)/flow/view_checks.tcl
+view_checks_write $::env(VIEW_FILE) $::env(REPORTS_DIR)/views_$::env(CORNERS)_checks.rpt

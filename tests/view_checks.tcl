@@ -1,10 +1,11 @@
-# Test of flow/view_derate.tcl on a small block at SS, in sta.
+# Test of flow/view_checks.tcl on a small block at SS, in sta.
 #   VIEW_TEST_STEP=view  VIEW_TEST_OUT=DIR: write the block's view as the flow
 #     does, with the derate (DIR/view.lib) and as the model writer leaves it
 #     (DIR/plain.lib); with VIEW_TEST_FAULT=1 one arc of the written model is
 #     changed first, and the script must refuse it
 #   VIEW_TEST_STEP=top   VIEW_TEST_VIEW=flat|FILE: the launch register's worst
-#     setup and hold slack into the block at the level above, flat or on a view
+#     setup and hold slack into the block at the level above, flat or on a view,
+#     with VIEW_TEST_LOAD fF on the net into the block's inputs for a slow edge
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set cases [file normalize [file join [file dirname [info script]] cases]]
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
@@ -17,7 +18,7 @@ proc derate {} {
 
 switch $::env(VIEW_TEST_STEP) {
   view {
-    read_verilog $cases/view_derate_block.v
+    read_verilog $cases/view_checks_block.v
     link_design view_block
     create_clock -name clk -period 888 [get_ports clk]
     set_propagated_clock [all_clocks]
@@ -39,20 +40,21 @@ switch $::env(VIEW_TEST_STEP) {
       puts -nonewline $file $text
       close $file
     }
-    source [file join [file dirname [info script]] .. flow view_derate.tcl]
-    view_derate_checks $view
+    source [file join [file dirname [info script]] .. flow view_checks.tcl]
+    view_checks_write $view
   }
   top {
     if {$::env(VIEW_TEST_VIEW) eq "flat"} {
-      read_verilog $cases/view_derate_block.v
+      read_verilog $cases/view_checks_block.v
     } else {
       read_liberty $::env(VIEW_TEST_VIEW)
     }
-    read_verilog $cases/view_derate_top.v
+    read_verilog $cases/view_checks_top.v
     link_design view_top
     create_clock -name clk -period 888 [get_ports clk]
     set_propagated_clock [all_clocks]
     derate
+    set_load $::env(VIEW_TEST_LOAD) [get_nets b1]
     foreach side {max min} {
       set end [lindex [find_timing_paths -from [get_pins lr/CLK] -path_delay $side] 0]
       puts [format "view test: %s slack %.2f ps" $side [get_property $end slack]]

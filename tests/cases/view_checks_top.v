@@ -1,4 +1,4 @@
-// Level above the block of view_derate_block.v: a launch register whose output
+// Level above the block of view_checks_block.v: a launch register whose output
 // reaches every block input through one buffer.
 module view_top(input clk, input x, output q);
   wire c1, ln, b1;

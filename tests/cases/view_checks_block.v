@@ -1,4 +1,4 @@
-// Small block for the view-derate test (tests/view_derate.tcl), written for it:
+// Small block for the view-checks test (tests/view_checks.tcl), written for it:
 // two clock buffers, a two-buffer input path, a bus input and a clocked output.
 module view_block(input clk, input d, input [1:0] a, output q);
   wire c1, c2, d1, d2, qn, qn2, qn3;
