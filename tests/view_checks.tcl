@@ -5,7 +5,9 @@
 #     changed first, and the script must refuse it
 #   VIEW_TEST_STEP=top   VIEW_TEST_VIEW=flat|FILE: the launch register's worst
 #     setup and hold slack into the block at the level above, flat or on a view,
-#     with VIEW_TEST_LOAD fF on the net into the block's inputs for a slow edge
+#     with VIEW_TEST_LOAD fF on the net into the block's inputs and
+#     VIEW_TEST_CLOCK_LOAD fF on its clock net for slow edges; also the slack
+#     from the block's clocked output into the capture register
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set cases [file normalize [file join [file dirname [info script]] cases]]
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
@@ -55,9 +57,12 @@ switch $::env(VIEW_TEST_STEP) {
     set_propagated_clock [all_clocks]
     derate
     set_load $::env(VIEW_TEST_LOAD) [get_nets b1]
+    set_load $::env(VIEW_TEST_CLOCK_LOAD) [get_nets c1]
     foreach side {max min} {
       set end [lindex [find_timing_paths -from [get_pins lr/CLK] -path_delay $side] 0]
       puts [format "view test: %s slack %.2f ps" $side [get_property $end slack]]
+      set end [lindex [find_timing_paths -to [get_pins cr/D] -path_delay $side] 0]
+      puts [format "view test: output %s slack %.2f ps" $side [get_property $end slack]]
     }
   }
   default {
