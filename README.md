@@ -4,11 +4,13 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status: both levels sign off (SIGNOFF PASS: the tile in tile-signoff-5/7/8, the cluster in cluster-signoff-8 on the new clock tree); the project's flat timing misses setup by 19.1 ps on one path, and no clean `make signoff` of both levels has finished.** The tile `mxu_tile` ends SIGNOFF PASS with 29 checks passed (runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by tile-signoff-6). With its earlier clock tree the cluster `mxu_cluster` ended SIGNOFF OPEN with 28 checks passed (run cluster-signoff-4): setup, hold, slew and every other check pass, and only the clock tree's port skew and clock-pin slew (`clocks`) and the run record, which is written only once a whole run passes, stay open, each with its row in `signoff/pending`. Cluster figures below come from the flow of commit 66fa126 (a new global-route hook and a whole-level ECO route), run from the cluster's clock-tree database onward after that commit, and `make signoff` on that hand-off; the tile's hand-off is the one built by the flow of commits ca2935f and 3aeec5c from an empty build/ (RTL frozen at commit 7b45d06), unchanged since and bit-identical to the tile of a second build from an empty build/ on commit 66fa126. A third build, `make signoff` as one command in a fresh clone of commit 36c96d7 with an empty build/, repeated the tile's stages figure for figure and its tile hand-off signed off again (SIGNOFF PASS, 29 passed, run tile-signoff-8); on this slower machine its tile took 4 h 13 min, and it was in the cluster's global route, its clock tree again the same as that of cluster-cts-5 (run cluster-cts-6), when these figures were written. No build of both levels from a clean checkout has yet finished in one session. The cluster's tree step has since been changed (`flow/mxu_cluster/clock_trees.tcl`: the register trees are built again below the tree builder, balanced leaf by leaf and tree by tree; runs cluster-cts-9 and cluster-cts-10 in runs/cluster_clock_tree.rst). The new tree has since been routed and put through the ECO (flow of commit bfd03e8 for the cluster's stages up to the ECO, with the setup step after the ECO's route of commits a127823 and 1c6dd91, which the flow of this commit runs; runs cluster-drt-4 and cluster-eco-7 in runs/cluster_clock_tree.rst), and the whole `signoff run signoff/mxu_cluster.toml -j 14 --record` on that hand-off ends SIGNOFF PASS with 29 checks passed (run cluster-signoff-8, 35 min; its figures recorded in runs/signoff.csv). The project's checks on the same hand-off: 13 of 14 pass (build/checks and the IR maps); flat timing misses setup by 19.1 ps at SS on the core reset into tile 3. Cluster figures in the table below are those of cluster-signoff-8 unless a row names another run.
+**Status: both levels have passed the sign-off command from hand-offs built in steps (SIGNOFF PASS: the tile in tile-signoff-5/7/8, the cluster in cluster-signoff-8), and on that cluster hand-off the project's flat timing missed setup by 19.1 ps on one path. The cause of that miss is read and fixed in the flow: the tile's timing views gave each setup and hold arc without the derate and at ideal pin transitions (runs/timing_views.rst). The cluster has not yet been rebuilt, signed off and timed flat on the fixed views, and no clean `make signoff` of both levels has finished.**
+
+The tile was built again from an empty build/ by the flow of commit 1d1fdab (runs tile-grt-6, tile-drt-6 and tile-eco-6): its stages repeated those of tile-grt-5, tile-drt-5 and tile-eco-5 figure for figure where the logs were compared (113 hold buffers after global route; 17,702 router violations after the first pass and none at the end; the ECO's 100 threshold swaps, setup -12.2 to +5.7 ps, 82 hold cells, a route through 347 to 0 violations; final setup +5.57 ps), and its views' model figures for the reset input are those that the earlier analysis read (setup -61.75 ps rising, -17.80 ps falling). Its views were then written by the flow of commit 3ea767b, whose check arcs carry the derate and are tables over the pins' transitions. The hand-offs of cluster-signoff-8 and its tile were not kept on this machine, so the cluster is being built again from its synthesis on those views. Cluster figures in the table below are those of cluster-signoff-8 unless a row names another run: the flow of commit bfd03e8 for the cluster's stages up to the ECO and the setup step after the ECO's route of commits a127823 and 1c6dd91, run in steps on the tile hand-off of that time, then `signoff run signoff/mxu_cluster.toml -j 14 --record` (35 min; figures recorded in runs/signoff.csv). That tile hand-off is the one built from an empty build/ by the flow of commits ca2935f and 3aeec5c, bit-identical to the tile of a second build from an empty build/ (commit 66fa126), repeated figure for figure by the later ones, and signed off in tile-signoff-5, tile-signoff-7 and tile-signoff-8. The history of the earlier builds and trees is in runs/tile_route.rst, runs/cluster_route.rst and runs/cluster_clock_tree.rst.
 
 ## Targets and results
 
-Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS in 1 h 33 min, hold ECO included), timed by its whole `signoff run signoff/mxu_tile.toml` (run tile-signoff-5, and again tile-signoff-7 on the same hand-off) and by the project's scripts on that hand-off. Cluster figures come from the cluster's global route, detailed route and ECO of commit 66fa126 on the clock-tree database of run cluster-cts-5 (2 h 10 min, beside another build), then `make signoff` on that hand-off (41 min 25 s): the whole cluster run is cluster-signoff-4, and the project's checks ran on the same hand-off (build/checks, 16 of 16 passed). SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate, and the SRAMs' power and IR figures rest on the specification's fixed figures.
+Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS in 1 h 33 min, hold ECO included), timed by its whole `signoff run signoff/mxu_tile.toml` (run tile-signoff-5, and again tile-signoff-7 on the same hand-off) and by the project's scripts on that hand-off. Cluster figures come from cluster-signoff-8 (above) unless a row names cluster-signoff-4, the run on the earlier clock tree: the cluster's global route, detailed route and ECO of commit 66fa126 on the clock-tree database of run cluster-cts-5, then `make signoff` on that hand-off (41 min 25 s). SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate, and the SRAMs' power and IR figures rest on the specification's fixed figures.
 
 | target | limit | measured | state | source |
 |---|---|---|---|---|
@@ -18,7 +20,7 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 | tile setup and hold at 1.125 GHz, SS/TT/FF, extracted, `func` and `shift` | 0 ps | setup +5.6 ps (SS), hold +8.0 ps (FF), +11.7 ps (TT), +17.2 ps (SS), after 82 hold cells placed and routed by the ECO | met | `signoff` slack, tile-signoff-5 |
 | cluster setup at 1.125 GHz, extracted, `func` and `shift` | 0 ps | +8.6 ps (SS), +124.2 ps (TT), +183.0 ps (FF), after 29 + 16 cells moved to LVT by the ECO | met | `signoff` slack, cluster-signoff-8 |
 | cluster hold, extracted | 0 ps | +24.7 ps (SS), +19.3 ps (TT), +9.5 ps (FF), after 6 hold cells placed by the ECO and the level routed again | met | `signoff` slack, cluster-signoff-8 |
-| flat timing across the hierarchy, `func` and `shift` | 0 ps | new tree: setup -19.1 ps (SS, `func`; u_core_reset.u_sync.second_stage to u_tile3/tile_rst_n), hold +2.9 ps (FF) and +14.2 ps (SS); earlier tree: setup +1.9 ps (SS), hold +3.4 ps (FF) | missed on the new tree (met on the earlier one) | `scripts/flat_timing.sh` on the hand-offs of cluster-eco-7 (and cluster-eco-6) and cluster-signoff-4 |
+| flat timing across the hierarchy, `func` and `shift` | 0 ps | new tree: setup -19.1 ps (SS, `func`; u_core_reset.u_sync.second_stage to u_tile3/tile_rst_n), hold +2.9 ps (FF) and +14.2 ps (SS); earlier tree: setup +1.9 ps (SS), hold +3.4 ps (FF) | missed on the new tree (met on the earlier one); cause read and fixed in the views (runs/timing_views.rst), the cluster not yet rebuilt on them | `scripts/flat_timing.sh` on the hand-offs of cluster-eco-7 (and cluster-eco-6) and cluster-signoff-4 |
 | tile clock tree | port registers within 44 ps of the mean, clock-pin slew at most 60 ps (TT) | 21 ps, 45 ps | met | `signoff` clocks, tile-signoff-5 |
 | cluster clock tree | as the tile | 29.3 ps (SS; 0 of 684 port registers over; 24.2 ps at TT, 23.1 ps at FF), 25.2 ps (0 of 5,214 pins over); insertion 504.5 ps at SS (693 ps before) | met | `signoff` clocks, cluster-signoff-8 (the same figures in cluster-clocks-7); 51.8 ps and 174.3 ps with the earlier tree in cluster-signoff-4 |
 | routing, DRC, LVS, grid | clean | both levels: no router marker, no judged DRC marker (the cluster's deck on 246 of 1,230 windows), LVS (traced) and grid pass | met | `signoff` routing, drc, lvs, grid; tile-signoff-7, cluster-signoff-4 |
@@ -49,17 +51,17 @@ Closed: the interface and specification, the reference model, the RTL of both le
 
 Open at the cluster, with its row in `signoff/pending`:
 
-- flat timing (`checks:flat_timing`, a row of the project's own): setup -19.1 ps at SS in `func` on the path from the top's core reset synchronizer to tile 3's reset register, through 412 ps of buffers at the top and two of the tile's hold cells (hand-offs of cluster-eco-6 and cluster-eco-7); the tile's timing view gives it more than the ECO's 5 ps margin, and why the view reads it more than 24 ps better than flat timing was not read.
+- flat timing (`checks:flat_timing`, a row of the project's own): setup -19.1 ps at SS in `func` on the path from the top's core reset synchronizer to tile 3's reset register, through 412 ps of buffers at the top and two of the tile's hold cells (hand-offs of cluster-eco-6 and cluster-eco-7). The tile's timing view read that path more than 24 ps better than flat timing. The cause, read since (runs/timing_views.rst): OpenROAD's model writer sets the level's derate aside and times the level at ideal transitions, and writes each setup and hold arc as one figure, which the level above never derates. For the reset input that is 24.2 ps of derate at ideal transitions (setup -17.80 ps falling in the model's view, +6.36 ps derated), and 33.7 ps more at a 100 ps edge on the pin. `flow/view_checks.tcl` now writes every check arc again with the derate, as a table over the clock pin's and the input's transition, and requires the figures without the derate to equal the model's; `scripts/view_checks_test.sh` (in CI) shows the rewritten view within 1.5 ps of flat timing into a small block where the model's view was up to 61.4 ps off. The cluster has not yet been built, signed off and timed flat on the new views (its build was started on the tile of tile-eco-6), so the row stays.
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
 `make signoff` as one command from a clean checkout and an empty build/ has been started twice and has not finished: on commit 66fa126 it was cut off by a restart of the machine in the cluster's detailed route (its tile and its cluster global route had matched the step-wise run's bit for bit and line for line where they were compared), and on commit 36c96d7 (the same flow), on a machine with 2.0 GHz cores, the tile alone took 4 h 13 min (detailed route 1 h 55 min against 43 min before, the ECO 1 h 17 min against 27 min), so the cluster's stages (about 2.5 h on the earlier machine) could not end within the session; its tile hand-off passed sign-off (tile-signoff-8), and its cluster tree matched cluster-cts-5 (runs/tile_route.rst, runs/runs.csv). The cluster's figures above therefore still come from the flow run in steps. No release has been made (see Releases).
 
-Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines.
+Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines. The tile's views give the delay arcs from the clock pin to the outputs as the model writer wrote them, at an ideal transition on the clock pin: at the tile's 4_cts a 100 ps edge there made every output 12.6 to 15.6 ps later at SS, so setup out of a tile is read about 0.16 ps better than flat timing for each ps of transition at its clock pin, and only flat timing judges it; a first attempt at tables for those arcs read hold 3.8 ps better than flat timing on the small block and was not kept (runs/timing_views.rst). Writing the three views with their check tables takes about 10 minutes a corner at the tile.
 
 ## Releases
 
-None yet. Both levels pass the sign-off command (tile-signoff-8, cluster-signoff-8), but from hand-offs built in steps, and flat timing misses by 19.1 ps. Release 1.0 waits for a `make signoff` run from a clean checkout that finishes, to be compared with this README; two such runs were started and neither finished (see above). The tile alone passes (tile-signoff-5, tile-signoff-7, and tile-signoff-8 from the clean build of commit 36c96d7).
+None yet. Both levels pass the sign-off command (tile-signoff-8, cluster-signoff-8), but from hand-offs built in steps, and flat timing misses by 19.1 ps. Release 1.0 waits for a `make signoff` run from a clean checkout that finishes, to be compared with this README; two such runs were started and neither finished (see above), and a build of both levels takes longer than a working session on this machine. The tile alone passes (tile-signoff-5, tile-signoff-7, and tile-signoff-8 from the clean build of commit 36c96d7).
 
 ## Use
 
@@ -69,7 +71,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
     make check-rtl     # four-state reset check and fill-latency probe
     make tile-route    # tile through detailed route into build/
     make tile-eco      # the tile's ECO (threshold swaps, then hold cells within 8 ps), its final report and GDS
-    make views         # the tile's LEF and Liberty for the top, one corner a session
+    make views         # the tile's LEF and Liberty for the top, one corner a session, check arcs derated and tabled
     make tile-handoff  # final layout, netlists, parasitics and SDC under build/mxu_tile
     make cluster-cts   # cluster through its clock tree, on the tile's views
     make cluster-route # cluster through global and detailed route
@@ -78,7 +80,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
     make signoff       # every level handed off, then the sign-off command and the project's checks
     signoff run signoff/mxu_cluster.toml --only design,bench --out build/signoff/bench
 
-`build/` is scratch and is not committed. Each flow stage reruns when the content of its inputs changes. `make ci` runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the project's RTL checks, the tile's flow through global placement with the floorplan check, and `signoff run --early` at both levels. `make signoff` calls `scripts/signoff.sh`, which runs `signoff run` on both levels and then the project's own checks (scan shift, flat timing, SLVT share, utilization, channel width, pin order and sides, per-rail IR maps, the four-state reset check and the fill-latency probe), one line a check.
+`build/` is scratch and is not committed. Each flow stage reruns when the content of its inputs changes. `make ci` runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the project's RTL checks, the test of the views' check arcs (`scripts/view_checks_test.sh`), the tile's flow through global placement with the floorplan check, and `signoff run --early` at both levels. `make signoff` calls `scripts/signoff.sh`, which runs `signoff run` on both levels and then the project's own checks (scan shift, flat timing, SLVT share, utilization, channel width, pin order and sides, per-rail IR maps, the four-state reset check and the fill-latency probe), one line a check.
 
 ## Layout of the repository
 
