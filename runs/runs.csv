@@ -75,3 +75,8 @@ cluster-signoff-6,mxu_cluster,signoff run (-j 14; stopped by hand after 26 check
 cluster-clocks-7,mxu_cluster,signoff run --only clocks (own --out; -j 2) on the hand-off of cluster-eco-6,not run,not run,not run,not run,not run,not read,clocks passed every item but the stale pending row: port skew 29.3 ps (SS) 24.2 (TT) 23.1 (FF) against 44.4; clock-pin slew 25.2 ps (TT) against 60; 0 of 684 port registers and 0 of 5214 pins over; insertion 504.5 ps (SS); clock skew 60.1 ps; 743 s
 cluster-eco-7,mxu_cluster,final after the ECO and the setup step in two sessions (eco/6_final),+8.63 (flow's final report; eco_setup session +8.6),0.0,+9.5 (eco_setup session),0,0 after the ECO's route,not read,ECO from the routed database of cluster-drt-4 again: the same 29 swaps and 6 hold cells and the same route as cluster-eco-5; then flow/eco_extract.tcl and flow/eco_setup.tcl (commit 1c6dd91): 16 cells to LVT; about 1 h 25 min
 cluster-signoff-8,mxu_cluster,signoff run (whole; -j 14; --record) on the hand-off of cluster-eco-7,+8.6 (SS; +124.2 TT; +183.0 FF),0.0,+9.5 (FF; +19.3 TT; +24.7 SS),0,0 judged (246 of 1230 windows),4943.9 (cell area),SIGNOFF PASS: 29 passed; clocks: port skew 29.3 ps (SS) and clock-pin slew 25.2 ps (TT); insertion 504.5 ps (SS); 192.7 mW; IR 1.40%; 34689 placed cells; 2096 s; project checks on the same hand-off: 13 of 14 passed (flat timing -19.1 ps at SS in func)
+tile-grt-6,mxu_tile,global route (5_1_grt),+0.26 (flow's repair),0.0,+10.0 (flow's repair margin),0,not detail-routed,not read,make views tile-handoff from an empty build/ (flow of commit 1d1fdab) on the 15-core 2.0 GHz machine; 113 hold buffers as in tile-grt-5; 13 min 29 s
+tile-drt-6,mxu_tile,detailed route (5_route) and final (6_final),not read,not read,not read,0,0 after the router's last iteration (17702 after the first),not read,same run; 1 h 45 min 35 s on 10 threads
+tile-eco-6,mxu_tile,final after threshold-swap and hold ECO (eco/6_final),+5.7 (eco session),0.0,+8.1 (eco session; estimated on the 164 new nets),0,0 (router; 347 314 314 32 8 2 1 1 0),not read,same run; 100 cells RVT to LVT and 82 hold cells as in tile-eco-5; setup step after the route 0 swaps (+5.6 ps); final report +5.57 ps; 1 h 17 min
+tile-views-6,mxu_tile,timing views of tile-eco-6,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,flow of commit 3ea767b (check arcs derated and tabled over the pins' transitions); 706 arcs a corner; the derate alone +16.38 to +24.91 ps (SS) +12.01 to +17.56 (TT) +9.56 to +13.59 (FF); the search within 0.00002 ps of the model; 583 to 602 s a corner; three corners side by side (make -j4 NUM_CORES=3 views)
+cluster-grt-14,mxu_cluster,global route (5_1_grt; stopped),-40.3 (repair's own figure at u_egress.out_valid from res_out_ready after 1880 iterations),not read,not read,not read,not routed,not read,scratch build outside the flow on views of the tile's 4_cts written by the first form of the derate step (commit 27ebd5d); placement and tree in 40 min; stopped after 1 h 50 min in the repair, its views superseded and its repair not converging; its tree database gave the tile pins' transitions of runs/timing_views.rst

@@ -162,3 +162,49 @@ A build from a clean checkout on a slower machine
 `make signoff` was started as one command in a fresh clone of commit 36c96d7 with an empty build/ (a link to a new folder under /var/cache), on a 15-core machine whose cores report 2.0 GHz. Its tile stages repeated the earlier clean build (tile-grt-4, tile-drt-4, tile-eco-4) figure for figure where the logs were compared: 113 hold buffers after global route; the router's first iteration at 17,702 violations and none after its eighth; the ECO's 100 threshold swaps (setup -12.2 to +5.7 ps in its own session), 82 hold cells (hold +1.2 to +8.1 ps at FF) and a route through 347, 314, 314, 32, 8, 2, 1, 1 and 0 violations. It took much longer: global route 14 min 35 s, detailed route 1 h 54 min 50 s on 10 threads (43 min before), the ECO 1 h 17 min (27 min before), and synthesis to the tile's views 4 h 13 min in all (runs tile-grt-5, tile-drt-5, tile-eco-5).
 
 The whole sign-off run on that hand-off, `signoff run signoff/mxu_tile.toml -j 4` into a folder of its own while the cluster's stages went on (run tile-signoff-8, 2,502 s), ends SIGNOFF PASS with 29 checks passed and the same figures as tile-signoff-5 and tile-signoff-7: setup +5.6 ps (SS), hold +8.0 ps (FF), 36.1 mW, 6,043.8 um2 of cells; its `record` check found all 18 figures of runs/signoff.csv again.
+
+Fourth build from an empty build/ (runs tile-grt-6, tile-drt-6, tile-eco-6)
+-----------------------------------------------------------------------------
+
+`make views tile-handoff` was started in a fresh checkout of commit 1d1fdab with an empty build/, on the same kind of 15-core 2.0 GHz machine, with the cluster's synthesis beside it and, from its clock tree on, a scratch cluster build (cluster-grt-14). Its figures were those of tile-grt-5, tile-drt-5 and tile-eco-5 wherever the logs were compared: 113 hold buffers after global route (repair +0.264 ps setup, +10.005 ps hold against its margin); 17,702 router violations after the first iteration and none at the end; the ECO's 100 threshold swaps (setup -12.2, -0.9, +5.7 ps by round), 82 hold cells (hold +1.2 to +8.1 ps at FF), its route through 347, 314, 314, 32, 8, 2, 1, 1 and 0 violations, the setup step after it with no swap (+5.6 ps), and a final report of +5.57 ps. The views' model figures for the reset input are those read on the earlier hand-off (setup -61.75 ps rising, -17.80 ps falling), and the latency file is unchanged (262.5, 196.7 and 160.2 ps).
+
+The flow's stage table (elapsed seconds, and the first 20 hex digits of each stage database's SHA-1, for comparison with later builds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+     - SHA-1 of the database
+   * - 1_synth
+     - 12
+     - 036c09ead7093f56bfc4
+   * - 2_1_floorplan
+     - 74
+     - 9b3325a3348a22df97d0
+   * - 2_4_floorplan_pdn
+     - 12
+     - 5cfb49069fb96d712fce
+   * - 3_3_place_gp
+     - 379
+     - 33e537d20ca09455677d
+   * - 3_4_place_resized
+     - 112
+     - dc9f82569652144000d6
+   * - 3_5_place_dp
+     - 121
+     - 0dd2e4c723c00a8bfb34
+   * - 4_1_cts
+     - 359
+     - 2ef4d1e629c19a2b203d
+   * - 5_1_grt
+     - 809
+     - b8f8fd20265683ffbcee
+   * - 5_2_route
+     - 6335
+     - b5c311344ef9b5fff723
+   * - 5_3_fillcell
+     - 15
+     - 2c793098895950879274
+
+The ECO took 1 h 17 min (its own script 1 h 8 min, of which most is the incremental detailed route), the same as in tile-eco-5. The views were then written by the flow of commit 3ea767b (run tile-views-6), the three corners side by side in about 10 minutes.
