@@ -52,6 +52,21 @@ Faults and failing lines
      - ``set_multicycle_path 2 -setup`` through the QN pin of lane 0's accumulator bit 5, added to a copy of the tile's func SDC
      - ``accumulate loop: slack 42.97 ps at SS, 288 loop paths in 12 lanes, 1 problems, FAIL`` (second run, on the rerouted tile)
 
+The test of the views' check arcs (``scripts/view_checks_test.sh``, in CI) was seen to fail apart from check_faults.sh, on a small block of its own (runs/timing_views.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault
+     - failing line
+   * - view_checks_test.sh
+     - the first setup or hold figure of the block's model changed to 1 ps before the step reads it (built into the test)
+     - ``view checks: d clk rise hold rise is 1.00000 ps in the model and 14.82051 ps by the search``
+   * - view_checks_test.sh
+     - the step's tables filled with the model's own figure, in a copy of the flow
+     - ``view checks test: data load 0 fF, clock load 0 fF: max slack on the view 781.70 ps, flat 774.66 ps, the model's own 781.70 ps FAIL``
+
 Notes on the catches
 --------------------
 
