@@ -80,3 +80,5 @@ tile-drt-6,mxu_tile,detailed route (5_route) and final (6_final),not read,not re
 tile-eco-6,mxu_tile,final after threshold-swap and hold ECO (eco/6_final),+5.7 (eco session),0.0,+8.1 (eco session; estimated on the 164 new nets),0,0 (router; 347 314 314 32 8 2 1 1 0),not read,same run; 100 cells RVT to LVT and 82 hold cells as in tile-eco-5; setup step after the route 0 swaps (+5.6 ps); final report +5.57 ps; 1 h 17 min
 tile-views-6,mxu_tile,timing views of tile-eco-6,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,flow of commit 3ea767b (check arcs derated and tabled over the pins' transitions); 706 arcs a corner; the derate alone +16.38 to +24.91 ps (SS) +12.01 to +17.56 (TT) +9.56 to +13.59 (FF); the search within 0.00002 ps of the model; 583 to 602 s a corner; three corners side by side (make -j4 NUM_CORES=3 views)
 cluster-grt-14,mxu_cluster,global route (5_1_grt; stopped),-40.3 (repair's own figure at u_egress.out_valid from res_out_ready after 1880 iterations),not read,not read,not read,not routed,not read,scratch build outside the flow on views of the tile's 4_cts written by the first form of the derate step (commit 27ebd5d); placement and tree in 40 min; stopped after 1 h 50 min in the repair, its views superseded and its repair not converging; its tree database gave the tile pins' transitions of runs/timing_views.rst
+tile-signoff-9,mxu_tile,signoff run (whole; -j 4; own --out) on the hand-off of tile-eco-6,+5.6 (SS),0.0,+8.0 (FF),0,0,6043.8 (cell area),SIGNOFF PASS: 29 passed; record 18 of 18 (the figures of runs/signoff.csv); 36.1 mW; 2234 s beside the cluster's floorplan placement and tree
+cluster-cts-12,mxu_cluster,clock tree (4_cts),-43.8 (repair's own figure at u_egress.sending from res_out_ready; 15 ps margin; 140 endpoints left),-3496.7 (repair's own),+10.0 (flow's repair margin),not routed,not routed,not read,make cluster-global-route from the cluster's synthesis (flow of commit 1d1fdab with the views of tile-views-6); registers 644.7 ps at SS with one tile delay cell (tile registers -8.0 ps from the top's); 383 leaves and 772 tree buffers; 155 delay buffers ahead of leaves and 393 ahead of gates; 3717 hold buffers reported; floorplan to tree 36 min
