@@ -712,6 +712,8 @@ Budgets
 
 Timing is signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF.
 
+The top times each tile through the tile's Liberty view, one per corner (``flow/views.tcl``). OpenROAD's model writer times the tile without its OCV derate and at ideal transitions on every pin, and writes each setup and hold arc from an input to the clock as one figure, which the top does not derate. The view's check arcs are therefore written again by ``flow/view_checks.tcl``: with the tile's derate (0.95 early, 1.05 late) on the inner data and clock delay, as 2 x 4 tables over the clock pin's transition (0 and 100 ps) and the input's (0, 100, 200 and 400 ps). The figure without the derate at ideal transitions must equal the model writer's own, arc for arc. The delay arcs from the clock pin to the outputs stay as written: the top derates them as cell delays, but they assume a sharp edge at the tile's clock pin, about 0.16 ps of setup out of the tile for each ps of transition there (runs/timing_views.rst), which only flat timing judges.
+
 Estimates
 ---------
 
