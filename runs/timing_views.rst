@@ -33,7 +33,7 @@ The model writer also times the level with an ideal transition on every input an
 Fix
 ---
 
-``flow/view_checks.tcl``, called by ``flow/views.tcl`` once the model and the latency file are written, computes every check arc again the way the model writer does, from each input and its rising and falling edge, over every clock that the level has. First it does so with the session's derate at each point of a grid of transitions, 0 and 100 ps at the clock pin and 0, 100, 200 and 400 ps at the input; then after ``unset_timing_derate`` at ideal transitions. That last figure must equal the model's own, arc for arc, within 0.01 ps, and every grid point must find the same arcs, or the view is not written. Each arc is then rewritten as a 2 x 4 table over ``related_pin_transition`` (the clock pin) and ``constrained_pin_transition`` (the input), which the level above looks up at the transitions it computes. Each arc's model figure, its derated figure at ideal transitions and at 400 ps go to ``views_CORNER_checks.rpt`` in the flow's reports folder. The view session also drops the level's port delays with its port drivers: the model writer sets them aside in any case, and the tile's view at 4_cts was the same with and without them.
+``flow/view_checks.tcl``, called by ``flow/views.tcl`` once the model and the latency file are written, computes every check arc again the way the model writer does, from each input and its rising and falling edge, over every clock that the level has. First it does so with the session's derate at each point of a grid of transitions, 0 and 100 ps at the clock pin and 0, 100, 200 and 400 ps at the input; then after ``unset_timing_derate`` at ideal transitions. That last figure must equal the model's own, arc for arc, within 0.01 ps, and every grid point must find the same arcs, or the view is not written. Each arc is then rewritten as a 2 x 4 table over ``related_pin_transition`` (the clock pin) and ``constrained_pin_transition`` (the input), which the level above looks up at the transitions it computes. Each arc's model figure, its derated figure at ideal transitions and at 400 ps go to ``views_CORNER_checks.rpt`` in the flow's reports folder. The view session also drops the level's port delays with its port drivers: the model writer sets them aside in any case, and the tile's view at 4_cts was the same with and without them. The first form of the step replaced the session's port delays, which the tile's constraints give against a reference pin; two of the first three runs of it at 4_cts, started side by side, stopped in OpenSTA (segmentation fault and abort in ``ArrivalVisitor::enqueueRefPinInputDelays``), and one passed. The sign-off command's SDC helper states the cause ("OpenSTA crashes some time after an input delay that had a reference pin is deleted") and refuses such a deletion where it is loaded; the view session reads a written SDC without it, so the port delays are now left out of that SDC instead. Those side-by-side runs also wrote the same constraint file at the same time, which was not ruled out as a cause.
 
 ``scripts/view_checks_test.sh`` runs in CI. It writes the small block's view both ways and times the level above on the netlist (flat), on the model's view and on the rewritten view, with sharp edges, with 40 fF on the net into the block's inputs and with 20 fF on the clock net. Into the block, the rewritten view must read setup and hold within 1.5 ps of flat timing and no further from it than the model's view; a view whose first setup or hold figure was changed to 1 ps must be refused. Its last run:
 
