@@ -36,9 +36,17 @@ global_route -start_incremental
 
 # hold repair
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# the pass limit stops a repair that tries one endpoint again and again
+# without a change (flow/hold_mend.tcl); what it leaves is mended below
+repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 2000 -verbose
 puts "eco: hold after repair, [hold_slacks] (parasitics of new nets estimated)"
 set hold_after [sta::worst_slack -min]
+if {$hold_after < $hold_margin} {
+  source $::env(PROJECT_DIR)/flow/hold_mend.tcl
+  set mends [hold_mend $hold_margin 4 eco_hold_mend]
+  set hold_after [sta::worst_slack -min]
+  puts "eco: $mends delay cells added where the repair stopped short, [hold_slacks]"
+}
 if {$hold_after < $hold_margin} {
   error [format "eco: hold repair stopped at %.1f ps, short of the %s ps margin" $hold_after $hold_margin]
 }

@@ -74,3 +74,18 @@ set ::env(SLEW_MARGIN) 45
 # the NoC inputs' hold margin (noc_hold.tcl); post_global_route.tcl takes it off
 source $::env(LEVEL_DIR)/noc_hold.tcl
 noc_hold_margin_apply
+
+# The resizer backs out a hold buffer whenever the driver's slew grows by more
+# than a fifth or the design's worst setup slack moves while below the setup
+# margin; both hold here (drivers of 0.6 to 1.1 fF, the egress below margin),
+# and in cluster-grt-15 the hold repair went on for 2,400 passes after its TNS
+# had last changed (pass 1,030, -737.2 ps), backing out each buffer it tried
+# on u_bist.u_result.q[69]. The flow's repair_timing_helper gets a pass limit
+# of 1,500; hold left below the margin goes to the ECO on extracted
+# parasitics (flow/eco_hold.tcl), which mends what the resizer leaves.
+if {[info commands ::orfs_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::orfs_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::orfs_repair_timing_helper -max_passes 1500 {*}$args
+  }
+}
