@@ -36,8 +36,10 @@ global_route -start_incremental
 
 # hold repair
 set_dont_use $::env(DONT_USE_CELLS)
-# the pass limit stops a repair that tries one endpoint again and again
-# without a change (flow/hold_mend.tcl); what it leaves is mended below
+# the resizer counts a pass for each endpoint it tries and reads the limit
+# only after a sweep of all of them, so the limit ends the repair after the
+# first sweep that passes it, where it would otherwise try endpoints that it
+# cannot mend again and again (flow/hold_mend.tcl); what it leaves is mended below
 repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 2000 -verbose
 puts "eco: hold after repair, [hold_slacks] (parasitics of new nets estimated)"
 set hold_after [sta::worst_slack -min]
