@@ -240,3 +240,20 @@ The tree's own drivers, the two scan-output buffers and the 2,005 removed synthe
 Setup in func is +9.3 ps at SS, +137.2 ps at TT and +194.2 ps at FF (shift +512.5 ps at SS); hold is +25.2 ps at SS, +19.9 ps at TT and +7.0 ps at FF in both modes; no pin is over a slew, capacitance or fanout limit. The flat timing check passes: setup +1.9 ps (SS), hold +3.4 ps (FF) and +14.8 ps (SS), across the tiles' boundary +5.9 ps of setup and +21.2 ps of hold. The other project checks pass as well (build/checks, 16 of 16 lines). The clocks item stays open with the tree of run cluster-cts-5: the port skew moved from 62.9 to 51.8 ps and the clock-pin slew from 234 to 174.3 ps with the new route, on the same tree.
 
 Until this run, scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so its tally read 16 passed, 0 failed with the cluster open. It now needs a last line of SIGNOFF PASS; given a run of the lock check alone (SIGNOFF PARTIAL, exit 0) it reports the level as failed.
+
+Global route on the new views, with a pass limit on the repair (cluster-grt-16)
+-------------------------------------------------------------------------------
+
+Run cluster-grt-15 (above, in runs/runs.csv) was still in its hold repair when its session ended, 1 h 34 min into the stage, and wrote no database. Its log showed why it would not end: the hold repair's worst endpoint stayed at -14.892 ps on u_bist.u_result.q[69]$_SDFF_PN0_/D from pass 340 on, and its TNS at -737.177 ps from about pass 1,030. The resizer backs out any hold buffer that grows its driver's slew by more than a fifth, or that moves the design's worst setup slack while that slack is below the setup margin; both hold on this endpoint (its path runs from a tile output of 1.1 fF through an AND2 driving 0.6 fF, and the design's worst setup, on the egress, is below the 15 ps margin). In a scratch session on the clock-tree database (placement parasitics, the flow's M5 clock-wire setting) the resizer's own debug output for that endpoint read::
+
+   [DEBUG RSZ-repair_hold]  u_tile0/bist_fail_addr[21] hold_slack=31.141/23.414 setup_slack=611.798/614.234 fanouts=1
+   [DEBUG RSZ-repair_hold]  _30757_/Y hold_slack=31.141/23.414 setup_slack=119.022/121.861 fanouts=1
+   [DEBUG RSZ-repair_hold] inserted 0
+
+The flow's repair_timing_helper now gets `-max_passes 1500` in the cluster's global-route hook (commit 868e9c1). The resizer counts a pass for each endpoint that it tries, and reads the limit only after a whole sweep, so the repair ends after its first sweep of the 4,319 endpoints. The ECO's hold repair gets a limit of 2,000 passes, and `flow/hold_mend.tcl` puts a delay cell (HB2xp67 or HB4xp67) on what the repair leaves: ahead of the first input on the short path, walking back from the endpoint, whose setup slack at every corner pays for the cell. In a scratch session on the tile's routed database and its SPEF, with a target of 12 ps, it took hold from +7.91 to +12.0 ps in one round of 322 cells, with setup unchanged at +5.57 ps. The database was not written.
+
+cluster-grt-16 (flow of commit 129773f, `make cluster-global-route` on the clock-tree database of cluster-cts-12) took 1 h 47 min 46 s on 8 threads. Its route and setup repair repeated those of cluster-grt-15 line for line. Its hold repair took 4,908 s for one sweep and ended where cluster-grt-15 had stalled: -14.892 ps on u_bist.u_result.q[69], TNS -737.4 ps, RSZ-0064. Counted in the database, the stage added 4,833 hold cells (3,717 to 8,550), while RSZ-0032 reported 192: the count in that message restarts whenever a buffer is backed out. Instances went from 33,691 to 39,596. The route has no overflow (13.9% usage, 617 mm).
+
+The stage's own report reads setup -84.5 ps at SS (TNS -3,364.6 ps), on res_out_ready to u_egress.out_data[100]. The setup repair's last figure in the same session was -8.7 ps. On the stage's database with placement parasitics, the worst setup is -42.75 ps, on the same kind of path. The egress output registers are at the top's mean clock arrival: 609.8 ps late at SS over 5,175 registers, and 609.8 to 611.4 ps for the leaves of the failing out_data registers. The NoC input's delay is counted from a reference register, whose late arrival (607.2 ps at SS) launches the path, while the capture register's early arrival (531.8 ps) closes it, with no reconvergence credit. So about 75 ps of each port path's budget at SS is the derate across the tree's insertion. The sign-off command counts these input delays from a fixed latency at the midpoint of the reference register's early and late arrivals (signoff's constraints), which removes about half of that. The gap between the repair's last figure and the stage's report was not read.
+
+The detailed route was started on this database so that the ECO, the sign-off run and flat timing could be read on the new views. Its setup at global route is not "nearly met" by the flow's own figure, and that is recorded here.

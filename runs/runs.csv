@@ -82,4 +82,5 @@ tile-views-6,mxu_tile,timing views of tile-eco-6,not applicable,not applicable,n
 cluster-grt-14,mxu_cluster,global route (5_1_grt; stopped),-40.3 (repair's own figure at u_egress.out_valid from res_out_ready after 1880 iterations),not read,not read,not read,not routed,not read,scratch build outside the flow on views of the tile's 4_cts written by the first form of the derate step (commit 27ebd5d); placement and tree in 40 min; stopped after 1 h 50 min in the repair, its views superseded and its repair not converging; its tree database gave the tile pins' transitions of runs/timing_views.rst
 tile-signoff-9,mxu_tile,signoff run (whole; -j 4; own --out) on the hand-off of tile-eco-6,+5.6 (SS),0.0,+8.0 (FF),0,0,6043.8 (cell area),SIGNOFF PASS: 29 passed; record 18 of 18 (the figures of runs/signoff.csv); 36.1 mW; 2234 s beside the cluster's floorplan placement and tree
 cluster-cts-12,mxu_cluster,clock tree (4_cts),-43.8 (repair's own figure at u_egress.sending from res_out_ready; 15 ps margin; 140 endpoints left),-3496.7 (repair's own),+10.0 (flow's repair margin),not routed,not routed,not read,make cluster-global-route from the cluster's synthesis (flow of commit 1d1fdab with the views of tile-views-6); registers 644.7 ps at SS with one tile delay cell (tile registers -8.0 ps from the top's); 383 leaves and 772 tree buffers; 155 delay buffers ahead of leaves and 393 ahead of gates; 3717 hold buffers reported; floorplan to tree 36 min
-cluster-grt-15,mxu_cluster,global route (5_1_grt; running when recorded),-8.7 (repair's own figure at u_egress.sending; 15 ps margin not met; 86 endpoints left),-182.6 (repair's own),-14.9 (hold repair's own figure at u_bist.u_result.q[69] against its 25 ps margin; 4319 endpoints at the start; unchanged from iteration 1340 to 3380),0 (before repair),not routed,not read,same run as cluster-cts-12; setup repair: 138 resized (72 threshold swaps) 13 buffers 11 clones; no overflow after the route (13.9% usage); the hold repair was still running 1 h 34 min into the stage
+cluster-grt-15,mxu_cluster,global route (5_1_grt; stopped by the end of the session),-8.7 (repair's own figure at u_egress.sending; 15 ps margin not met; 86 endpoints left),-182.6 (repair's own),-14.9 (hold repair's own figure at u_bist.u_result.q[69] against its 25 ps margin; 4319 endpoints at the start; unchanged from iteration 1340 to 3380),0 (before repair),not routed,not read,same run as cluster-cts-12; setup repair: 138 resized (72 threshold swaps) 13 buffers 11 clones; no overflow after the route (13.9% usage); the hold repair was still running 1 h 34 min into the stage and the session ended with it; no database written
+cluster-grt-16,mxu_cluster,global route (5_1_grt),-84.5 (stage report at SS; res_out_ready to u_egress.out_data[100]; the setup repair's own figure -8.7 at u_egress.sending as in cluster-grt-15),-3364.6 (stage report),-14.9 (hold repair's own figure at u_bist.u_result.q[69]; TNS -737.4; 25 ps margin),0 (13.9% usage),not routed,91559 (design area; 78%),flow of commit 129773f (pass limit 1500 on the repair) on the clock-tree database of cluster-cts-12; 1 h 47 min 46 s on 8 threads; slew repair 614 resized and 1047 buffers in 717 nets; setup repair line for line as cluster-grt-15; hold repair one sweep of 4319 endpoints in 4908 s; 4833 hold cells added in the database (3717 to 8550; RSZ-0032 reports 192); 33691 to 39596 instances

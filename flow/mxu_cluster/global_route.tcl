@@ -81,7 +81,10 @@ noc_hold_margin_apply
 # and in cluster-grt-15 the hold repair went on for 2,400 passes after its TNS
 # had last changed (pass 1,030, -737.2 ps), backing out each buffer it tried
 # on u_bist.u_result.q[69]. The flow's repair_timing_helper gets a pass limit
-# of 1,500; hold left below the margin goes to the ECO on extracted
+# of 1,500. The resizer counts a pass for each endpoint it tries and reads the
+# limit only after a whole sweep, so the repair ends after its first sweep of
+# the 4,319 endpoints (cluster-grt-16: 82 min, the same worst endpoint at
+# -14.9 ps). Hold left below the margin goes to the ECO on extracted
 # parasitics (flow/eco_hold.tcl), which mends what the resizer leaves.
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
