@@ -254,6 +254,6 @@ The flow's repair_timing_helper now gets `-max_passes 1500` in the cluster's glo
 
 cluster-grt-16 (flow of commit 129773f, `make cluster-global-route` on the clock-tree database of cluster-cts-12) took 1 h 47 min 46 s on 8 threads. Its route and setup repair repeated those of cluster-grt-15 line for line. Its hold repair took 4,908 s for one sweep and ended where cluster-grt-15 had stalled: -14.892 ps on u_bist.u_result.q[69], TNS -737.4 ps, RSZ-0064. Counted in the database, the stage added 4,833 hold cells (3,717 to 8,550), while RSZ-0032 reported 192: the count in that message restarts whenever a buffer is backed out. Instances went from 33,691 to 39,596. The route has no overflow (13.9% usage, 617 mm).
 
-The stage's own report reads setup -84.5 ps at SS (TNS -3,364.6 ps), on res_out_ready to u_egress.out_data[100]. The setup repair's last figure in the same session was -8.7 ps. On the stage's database with placement parasitics, the worst setup is -42.75 ps, on the same kind of path. The egress output registers are at the top's mean clock arrival: 609.8 ps late at SS over 5,175 registers, and 609.8 to 611.4 ps for the leaves of the failing out_data registers. The NoC input's delay is counted from a reference register, whose late arrival (607.2 ps at SS) launches the path, while the capture register's early arrival (531.8 ps) closes it, with no reconvergence credit. So about 75 ps of each port path's budget at SS is the derate across the tree's insertion. The sign-off command counts these input delays from a fixed latency at the midpoint of the reference register's early and late arrivals (signoff's constraints), which removes about half of that. The gap between the repair's last figure and the stage's report was not read.
+The stage's own report reads setup -84.5 ps at SS (TNS -3,364.6 ps), on res_out_ready to u_egress.out_data[100]. The setup repair's last figure in the same session was -8.7 ps. On the stage's database with placement parasitics, the worst setup is -42.75 ps, on the same kind of path. The egress output registers are at the top's mean clock arrival: 609.8 ps late at SS over 5,175 registers, and 609.8 to 611.4 ps for the leaves of the failing out_data registers. The NoC input's delay is counted from a reference register, whose late arrival (607.2 ps at SS) launches the path, while the capture register's early arrival (531.8 ps) closes it, with no reconvergence credit. So about 75 ps of each port path's budget at SS is the derate across the tree's insertion. The sign-off command's constraints count the port delays the same way: they choose as the reference the register nearest the mean, by the midpoint of its early and late arrivals, and then set the delay with -reference_pin, so the same loss holds at sign-off. In cluster-signoff-8 the tree's insertion was 504.5 ps at SS; here the registers are about 105 ps later. The gap between the repair's last figure and the stage's report was not read.
 
 The detailed route was started on this database so that the ECO, the sign-off run and flat timing could be read on the new views. Its setup at global route is not "nearly met" by the flow's own figure, and that is recorded here.
