@@ -8,7 +8,10 @@ proc hold_slacks {} {
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_before [sta::worst_slack -min]
-if {$hold_before >= $hold_margin} {
+# with ECO_SKEW_LIMIT set, clock leaves of setup endpoints within the margin
+# may get a buffer (flow/eco_skew.tcl), so the step goes on even with hold met
+set skew_limit [env_var_or_empty ECO_SKEW_LIMIT]
+if {$hold_before >= $hold_margin && $skew_limit eq ""} {
   puts [format "eco: hold %.1f ps meets the %s ps margin, no hold repair" $hold_before $hold_margin]
   return
 }
@@ -33,6 +36,13 @@ set_routing_layers -signal $global_layers
 # an incremental global route gives the changed nets new guides, and without
 # it the resizer's edits on the routed tile crashed in the global router's callback
 global_route -start_incremental
+
+# useful skew on the leaves of setup endpoints within the margin, ahead of the
+# hold repair, which then sees the leaves' new arrivals
+if {$skew_limit ne ""} {
+  source $::env(PROJECT_DIR)/flow/eco_skew.tcl
+  eco_skew_run $::env(ECO_SETUP_MARGIN) $skew_limit $hold_margin 2
+}
 
 # hold repair
 set_dont_use $::env(DONT_USE_CELLS)

@@ -107,6 +107,13 @@ export ECO_GLOBAL_ROUTE_LAYERS = M2-M8
 # where hold cells are added, every signal wire is routed again from its
 # guides (eco_hold.tcl): the incremental route stopped at 573 markers here
 export ECO_REROUTE_ALL = 1
+# useful skew (flow/eco_skew.tcl): the NoC inputs' budgets count from a
+# reference register's late arrival and the capture registers close them at
+# their early one, about 75 ps of derate at SS across the tree's insertion
+# (cluster-grt-16), so a leaf of registers that capture setup paths within
+# the ECO's margin may get a buffer, as long as its registers then lie at
+# most this many ps after the mean (sign-off holds port registers within 44)
+export ECO_SKEW_LIMIT = 35
 
 # views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/mxu_tile_typ.lib
