@@ -90,6 +90,11 @@ proc eco_skew_run {margin limit hold_margin rounds} {
       break
     }
   }
+  # after buffers on clock nets the timer's incremental update crashed in the
+  # next repair (pruneCrprArrivals, on cluster-grt-16's database); every delay
+  # and arrival is found again instead
+  sta::delays_invalid
+  sta::arrivals_invalid
   return $total
 }
 
