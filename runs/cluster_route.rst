@@ -257,3 +257,22 @@ cluster-grt-16 (flow of commit 129773f, `make cluster-global-route` on the clock
 The stage's own report reads setup -84.5 ps at SS (TNS -3,364.6 ps), on res_out_ready to u_egress.out_data[100]. The setup repair's last figure in the same session was -8.7 ps. On the stage's database with placement parasitics, the worst setup is -42.75 ps, on the same kind of path. The egress output registers are at the top's mean clock arrival: 609.8 ps late at SS over 5,175 registers, and 609.8 to 611.4 ps for the leaves of the failing out_data registers. The NoC input's delay is counted from a reference register, whose late arrival (607.2 ps at SS) launches the path, while the capture register's early arrival (531.8 ps) closes it, with no reconvergence credit. So about 75 ps of each port path's budget at SS is the derate across the tree's insertion. The sign-off command's constraints count the port delays the same way: they choose as the reference the register nearest the mean, by the midpoint of its early and late arrivals, and then set the delay with -reference_pin, so the same loss holds at sign-off. In cluster-signoff-8 the tree's insertion was 504.5 ps at SS; here the registers are about 105 ps later. The gap between the repair's last figure and the stage's report was not read.
 
 The detailed route was started on this database so that the ECO, the sign-off run and flat timing could be read on the new views. Its setup at global route is not "nearly met" by the flow's own figure, and that is recorded here.
+
+Detailed route and ECO on the new views (cluster-drt-5, cluster-eco-8)
+----------------------------------------------------------------------
+
+The detailed route of cluster-grt-16's database (run cluster-drt-5, `make cluster-eco` from the chain of that stage) took 1 h 55 min 4 s on 14 threads and ended with 0 violations (16,464 after the first pass, 3,394 after the second, 14 after the fifth). The flow's final report on its extraction reads setup -51.11 ps at SS (TNS -1,714.7 ps), res_out_ready to u_egress.out_data[91], the path family of the global route.
+
+The ECO (run cluster-eco-8, flow of commit ffacf2d) read, on the same extraction with both corners::
+
+   eco: before, setup -33.5 ps, hold -13.8 ps
+   eco: after 1 swaps, setup -33.5 ps, hold -13.8 ps
+   eco_skew: mean register arrival slow 567.0 ps, fast 366.3 ps
+   eco_skew: 42 setup endpoints within 5 ps, on 13 register leaves
+   eco_skew: round 0, 4 leaves clocked later, setup now -33.5 ps, hold -13.8 ps
+   eco: hold after repair, slow 23.5 ps, fast 8.0 ps (parasitics of new nets estimated)
+   eco: 165 hold cells added, 165 cells placed, 327 nets rerouted
+
+The cells on these paths were already LVT, so the threshold swaps could do nothing. On the extraction, the egress leaves already lay 15 to 17 ps after the mean at the midpoint of early and late arrival, where placement parasitics had read about 10 ps. With the 20 ps taken ahead for a buffer and the 35 ps bound, only four leaves were moved (by 15.8 to 19.7 ps, to 25.2 to 28.5 ps after the mean). The others were left as they were, by that bound or by their captures' hold (18.5 to 19.6 ps against 8 ps plus the 12 ps taken ahead at FF). The worst endpoint, on leaf 750, was not moved. Even if every leaf had moved by its measured shift, the worst setup would still have been about -15 ps. Clock skew inside the 44 ps window therefore cannot close these paths on this tree.
+
+What the ECO's figures say about the cause: the NoC input's 400 ps budget leaves 488 ps of the 888 ps period. The capture's setup time (about 21 ps) and the 27 ps uncertainty come out of that, and so does the derate across the tree's insertion (about 75 ps at SS, since the reference register launches at its late arrival and the capture closes at its early one). What remains must cover the 110 to 125 um from the north-edge port, over a top-row tile, into the spine, plus the enable fan-out of res_out_ready to the 128 out_data registers: 334 ps on the worst path of cluster-grt-16 (the port wire 72 ps, one OA211 68 ps, one buffer 73 ps mostly of wire). The earlier tree, with 504.5 ps of insertion, closed at +8.6 ps in cluster-signoff-8. On the new views the top's registers are balanced to the tiles' registers at about 600 ps (late, SS): the tile's pins at 374 ps plus the view's 262.5 ps of register latency. That is about 100 ps more insertion, hence about 10 ps more derate, and the rest of the loss lies in the enable fan-out as placed and routed here. The remedies are in the floorplan and the tree, not in the ECO: less insertion at the top (a shorter trunk to the tiles' pins), and the res_out_ready fan-out built as a tree sized for its 128 loads from the spine's north edge. Neither was tried in this run.
