@@ -6,7 +6,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 **Status: both levels have passed the sign-off command from hand-offs built in steps (SIGNOFF PASS: the tile in tile-signoff-5/7/8, the cluster in cluster-signoff-8), and on that cluster hand-off the project's flat timing missed setup by 19.1 ps on one path. The cause of that miss is read and fixed in the flow: the tile's timing views gave each setup and hold arc without the derate and at ideal pin transitions (runs/timing_views.rst). The cluster has not yet been rebuilt, signed off and timed flat on the fixed views, and no clean `make signoff` of both levels has finished.**
 
-The tile was built again from an empty build/ by the flow of commit 1d1fdab (runs tile-grt-6, tile-drt-6 and tile-eco-6): its stages repeated those of tile-grt-5, tile-drt-5 and tile-eco-5 figure for figure where the logs were compared (113 hold buffers after global route; 17,702 router violations after the first pass and none at the end; the ECO's 100 threshold swaps, setup -12.2 to +5.7 ps, 82 hold cells, a route through 347 to 0 violations; final setup +5.57 ps), and its views' model figures for the reset input are those that the earlier analysis read (setup -61.75 ps rising, -17.80 ps falling). Its views were then written by the flow of commit 3ea767b, whose check arcs carry the derate and are tables over the pins' transitions. That tile hand-off passed the whole sign-off run again (SIGNOFF PASS, 29 passed, the record's 18 figures unchanged; run tile-signoff-9). The hand-offs of cluster-signoff-8 and its tile were not kept on this machine, so the cluster is being built again from its synthesis on those views: its tree step (run cluster-cts-12) left the repair's own setup at -43.8 ps at SS on u_egress.sending from the NoC input res_out_ready, worse than the -16.3 ps of cluster-cts-10 on the earlier views, and its global route (run cluster-grt-16, flow of commit 129773f, whose hold repair now ends after one sweep of its endpoints) has no overflow but reads setup -84.5 ps at SS in the stage's report (-42.8 ps on placement parasitics), on the NoC input res_out_ready into the egress output registers: the input's budget counts from a reference register's late arrival and the capture registers close at their early one, about 75 ps of derate across the tree's insertion (runs/cluster_route.rst). The ECO now gives such register leaves a clock buffer where their launches, their hold and the 44 ps port-register window leave room (`flow/eco_skew.tcl`; -42.8 to -25.5 ps on the same placement parasitics), and mends hold endpoints that the resizer leaves (`flow/hold_mend.tcl`). The cluster's detailed route on that database was running when these figures were written. Cluster figures in the table below are those of cluster-signoff-8 unless a row names another run: the flow of commit bfd03e8 for the cluster's stages up to the ECO and the setup step after the ECO's route of commits a127823 and 1c6dd91, run in steps on the tile hand-off of that time, then `signoff run signoff/mxu_cluster.toml -j 14 --record` (35 min; figures recorded in runs/signoff.csv). That tile hand-off is the one built from an empty build/ by the flow of commits ca2935f and 3aeec5c, bit-identical to the tile of a second build from an empty build/ (commit 66fa126), repeated figure for figure by the later ones, and signed off in tile-signoff-5, tile-signoff-7 and tile-signoff-8. The history of the earlier builds and trees is in runs/tile_route.rst, runs/cluster_route.rst and runs/cluster_clock_tree.rst.
+The tile was built again from an empty build/ by the flow of commit 1d1fdab (runs tile-grt-6, tile-drt-6 and tile-eco-6): its stages repeated those of tile-grt-5, tile-drt-5 and tile-eco-5 figure for figure where the logs were compared (113 hold buffers after global route; 17,702 router violations after the first pass and none at the end; the ECO's 100 threshold swaps, setup -12.2 to +5.7 ps, 82 hold cells, a route through 347 to 0 violations; final setup +5.57 ps), and its views' model figures for the reset input are those that the earlier analysis read (setup -61.75 ps rising, -17.80 ps falling). Its views were then written by the flow of commit 3ea767b, whose check arcs carry the derate and are tables over the pins' transitions. That tile hand-off passed the whole sign-off run again (SIGNOFF PASS, 29 passed, the record's 18 figures unchanged; run tile-signoff-9). The hand-offs of cluster-signoff-8 and its tile were not kept on this machine, so the cluster is being built again from its synthesis on those views: its tree step (run cluster-cts-12) left the repair's own setup at -43.8 ps at SS on u_egress.sending from the NoC input res_out_ready, worse than the -16.3 ps of cluster-cts-10 on the earlier views, and its global route (run cluster-grt-16, flow of commit 129773f, whose hold repair now ends after one sweep of its endpoints) has no overflow but reads setup -84.5 ps at SS in the stage's report (-42.8 ps on placement parasitics), on the NoC input res_out_ready into the egress output registers: the input's budget counts from a reference register's late arrival and the capture registers close at their early one, about 75 ps of derate across the tree's insertion (runs/cluster_route.rst). The ECO now gives such register leaves a clock buffer where their launches, their hold and the 44 ps port-register window leave room (`flow/eco_skew.tcl`; -42.8 to -25.5 ps on the same placement parasitics), and mends hold endpoints that the resizer leaves (`flow/hold_mend.tcl`). Its detailed route (cluster-drt-5) ended with no violation, and the flow's report on its extraction reads setup -51.1 ps at SS on the same paths; the ECO (cluster-eco-8) read -33.5 ps with both corners, found every cell on them already LVT, and moved four egress leaves within its bounds, which cannot close them: even with every leaf moved, setup would stay at about -15 ps (runs/cluster_route.rst). The cluster therefore does not meet setup on the new views, and its ECO's route, sign-off run and flat timing were still running when these figures were written. Cluster figures in the table below are those of cluster-signoff-8 unless a row names another run: the flow of commit bfd03e8 for the cluster's stages up to the ECO and the setup step after the ECO's route of commits a127823 and 1c6dd91, run in steps on the tile hand-off of that time, then `signoff run signoff/mxu_cluster.toml -j 14 --record` (35 min; figures recorded in runs/signoff.csv). That tile hand-off is the one built from an empty build/ by the flow of commits ca2935f and 3aeec5c, bit-identical to the tile of a second build from an empty build/ (commit 66fa126), repeated figure for figure by the later ones, and signed off in tile-signoff-5, tile-signoff-7 and tile-signoff-8. The history of the earlier builds and trees is in runs/tile_route.rst, runs/cluster_route.rst and runs/cluster_clock_tree.rst.
 
 ## Targets and results
 
@@ -49,6 +49,8 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 
 Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and the tile: rebuilt from an empty build/ by `make signoff`, with hold cells placed and routed on its routed database by the ECO, and signed off (SIGNOFF PASS, runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by run tile-signoff-6). At the cluster's earlier tree, setup, hold, slew, flat timing, static IR drop, the per-rail maps, DRC, LVS, the grid and `levels` passed (run cluster-signoff-4 and build/checks): hold and slew closed once the NoC port wires were kept off M3 beside the top-row tiles, the repair after global route aimed at 55% of the slew limit and gave the NoC inputs 30 ps more hold, and the ECO routed the whole level again after its 12 hold cells (runs/cluster_route.rst). Every project check had been seen to fail on a planted fault (runs/own_checks.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist.
 
+Open at the cluster on the new views (runs cluster-grt-16, cluster-drt-5, cluster-eco-8): setup on the NoC input res_out_ready into the 128 egress output registers, -51.1 ps at SS in the flow's report on the routed extraction and -33.5 ps in the ECO's session. The input's 400 ps budget counts from a reference register's late arrival while the capture closes at its early one, so the tree's insertion (about 600 ps late at SS, balanced to the tiles' registers) costs about 75 ps of derate, and the port wire over a top-row tile and the enable fan-out take the rest. Useful skew within the 44 ps port-register window and threshold swaps cannot close it; a shorter trunk to the tiles' pins and a fan-out tree for res_out_ready built from the spine's north edge are the remedies written down and not yet tried.
+
 Open at the cluster, with its row in `signoff/pending`:
 
 - flat timing (`checks:flat_timing`, a row of the project's own): setup -19.1 ps at SS in `func` on the path from the top's core reset synchronizer to tile 3's reset register, through 412 ps of buffers at the top and two of the tile's hold cells (hand-offs of cluster-eco-6 and cluster-eco-7). The tile's timing view read that path more than 24 ps better than flat timing. The cause, read since (runs/timing_views.rst): OpenROAD's model writer sets the level's derate aside and times the level at ideal transitions, and writes each setup and hold arc as one figure, which the level above never derates. For the reset input that is 24.2 ps of derate at ideal transitions (setup -17.80 ps falling in the model's view, +6.36 ps derated), and 33.7 ps more at a 100 ps edge on the pin. `flow/view_checks.tcl` now writes every check arc again with the derate, as a table over the clock pin's and the input's transition, and requires the figures without the derate to equal the model's; `scripts/view_checks_test.sh` (in CI) shows the rewritten view within 1.5 ps of flat timing into a small block where the model's view was up to 61.4 ps off. The cluster has not yet been built, signed off and timed flat on the new views (its build was started on the tile of tile-eco-6), so the row stays.
@@ -57,7 +59,7 @@ The clock tree's row has left `signoff/pending`. The builder's tree missed both 
 
 `make signoff` as one command from a clean checkout and an empty build/ has been started twice and has not finished: on commit 66fa126 it was cut off by a restart of the machine in the cluster's detailed route (its tile and its cluster global route had matched the step-wise run's bit for bit and line for line where they were compared), and on commit 36c96d7 (the same flow), on a machine with 2.0 GHz cores, the tile alone took 4 h 13 min (detailed route 1 h 55 min against 43 min before, the ECO 1 h 17 min against 27 min), so the cluster's stages (about 2.5 h on the earlier machine) could not end within the session; its tile hand-off passed sign-off (tile-signoff-8), and its cluster tree matched cluster-cts-5 (runs/tile_route.rst, runs/runs.csv). The cluster's figures above therefore still come from the flow run in steps. No release has been made (see Releases).
 
-Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines. The tile's views give the delay arcs from the clock pin to the outputs as the model writer wrote them, at an ideal transition on the clock pin: at the tile's 4_cts a 100 ps edge there made every output 12.6 to 15.6 ps later at SS, so setup out of a tile is read about 0.16 ps better than flat timing for each ps of transition at its clock pin, and only flat timing judges it; a first attempt at tables for those arcs read hold 3.8 ps better than flat timing on the small block and was not kept (runs/timing_views.rst). Writing the three views with their check tables takes about 10 minutes a corner at the tile.
+Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines. The tile's views give the delay arcs from the clock pin to the outputs as the model writer wrote them, at an ideal transition on the clock pin: at the tile's 4_cts a 100 ps edge there made every output 12.6 to 15.6 ps later at SS, so setup out of a tile is read about 0.16 ps better than flat timing for each ps of transition at its clock pin, and only flat timing judges it; a first attempt at tables for those arcs read hold 3.8 ps better than flat timing on the small block and was not kept (runs/timing_views.rst). Writing the three views with their check tables takes about 10 minutes a corner at the tile. The resizer's hold repair backs out a buffer that grows its driver's slew by a fifth or moves the design's worst setup slack while below the setup margin, and its pass limit is read only after a whole sweep of the endpoints, so the repair after global route ends after one sweep (82 min in cluster-grt-16) with u_bist.u_result.q[69] at -14.9 ps; `flow/hold_mend.tcl` mends such endpoints in the ECO by hand, and was run only on a scratch copy of the tile (the ECO of cluster-eco-8 met its margin without it). The useful-skew step of the ECO bounds a buffer's shift by 20 ps ahead of measuring it, since taking a clock buffer out again broke the timer; on the extraction of cluster-drt-5 that bound held back leaves that a measured shift of 16 to 20 ps would have let through.
 
 ## Releases
 
