@@ -276,3 +276,10 @@ The ECO (run cluster-eco-8, flow of commit ffacf2d) read, on the same extraction
 The cells on these paths were already LVT, so the threshold swaps could do nothing. On the extraction, the egress leaves already lay 15 to 17 ps after the mean at the midpoint of early and late arrival, where placement parasitics had read about 10 ps. With the 20 ps taken ahead for a buffer and the 35 ps bound, only four leaves were moved (by 15.8 to 19.7 ps, to 25.2 to 28.5 ps after the mean). The others were left as they were, by that bound or by their captures' hold (18.5 to 19.6 ps against 8 ps plus the 12 ps taken ahead at FF). The worst endpoint, on leaf 750, was not moved. Even if every leaf had moved by its measured shift, the worst setup would still have been about -15 ps. Clock skew inside the 44 ps window therefore cannot close these paths on this tree.
 
 What the ECO's figures say about the cause: the NoC input's 400 ps budget leaves 488 ps of the 888 ps period. The capture's setup time (about 21 ps) and the 27 ps uncertainty come out of that, and so does the derate across the tree's insertion (about 75 ps at SS, since the reference register launches at its late arrival and the capture closes at its early one). What remains must cover the 110 to 125 um from the north-edge port, over a top-row tile, into the spine, plus the enable fan-out of res_out_ready to the 128 out_data registers: 334 ps on the worst path of cluster-grt-16 (the port wire 72 ps, one OA211 68 ps, one buffer 73 ps mostly of wire). The earlier tree, with 504.5 ps of insertion, closed at +8.6 ps in cluster-signoff-8. On the new views the top's registers are balanced to the tiles' registers at about 600 ps (late, SS): the tile's pins at 374 ps plus the view's 262.5 ps of register latency. That is about 100 ps more insertion, hence about 10 ps more derate, and the rest of the loss lies in the enable fan-out as placed and routed here. The remedies are in the floorplan and the tree, not in the ECO: less insertion at the top (a shorter trunk to the tiles' pins), and the res_out_ready fan-out built as a tree sized for its 128 loads from the spine's north edge. Neither was tried in this run.
+
+The ECO's route (cluster-eco-8) ended with 0 violations after routing the whole level again. Its setup step on the level's own extraction (eco_setup.tcl) read::
+
+   eco_setup: routed level, setup -34.4 ps, hold 4.9 ps
+   eco_setup: after 7 swaps, setup -34.4 ps, hold 4.9 ps
+
+The flow's final report on the ECO's database reads setup -34.44 ps at SS (TNS -863.9 ps). The hand-off step that was to follow (`make cluster-handoff`) found the global-route stage's input hash changed by the comment corrected in commit 088dab2, so it started the cluster's global route, detailed route, final stage and ECO again on the flow of the commit then checked out. That rebuild overwrites the databases of cluster-grt-16, cluster-drt-5 and cluster-eco-8. It was still in its ECO when this was written. No sign-off run and no flat timing were made on the new views.

@@ -6,7 +6,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 **Status: both levels have passed the sign-off command from hand-offs built in steps (SIGNOFF PASS: the tile in tile-signoff-5/7/8, the cluster in cluster-signoff-8), and on that cluster hand-off the project's flat timing missed setup by 19.1 ps on one path. The cause of that miss is read and fixed in the flow: the tile's timing views gave each setup and hold arc without the derate and at ideal pin transitions (runs/timing_views.rst). The cluster has not yet been rebuilt, signed off and timed flat on the fixed views, and no clean `make signoff` of both levels has finished.**
 
-The tile was built again from an empty build/ by the flow of commit 1d1fdab (runs tile-grt-6, tile-drt-6 and tile-eco-6): its stages repeated those of tile-grt-5, tile-drt-5 and tile-eco-5 figure for figure where the logs were compared (113 hold buffers after global route; 17,702 router violations after the first pass and none at the end; the ECO's 100 threshold swaps, setup -12.2 to +5.7 ps, 82 hold cells, a route through 347 to 0 violations; final setup +5.57 ps), and its views' model figures for the reset input are those that the earlier analysis read (setup -61.75 ps rising, -17.80 ps falling). Its views were then written by the flow of commit 3ea767b, whose check arcs carry the derate and are tables over the pins' transitions. That tile hand-off passed the whole sign-off run again (SIGNOFF PASS, 29 passed, the record's 18 figures unchanged; run tile-signoff-9). The hand-offs of cluster-signoff-8 and its tile were not kept on this machine, so the cluster is being built again from its synthesis on those views: its tree step (run cluster-cts-12) left the repair's own setup at -43.8 ps at SS on u_egress.sending from the NoC input res_out_ready, worse than the -16.3 ps of cluster-cts-10 on the earlier views, and its global route (run cluster-grt-16, flow of commit 129773f, whose hold repair now ends after one sweep of its endpoints) has no overflow but reads setup -84.5 ps at SS in the stage's report (-42.8 ps on placement parasitics), on the NoC input res_out_ready into the egress output registers: the input's budget counts from a reference register's late arrival and the capture registers close at their early one, about 75 ps of derate across the tree's insertion (runs/cluster_route.rst). The ECO now gives such register leaves a clock buffer where their launches, their hold and the 44 ps port-register window leave room (`flow/eco_skew.tcl`; -42.8 to -25.5 ps on the same placement parasitics), and mends hold endpoints that the resizer leaves (`flow/hold_mend.tcl`). Its detailed route (cluster-drt-5) ended with no violation, and the flow's report on its extraction reads setup -51.1 ps at SS on the same paths; the ECO (cluster-eco-8) read -33.5 ps with both corners, found every cell on them already LVT, and moved four egress leaves within its bounds, which cannot close them: even with every leaf moved, setup would stay at about -15 ps (runs/cluster_route.rst). The cluster therefore does not meet setup on the new views, and its ECO's route, sign-off run and flat timing were still running when these figures were written. Cluster figures in the table below are those of cluster-signoff-8 unless a row names another run: the flow of commit bfd03e8 for the cluster's stages up to the ECO and the setup step after the ECO's route of commits a127823 and 1c6dd91, run in steps on the tile hand-off of that time, then `signoff run signoff/mxu_cluster.toml -j 14 --record` (35 min; figures recorded in runs/signoff.csv). That tile hand-off is the one built from an empty build/ by the flow of commits ca2935f and 3aeec5c, bit-identical to the tile of a second build from an empty build/ (commit 66fa126), repeated figure for figure by the later ones, and signed off in tile-signoff-5, tile-signoff-7 and tile-signoff-8. The history of the earlier builds and trees is in runs/tile_route.rst, runs/cluster_route.rst and runs/cluster_clock_tree.rst.
+The tile was built again from an empty build/ by the flow of commit 1d1fdab (runs tile-grt-6, tile-drt-6 and tile-eco-6): its stages repeated those of tile-grt-5, tile-drt-5 and tile-eco-5 figure for figure where the logs were compared (113 hold buffers after global route; 17,702 router violations after the first pass and none at the end; the ECO's 100 threshold swaps, setup -12.2 to +5.7 ps, 82 hold cells, a route through 347 to 0 violations; final setup +5.57 ps), and its views' model figures for the reset input are those that the earlier analysis read (setup -61.75 ps rising, -17.80 ps falling). Its views were then written by the flow of commit 3ea767b, whose check arcs carry the derate and are tables over the pins' transitions. That tile hand-off passed the whole sign-off run again (SIGNOFF PASS, 29 passed, the record's 18 figures unchanged; run tile-signoff-9). The hand-offs of cluster-signoff-8 and its tile were not kept on this machine, so the cluster is being built again from its synthesis on those views: its tree step (run cluster-cts-12) left the repair's own setup at -43.8 ps at SS on u_egress.sending from the NoC input res_out_ready, worse than the -16.3 ps of cluster-cts-10 on the earlier views, and its global route (run cluster-grt-16, flow of commit 129773f, whose hold repair now ends after one sweep of its endpoints) has no overflow but reads setup -84.5 ps at SS in the stage's report (-42.8 ps on placement parasitics), on the NoC input res_out_ready into the egress output registers: the input's budget counts from a reference register's late arrival and the capture registers close at their early one, about 75 ps of derate across the tree's insertion (runs/cluster_route.rst). The ECO now gives such register leaves a clock buffer where their launches, their hold and the 44 ps port-register window leave room (`flow/eco_skew.tcl`; -42.8 to -25.5 ps on the same placement parasitics), and mends hold endpoints that the resizer leaves (`flow/hold_mend.tcl`). Its detailed route (cluster-drt-5) ended with no violation, and the flow's report on its extraction reads setup -51.1 ps at SS on the same paths; the ECO (cluster-eco-8) read -33.5 ps with both corners, found every cell on them already LVT, and moved four egress leaves within its bounds, which cannot close them: even with every leaf moved, setup would stay at about -15 ps (runs/cluster_route.rst). The cluster therefore does not meet setup on the new views, and after the ECO's route the flow read setup -34.4 ps on the level's own extraction (hold +4.9 ps). A hand-off step then rebuilt the cluster from its global route, because a comment in the route stage's hook had changed its input hash; no sign-off run and no flat timing were made on the new views (runs/cluster_route.rst). Cluster figures in the table below are those of cluster-signoff-8 unless a row names another run: the flow of commit bfd03e8 for the cluster's stages up to the ECO and the setup step after the ECO's route of commits a127823 and 1c6dd91, run in steps on the tile hand-off of that time, then `signoff run signoff/mxu_cluster.toml -j 14 --record` (35 min; figures recorded in runs/signoff.csv). That tile hand-off is the one built from an empty build/ by the flow of commits ca2935f and 3aeec5c, bit-identical to the tile of a second build from an empty build/ (commit 66fa126), repeated figure for figure by the later ones, and signed off in tile-signoff-5, tile-signoff-7 and tile-signoff-8. The history of the earlier builds and trees is in runs/tile_route.rst, runs/cluster_route.rst and runs/cluster_clock_tree.rst.
 
 ## Targets and results
 
