@@ -60,8 +60,8 @@ inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/pos
 inputs.mxu_cluster.route := $(cluster_config)@routing flow/mxu_cluster/global_route.tcl flow/mxu_cluster/noc_hold.tcl \
 	flow/mxu_cluster/post_global_route.tcl flow/scan_out_buffers.tcl flow/mxu_cluster/detail_route.tcl
 inputs.mxu_cluster.final := $(cluster_config)@finishing flow/mxu_cluster/final_report.tcl build/mxu_tile/final.gds
-inputs.mxu_tile.eco := $(tile_config)@eco flow/eco.tcl flow/eco_hold.tcl flow/hold_mend.tcl flow/eco_skew.tcl flow/eco_extract.tcl flow/eco_setup.tcl
-inputs.mxu_cluster.eco := $(cluster_config)@eco flow/eco.tcl flow/eco_hold.tcl flow/hold_mend.tcl flow/eco_skew.tcl flow/eco_extract.tcl flow/eco_setup.tcl
+inputs.mxu_tile.eco := $(tile_config)@eco flow/eco.tcl flow/eco_hold.tcl flow/hold_mend.tcl flow/eco_skew.tcl flow/eco_repeaters.tcl flow/eco_extract.tcl flow/eco_setup.tcl
+inputs.mxu_cluster.eco := $(cluster_config)@eco flow/eco.tcl flow/eco_hold.tcl flow/hold_mend.tcl flow/eco_skew.tcl flow/eco_repeaters.tcl flow/eco_extract.tcl flow/eco_setup.tcl
 
 $(BUILD)/hash/%.sha: FORCE
 	@mkdir -p $(@D)

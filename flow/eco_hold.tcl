@@ -11,7 +11,10 @@ set hold_before [sta::worst_slack -min]
 # with ECO_SKEW_LIMIT set, clock leaves of setup endpoints within the margin
 # may get a buffer (flow/eco_skew.tcl), so the step goes on even with hold met
 set skew_limit [env_var_or_empty ECO_SKEW_LIMIT]
-if {$hold_before >= $hold_margin && $skew_limit eq ""} {
+# likewise with ECO_REPEATER_DELAY set, for repeaters on the long wires of
+# setup paths within the margin (flow/eco_repeaters.tcl)
+set repeater_delay [env_var_or_empty ECO_REPEATER_DELAY]
+if {$hold_before >= $hold_margin && $skew_limit eq "" && $repeater_delay eq ""} {
   puts [format "eco: hold %.1f ps meets the %s ps margin, no hold repair" $hold_before $hold_margin]
   return
 }
@@ -36,6 +39,12 @@ set_routing_layers -signal $global_layers
 # an incremental global route gives the changed nets new guides, and without
 # it the resizer's edits on the routed tile crashed in the global router's callback
 global_route -start_incremental
+
+# repeaters first, since they change the arrivals that the skew step reads
+if {$repeater_delay ne ""} {
+  source $::env(PROJECT_DIR)/flow/eco_repeaters.tcl
+  eco_repeaters_run $::env(ECO_SETUP_MARGIN) $repeater_delay $::env(ECO_REPEATER_CELL)
+}
 
 # useful skew on the leaves of setup endpoints within the margin, ahead of the
 # hold repair, which then sees the leaves' new arrivals
@@ -105,7 +114,7 @@ foreach net [dict values $nets] {
   }
 }
 global_route -end_incremental
-puts "eco: $added hold cells added, [dict size $changed] cells placed, [dict size $nets] nets rerouted"
+puts "eco: $added cells added, [dict size $changed] cells placed, [dict size $nets] nets rerouted"
 
 # With ECO_REROUTE_ALL = 1 every signal wire goes, and the detailed router
 # routes the level again from its guides. On the cluster the incremental route

@@ -114,6 +114,11 @@ export ECO_REROUTE_ALL = 1
 # the ECO's margin may get a buffer, as long as its registers then lie at
 # most this many ps after the mean (sign-off holds port registers within 44)
 export ECO_SKEW_LIMIT = 35
+# repeaters (flow/eco_repeaters.tcl) on nets of setup paths within the
+# margin whose wire takes more than this many ps to a load: the routed enable
+# of the egress registers runs along the spine's north edge
+export ECO_REPEATER_DELAY = 20
+export ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_L
 
 # views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/mxu_tile_typ.lib
