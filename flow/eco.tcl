@@ -8,13 +8,17 @@ load_design 6_final.odb 6_final.sdc
 set out $::env(ECO_RESULTS)
 file mkdir $out
 
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-
 # the kit has one set of extraction rules, so both corners read the same file
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# the constraints come after the parasitics, since the port delays count from
+# the register nearest the mean clock arrival as extracted, which is the one
+# that sign-off chooses (sourced before, the cluster's reference lay 16.5 ps
+# earlier than sign-off's, cluster-signoff-11)
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
 
 proc to_lvt {cell} {
   set master [[$cell getMaster] getName]
@@ -42,7 +46,12 @@ proc path_cells {ends} {
 }
 
 set block [ord::get_db_block]
-set margin $::env(ECO_SETUP_MARGIN)
+# the setup fixes (threshold swaps here and in eco_setup.tcl, repeaters in
+# eco_hold.tcl) may work to a wider margin than the hold repair's setup guard
+set margin [env_var_or_empty ECO_SWAP_MARGIN]
+if {$margin eq ""} {
+  set margin $::env(ECO_SETUP_MARGIN)
+}
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # setup: every RVT cell on a path within the margin

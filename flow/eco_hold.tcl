@@ -43,7 +43,7 @@ global_route -start_incremental
 # repeaters first, since they change the arrivals that the skew step reads
 if {$repeater_delay ne ""} {
   source $::env(PROJECT_DIR)/flow/eco_repeaters.tcl
-  eco_repeaters_run $::env(ECO_SETUP_MARGIN) $repeater_delay $::env(ECO_REPEATER_CELL)
+  eco_repeaters_run $margin $repeater_delay $::env(ECO_REPEATER_CELL)
 }
 
 # useful skew on the leaves of setup endpoints within the margin, ahead of the

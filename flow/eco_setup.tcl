@@ -8,8 +8,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
 # extracted in a session of its own (eco_extract.tcl): a database written
 # after extraction in the same session failed the routing check
 set spef $::env(RESULTS_DIR)/eco_setup.spef
@@ -20,6 +18,10 @@ if {![file exists $spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# constraints after the parasitics, as in eco.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
 
 proc eco_setup_to_lvt {cell} {
   set master [[$cell getMaster] getName]
@@ -35,7 +37,10 @@ proc eco_setup_to_lvt {cell} {
 }
 
 set block [ord::get_db_block]
-set margin $::env(ECO_SETUP_MARGIN)
+set margin [env_var_or_empty ECO_SWAP_MARGIN]
+if {$margin eq ""} {
+  set margin $::env(ECO_SETUP_MARGIN)
+}
 puts [format "eco_setup: routed level, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 set swapped 0
 for {set round 0} {$round < 10} {incr round} {

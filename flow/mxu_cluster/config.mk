@@ -119,6 +119,10 @@ export ECO_SKEW_LIMIT = 35
 # of the egress registers runs along the spine's north edge
 export ECO_REPEATER_DELAY = 20
 export ECO_REPEATER_CELL = BUFx12f_ASAP7_75t_L
+# threshold swaps and repeaters work to 15 ps of setup: routing every wire
+# again and sign-off's own reference register moved the cluster's setup by
+# 3.5 to 6 ps from the ECO's figure (cluster-eco-5, cluster-signoff-11)
+export ECO_SWAP_MARGIN = 15
 
 # views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/mxu_tile_typ.lib
