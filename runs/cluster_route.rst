@@ -283,3 +283,36 @@ The ECO's route (cluster-eco-8) ended with 0 violations after routing the whole 
    eco_setup: after 7 swaps, setup -34.4 ps, hold 4.9 ps
 
 The flow's final report on the ECO's database reads setup -34.44 ps at SS (TNS -863.9 ps). The hand-off step that was to follow (`make cluster-handoff`) found the global-route stage's input hash changed by the comment corrected in commit 088dab2, so it started the cluster's global route, detailed route, final stage and ECO again on the flow of the commit then checked out. That rebuild overwrites the databases of cluster-grt-16, cluster-drt-5 and cluster-eco-8. It was still in its ECO when this was written. No sign-off run and no flat timing were made on the new views.
+
+Sign-off and flat timing on the new views (cluster-signoff-11, flat-11)
+-----------------------------------------------------------------------
+
+The rebuild started by the hand-off step was stopped in its ECO when the session ended, and its global and detailed route had rewritten the base variant's databases by then. The ECO variant's results of cluster-eco-8 were left in place, and were copied under the hand-off names as `make cluster-handoff` copies them (synthesis netlist, final database, GDS, netlist, SPEF, SDC and the netlist with supply pins). `signoff run signoff/mxu_cluster.toml -j 8` on them took 62 min and ends SIGNOFF FAIL with 28 checks passed (run cluster-signoff-11)::
+
+   FAIL  slack        35 of 36 items passed, 242 s
+           fail setup/func/SS: -0.05089 ns (at least 0), res_out_ready to u_egress.out_data[100]$_DFFE_PP_/D; 45 of 11871 endpoints miss, by 1.557 ns in all
+   PASS  clocks       16 of 16 items passed, 666 s
+   PASS  ir           2 of 2 items passed, 1153 s
+   PASS  drc          3 of 3 items passed, 3749 s
+   FAIL  record       18 of 19 items passed, 0 s
+           fail setup_slack_ns: -0.05089, recorded as 0.008631 (within 0.0178)
+
+Everything else passes on the new views: hold is +7.4 ps at FF, +18.9 ps at TT and +28.3 ps at SS; the clock check reads 29.9 ps of port skew and 34.1 ps of clock-pin slew, with a mean arrival of 565.1 ps at SS; the IR drop is 1.40%; routing, LVS, DRC, the grid and the gate-level runs pass. The setup miss is the path family of the ECO, 16.5 ps worse than the ECO's own -34.4 ps. Sign-off counts the NoC inputs' delay from u_egress.g_queue[3].u_queue.u_entry1.q[17] (late arrival 607.7 ps at SS), while the ECO's constraints counted it from u_return.g_tile[2].u_response.q[120] (591.2 ps). Both use the same procedure (at_mean_arrival) to choose the register nearest the mean clock arrival, but the ECO sourced its constraints before it read the SPEF, so the choice was made on other parasitics.
+
+Flat timing on the same hand-off and the tile of tile-eco-6 (run flat-11, `scripts/flat_timing.sh`) passes hold in both modes (+4.3 ps at FF, +16.0 ps at SS) and setup in `shift`. In `func` at SS it misses setup by 46.0 ps on the same family (20 endpoints, TNS -1,340.3 ps). The reset path of its earlier miss (-19.1 ps, u_core_reset.u_sync.second_stage to u_tile3/tile_rst_n) now passes: across the tiles' boundary setup is +11.4 ps at SS and hold +5.2 ps at FF, which confirms the rewritten check arcs of the tile's views.
+
+Cause of the family's loss, read on sign-off's path (timing/func/SS/setup.rpt)::
+
+        5   39.6315    0.0146    0.0316    1.1687 v place5846/Y (BUFx16f_ASAP7_75t_L)
+        1    2.3527    0.0217    0.1324    1.3011 v rebuffer12562/Y (BUFx3_ASAP7_75t_L)
+
+The enable of the egress registers leaves its gate at the west end of the egress (x = 260 um) and reaches its far loads at x = 325 to 337 um over the spine SRAM of staging bank 2 (x = 286 to 320 um), with no buffer: 75 ps of wire and 227 ps of slew at the far loads, then 57 ps in the BUFx3 that the resizer placed there. The resizer had rebuffered this net at global route on estimated wires, where a buffer cannot stand over the SRAM.
+
+Fix in the ECO (commits 7f3411c and 16cbf26): `flow/eco_repeaters.tcl` puts a repeater on each net of a setup path within the margin whose wire takes more than 20 ps to a load, halfway between the driver and its far loads, moved to the nearest macro edge where that point lies over a macro, and keeps it only where the worst slack through the net improves. `flow/eco.tcl` and `flow/eco_setup.tcl` now read the SPEF before they source the constraints, so that the reference register is sign-off's. Threshold swaps and repeaters work to a 15 ps margin on the cluster (ECO_SWAP_MARGIN), since routing every wire again and the reference register moved setup by 3.5 to 6 ps from the ECO's figure. In a session on the rebuilt route (the base variant's database and SPEF, new nets estimated)::
+
+   before: setup -47.4 hold 3.1
+   eco_repeaters: round 0, net2566, 94.6 ps of wire to 2 of its loads, repeater at (101.0, 162.5), worst slack through it 4.8 -> 110.6 ps
+   eco_repeaters: round 0, net5845, 75.4 ps of wire to 5 of its loads, repeater at (285.0, 182.7), worst slack through it -47.4 -> 12.4 ps
+   eco_repeaters: 2 repeaters, setup now 5.2 ps
+
+The next paths lie at +5.2 ps (u_regport.u_request to u_regport.u_core_rdata) and +8.7 ps (u_ingress to u_crossbar), both with RVT cells that the swap margin now reaches. No database was written in that session; the ECO run below is the one that counts.

@@ -84,3 +84,5 @@ tile-signoff-9,mxu_tile,signoff run (whole; -j 4; own --out) on the hand-off of 
 cluster-cts-12,mxu_cluster,clock tree (4_cts),-43.8 (repair's own figure at u_egress.sending from res_out_ready; 15 ps margin; 140 endpoints left),-3496.7 (repair's own),+10.0 (flow's repair margin),not routed,not routed,not read,make cluster-global-route from the cluster's synthesis (flow of commit 1d1fdab with the views of tile-views-6); registers 644.7 ps at SS with one tile delay cell (tile registers -8.0 ps from the top's); 383 leaves and 772 tree buffers; 155 delay buffers ahead of leaves and 393 ahead of gates; 3717 hold buffers reported; floorplan to tree 36 min
 cluster-grt-15,mxu_cluster,global route (5_1_grt; stopped by the end of the session),-8.7 (repair's own figure at u_egress.sending; 15 ps margin not met; 86 endpoints left),-182.6 (repair's own),-14.9 (hold repair's own figure at u_bist.u_result.q[69] against its 25 ps margin; 4319 endpoints at the start; unchanged from iteration 1340 to 3380),0 (before repair),not routed,not read,same run as cluster-cts-12; setup repair: 138 resized (72 threshold swaps) 13 buffers 11 clones; no overflow after the route (13.9% usage); the hold repair was still running 1 h 34 min into the stage and the session ended with it; no database written
 cluster-grt-16,mxu_cluster,global route (5_1_grt),-84.5 (stage report at SS; res_out_ready to u_egress.out_data[100]; the setup repair's own figure -8.7 at u_egress.sending as in cluster-grt-15),-3364.6 (stage report),-14.9 (hold repair's own figure at u_bist.u_result.q[69]; TNS -737.4; 25 ps margin),0 (13.9% usage),not routed,91559 (design area; 78%),flow of commit 129773f (pass limit 1500 on the repair) on the clock-tree database of cluster-cts-12; 1 h 47 min 46 s on 8 threads; slew repair 614 resized and 1047 buffers in 717 nets; setup repair line for line as cluster-grt-15; hold repair one sweep of 4319 endpoints in 4908 s; 4833 hold cells added in the database (3717 to 8550; RSZ-0032 reports 192); 33691 to 39596 instances
+cluster-signoff-11,mxu_cluster,signoff run (whole; -j 8) on the hand-off of cluster-eco-8 (its ECO results copied under the hand-off names as make cluster-handoff copies them),-50.9 (SS func; res_out_ready to u_egress.out_data[100]; 45 endpoints; TNS -1557; +74.2 TT; +142.8 FF),-1557,+7.4 (FF; +18.9 TT; +28.3 SS),0,0 judged (246 of 1230 windows),5026.5 (cell area),SIGNOFF FAIL: 28 passed; failed slack and record; clocks pass (port skew 29.9 ps; clock-pin slew 34.1 ps; mean clk arrival 565.1 ps SS); IR 1.40%; 193.1 mW; 35550 placed cells; the port delay counts from u_egress.g_queue[3].u_queue.u_entry1.q[17] (607.7 ps late) where the ECO's constraints had chosen a register at 591.2 ps; 62 min
+flat-11,mxu_cluster,scripts/flat_timing.sh on the hand-offs of cluster-eco-8 and tile-eco-6,-46.0 (SS func; res_out_ready to u_egress.out_data[100]; 20 endpoints),-1340.3,+4.3 (FF; +16.0 SS),not read,not read,not read,setup across the tiles' boundary +11.4 ps (SS) and hold +5.2 ps (FF); shift passes at SS and FF; the reset path of flat-timing's earlier miss (-19.1 ps) now passes
