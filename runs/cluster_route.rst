@@ -316,3 +316,53 @@ Fix in the ECO (commits 7f3411c and 16cbf26): `flow/eco_repeaters.tcl` puts a re
    eco_repeaters: 2 repeaters, setup now 5.2 ps
 
 The next paths lie at +5.2 ps (u_regport.u_request to u_regport.u_core_rdata) and +8.7 ps (u_ingress to u_crossbar), both with RVT cells that the swap margin now reaches. No database was written in that session; the ECO run below is the one that counts.
+
+ECO with the repeater step (cluster-eco-9) and flat timing (flat-12)
+--------------------------------------------------------------------
+
+`make cluster-eco` on the rebuilt route (flow of commit 16cbf26, tile views held by `-o`) took 1 h 31 min, 1 h 19 min 42 s of it in the detailed route on 14 threads. Its session read, with the constraints sourced after the SPEF::
+
+   eco: before, setup -47.4 ps, hold 3.1 ps
+   eco: after 29 swaps, setup -45.5 ps, hold 3.1 ps
+   eco_repeaters: round 0, net5845, 75.4 ps of wire to 5 of its loads, repeater at (285.0, 182.7), worst slack through it -45.5 -> 14.3 ps
+   eco_repeaters: round 0, net5480, 25.1 ps of wire to 9 of its loads, repeater at (302.0, 181.1), worst slack through it 14.3 -> 0.4 ps
+   eco_repeaters: net5480, repeater taken out again, it did not help
+   eco_repeaters: 1 repeaters, setup now 5.1 ps
+   eco: hold after repair, slow 29.8 ps, fast 8.0 ps (parasitics of new nets estimated)
+   eco: 17 cells added, 17 cells placed, 34 nets rerouted
+   eco: detailed route ends with 0 violations
+
+The skew step found no endpoint within its 5 ps and moved nothing, and the hold mend was not needed. On the level's own extraction after the route::
+
+   eco_setup: routed level, setup 11.7 ps, hold 6.5 ps
+   eco_setup: after 26 swaps, setup 14.4 ps, hold 6.5 ps
+
+The flow's final report on the ECO's database reads setup +14.39 ps and hold +4.79 ps, TNS 0 for both, 39,613 instances. The net that crosses staging bank 0 (net2566), which the scratch session had found at a 5 ps margin, was not on a path within 15 ps after the swaps and got no repeater.
+
+`scripts/flat_timing.sh` on this hand-off and the tile of tile-eco-6 (run flat-12) passes in every mode and corner: setup +4.3 ps at SS in `func`, hold +3.2 ps at FF and +15.9 ps at SS, and across the tiles' boundary setup +28.0 ps (SS) and hold +3.2 ps (FF). The worst setup path in flat timing lies inside the tiles (u_tile1/u_unpacker.pair[404] to words_left[8], +4.3 ps; the tile's own sign-off reads +5.6 ps), and the egress paths are not among the paths that its report lists.
+
+Sign-off on the new views (cluster-signoff-13)
+----------------------------------------------
+
+The hand-off of cluster-eco-9 (`make cluster-handoff`, tile views held by `-o`) was first run with the pending rows of cluster-signoff-11 still in place; sign-off failed its slack item on them (`fail pending/*: nothing fails under the pending row mxu_cluster:slack: remove the row`), and the run was stopped. With `signoff/pending` emptied, `signoff run signoff/mxu_cluster.toml -j 14 --record` took 39 min (run cluster-signoff-13)::
+
+   PASS  slack        36 of 36 items passed, 141 s
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mxu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=================================  ===================  ==================
+figure (SS unless named)           cluster-signoff-11   cluster-signoff-13
+=================================  ===================  ==================
+setup, `func`                      -50.9 ps             +10.3 ps
+setup, `func`, TT / FF             +74.2 / +142.8 ps    +118.3 / +168.2 ps
+hold, FF / TT / SS                 +7.4 / +18.9 / +28.3 +6.5 / +18.8 / +29.8
+port-register skew                 29.9 ps              30.8 ps
+clock-pin slew (TT)                34.1 ps              30.0 ps
+static IR drop                     1.40%                1.40%
+power (virus workload)             193.1 mW             193.1 mW
+placed cells                       35,550               35,402
+=================================  ===================  ==================
+
+The worst setup path is still res_out_ready into u_egress.out_data[100], now +10.3 ps; sign-off counts its delay from the same reference register as the ECO. The worst hold path runs from tile 2 into the BIST result register at FF. The worst slew is 313.2 ps against 320 (_21413_/B1).

@@ -86,3 +86,6 @@ cluster-grt-15,mxu_cluster,global route (5_1_grt; stopped by the end of the sess
 cluster-grt-16,mxu_cluster,global route (5_1_grt),-84.5 (stage report at SS; res_out_ready to u_egress.out_data[100]; the setup repair's own figure -8.7 at u_egress.sending as in cluster-grt-15),-3364.6 (stage report),-14.9 (hold repair's own figure at u_bist.u_result.q[69]; TNS -737.4; 25 ps margin),0 (13.9% usage),not routed,91559 (design area; 78%),flow of commit 129773f (pass limit 1500 on the repair) on the clock-tree database of cluster-cts-12; 1 h 47 min 46 s on 8 threads; slew repair 614 resized and 1047 buffers in 717 nets; setup repair line for line as cluster-grt-15; hold repair one sweep of 4319 endpoints in 4908 s; 4833 hold cells added in the database (3717 to 8550; RSZ-0032 reports 192); 33691 to 39596 instances
 cluster-signoff-11,mxu_cluster,signoff run (whole; -j 8) on the hand-off of cluster-eco-8 (its ECO results copied under the hand-off names as make cluster-handoff copies them),-50.9 (SS func; res_out_ready to u_egress.out_data[100]; 45 endpoints; TNS -1557; +74.2 TT; +142.8 FF),-1557,+7.4 (FF; +18.9 TT; +28.3 SS),0,0 judged (246 of 1230 windows),5026.5 (cell area),SIGNOFF FAIL: 28 passed; failed slack and record; clocks pass (port skew 29.9 ps; clock-pin slew 34.1 ps; mean clk arrival 565.1 ps SS); IR 1.40%; 193.1 mW; 35550 placed cells; the port delay counts from u_egress.g_queue[3].u_queue.u_entry1.q[17] (607.7 ps late) where the ECO's constraints had chosen a register at 591.2 ps; 62 min
 flat-11,mxu_cluster,scripts/flat_timing.sh on the hand-offs of cluster-eco-8 and tile-eco-6,-46.0 (SS func; res_out_ready to u_egress.out_data[100]; 20 endpoints),-1340.3,+4.3 (FF; +16.0 SS),not read,not read,not read,setup across the tiles' boundary +11.4 ps (SS) and hold +5.2 ps (FF); shift passes at SS and FF; the reset path of flat-timing's earlier miss (-19.1 ps) now passes
+cluster-eco-9,mxu_cluster,ECO (eco variant; 6_final),+14.4 (eco_setup on the level's own extraction; final report +14.39),0,+4.8 (final report; +6.5 in eco_setup),0,0,91560.4 (design area),flow of commit 16cbf26 on the rebuilt route of cluster-grt-16 and cluster-drt-5 (the rebuild of the hand-off step; same flow); constraints read after the SPEF: setup -47.4 before; 29 threshold swaps to -45.5; one repeater on the egress enable (net5845; -45.5 to +14.3 through it); a second (net5480) taken out again; 16 hold cells (fast 3.1 to 8.0); every wire routed again to 0 violations in 1 h 19 min 42 s on 14 threads; eco_setup 26 swaps (+11.7 to +14.4); 39613 instances; 1 h 31 min in all
+flat-12,mxu_cluster,scripts/flat_timing.sh on the hand-offs of cluster-eco-9 and tile-eco-6,+4.3 (SS func),0,+3.2 (FF; +15.9 SS),not read,not read,not read,all passed in both modes at SS and FF; across the tiles' boundary setup +28.0 ps (SS) and hold +3.2 ps (FF)
+cluster-signoff-13,mxu_cluster,signoff run (whole; -j 14; --record) on the hand-off of cluster-eco-9,+10.3 (SS func; res_out_ready to u_egress.out_data[100]; +118.3 TT; +168.2 FF; shift +545.3 SS),0.0,+6.5 (FF; u_tile2 to u_bist.u_result.q[140]; +18.8 TT; +29.8 SS),0,0 judged (246 of 1230 windows),5015.7 (cell area),SIGNOFF PASS: 29 passed; clocks: port skew 30.8 ps and clock-pin slew 30.0 ps; mean clk arrival 554.6 ps (SS); IR 1.40% (8.82 mV); 193.1 mW; 35402 placed cells; worst slew 313.2 ps of 320; 39 min; figures recorded in runs/signoff.csv; signoff/pending emptied before the run (a pending row over a passing item fails)

@@ -40,9 +40,12 @@ signoff_pass() {
     [ "$status" -eq 0 ] && [[ $verdict == "SIGNOFF PASS"* ]]
 }
 
-# sign-off, the tile first since the cluster reads its power and its verdict
-check signoff_tile signoff_pass signoff/mxu_tile.toml
-check signoff_cluster signoff_pass signoff/mxu_cluster.toml
+# sign-off, the tile first since the cluster reads its power and its verdict;
+# OWN_CHECKS_ONLY=1 runs only the checks below, on the sign-off runs already in build/
+if [ "${OWN_CHECKS_ONLY:-0}" != 1 ]; then
+    check signoff_tile signoff_pass signoff/mxu_tile.toml
+    check signoff_cluster signoff_pass signoff/mxu_cluster.toml
+fi
 
 # own checks
 check reset_xcheck scripts/xcheck.sh
