@@ -4,13 +4,13 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status: both levels have passed the sign-off command from hand-offs built in steps (SIGNOFF PASS: the tile in tile-signoff-5/7/8, the cluster in cluster-signoff-8), and on that cluster hand-off the project's flat timing missed setup by 19.1 ps on one path. The cause of that miss is read and fixed in the flow: the tile's timing views gave each setup and hold arc without the derate and at ideal pin transitions (runs/timing_views.rst). The cluster has not yet been rebuilt, signed off and timed flat on the fixed views, and no clean `make signoff` of both levels has finished.**
+**Status: both levels pass the sign-off command on the current flow and views (SIGNOFF PASS: the tile in tile-signoff-9, the cluster in cluster-signoff-13, figures of commit faf9015 recorded in runs/signoff.csv), and the project's own checks all pass on those hand-offs (14 of 14, run own-checks-13). Both hand-offs were built in steps, not yet by one `make signoff` from a clean checkout, so no release has been made.**
 
-The tile was built again from an empty build/ by the flow of commit 1d1fdab (runs tile-grt-6, tile-drt-6 and tile-eco-6): its stages repeated those of tile-grt-5, tile-drt-5 and tile-eco-5 figure for figure where the logs were compared (113 hold buffers after global route; 17,702 router violations after the first pass and none at the end; the ECO's 100 threshold swaps, setup -12.2 to +5.7 ps, 82 hold cells, a route through 347 to 0 violations; final setup +5.57 ps), and its views' model figures for the reset input are those that the earlier analysis read (setup -61.75 ps rising, -17.80 ps falling). Its views were then written by the flow of commit 3ea767b, whose check arcs carry the derate and are tables over the pins' transitions. That tile hand-off passed the whole sign-off run again (SIGNOFF PASS, 29 passed, the record's 18 figures unchanged; run tile-signoff-9). The hand-offs of cluster-signoff-8 and its tile were not kept on this machine, so the cluster is being built again from its synthesis on those views: its tree step (run cluster-cts-12) left the repair's own setup at -43.8 ps at SS on u_egress.sending from the NoC input res_out_ready, worse than the -16.3 ps of cluster-cts-10 on the earlier views, and its global route (run cluster-grt-16, flow of commit 129773f, whose hold repair now ends after one sweep of its endpoints) has no overflow but reads setup -84.5 ps at SS in the stage's report (-42.8 ps on placement parasitics), on the NoC input res_out_ready into the egress output registers: the input's budget counts from a reference register's late arrival and the capture registers close at their early one, about 75 ps of derate across the tree's insertion (runs/cluster_route.rst). The ECO now gives such register leaves a clock buffer where their launches, their hold and the 44 ps port-register window leave room (`flow/eco_skew.tcl`; -42.8 to -25.5 ps on the same placement parasitics), and mends hold endpoints that the resizer leaves (`flow/hold_mend.tcl`). Its detailed route (cluster-drt-5) ended with no violation, and the flow's report on its extraction reads setup -51.1 ps at SS on the same paths; the ECO (cluster-eco-8) read -33.5 ps with both corners, found every cell on them already LVT, and moved four egress leaves within its bounds, which cannot close them: even with every leaf moved, setup would stay at about -15 ps (runs/cluster_route.rst). The cluster therefore does not meet setup on the new views, and after the ECO's route the flow read setup -34.4 ps on the level's own extraction (hold +4.9 ps). A hand-off step then rebuilt the cluster from its global route, because a comment in the route stage's hook had changed its input hash; no sign-off run and no flat timing were made on the new views (runs/cluster_route.rst). Cluster figures in the table below are those of cluster-signoff-8 unless a row names another run: the flow of commit bfd03e8 for the cluster's stages up to the ECO and the setup step after the ECO's route of commits a127823 and 1c6dd91, run in steps on the tile hand-off of that time, then `signoff run signoff/mxu_cluster.toml -j 14 --record` (35 min; figures recorded in runs/signoff.csv). That tile hand-off is the one built from an empty build/ by the flow of commits ca2935f and 3aeec5c, bit-identical to the tile of a second build from an empty build/ (commit 66fa126), repeated figure for figure by the later ones, and signed off in tile-signoff-5, tile-signoff-7 and tile-signoff-8. The history of the earlier builds and trees is in runs/tile_route.rst, runs/cluster_route.rst and runs/cluster_clock_tree.rst.
+The tile is the hand-off of tile-eco-6, built from an empty build/ by the flow of commit 1d1fdab and given views by the flow of commit 3ea767b, whose check arcs carry the derate and are tables over the pins' transitions (runs/timing_views.rst). The cluster was built on those views from its synthesis: tree (cluster-cts-12), global route (cluster-grt-16), detailed route (cluster-drt-5) and ECO. On the first ECO of those views the cluster missed setup by 50.9 ps at sign-off (cluster-signoff-11) on the NoC input res_out_ready into the 128 egress output registers. The cause read on the routed path was the registers' enable, which crossed the spine SRAM of staging bank 2 with no buffer (75 ps of wire, 227 ps of slew at its far loads), and the ECO had chosen a reference register for the port delays 16.5 ps earlier than sign-off's, since it sourced the constraints before the SPEF. The ECO now reads the SPEF first, puts repeaters on such wires (`flow/eco_repeaters.tcl`) and takes its threshold swaps to 15 ps of setup on the cluster. Its run on the rebuilt route (cluster-eco-9, flow of commit 16cbf26, 1 h 31 min) gave +14.4 ps on the level's own extraction, and sign-off passed (runs/cluster_route.rst).
 
 ## Targets and results
 
-Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS in 1 h 33 min, hold ECO included), timed by its whole `signoff run signoff/mxu_tile.toml` (run tile-signoff-5, and again tile-signoff-7 on the same hand-off) and by the project's scripts on that hand-off. Cluster figures come from cluster-signoff-8 (above) unless a row names cluster-signoff-4, the run on the earlier clock tree: the cluster's global route, detailed route and ECO of commit 66fa126 on the clock-tree database of run cluster-cts-5, then `make signoff` on that hand-off (41 min 25 s). SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate, and the SRAMs' power and IR figures rest on the specification's fixed figures.
+Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS in 1 h 33 min, hold ECO included), timed by its whole `signoff run signoff/mxu_tile.toml` (run tile-signoff-5, and again tile-signoff-7 and tile-signoff-9 on the hand-offs that followed) and by the project's scripts. Cluster figures come from cluster-signoff-13 (`signoff run signoff/mxu_cluster.toml -j 14 --record` on the hand-off of cluster-eco-9, 39 min) and from the project's checks on that hand-off (own-checks-13: `OWN_CHECKS_ONLY=1 scripts/signoff.sh`, 10 min), unless a row names another run. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate, and the SRAMs' power and IR figures rest on the specification's fixed figures.
 
 | target | limit | measured | state | source |
 |---|---|---|---|---|
@@ -18,17 +18,17 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 | fill latency, no contention | at most 6 cycles | 5 cycles | met | `scripts/fill_latency.sh` |
 | each lane's 24-bit accumulate in one cycle | one cycle at 1.125 GHz, no exception | worst loop path g_lane[1].u_lane.accumulator[9] to accumulator[23], +43.0 ps at SS; no exception, false or multicycle path touches the 288 loop registers | met | `scripts/accumulate_loop.tcl` on the tile's final netlist and SPEF |
 | tile setup and hold at 1.125 GHz, SS/TT/FF, extracted, `func` and `shift` | 0 ps | setup +5.6 ps (SS), hold +8.0 ps (FF), +11.7 ps (TT), +17.2 ps (SS), after 82 hold cells placed and routed by the ECO | met | `signoff` slack, tile-signoff-5 |
-| cluster setup at 1.125 GHz, extracted, `func` and `shift` | 0 ps | +8.6 ps (SS), +124.2 ps (TT), +183.0 ps (FF), after 29 + 16 cells moved to LVT by the ECO | met | `signoff` slack, cluster-signoff-8 |
-| cluster hold, extracted | 0 ps | +24.7 ps (SS), +19.3 ps (TT), +9.5 ps (FF), after 6 hold cells placed by the ECO and the level routed again | met | `signoff` slack, cluster-signoff-8 |
-| flat timing across the hierarchy, `func` and `shift` | 0 ps | new tree: setup -19.1 ps (SS, `func`; u_core_reset.u_sync.second_stage to u_tile3/tile_rst_n), hold +2.9 ps (FF) and +14.2 ps (SS); earlier tree: setup +1.9 ps (SS), hold +3.4 ps (FF) | missed on the new tree (met on the earlier one); cause read and fixed in the views (runs/timing_views.rst), the cluster not yet rebuilt on them | `scripts/flat_timing.sh` on the hand-offs of cluster-eco-7 (and cluster-eco-6) and cluster-signoff-4 |
+| cluster setup at 1.125 GHz, extracted, `func` and `shift` | 0 ps | +10.3 ps (SS; res_out_ready to u_egress.out_data[100]), +118.3 ps (TT), +168.2 ps (FF); `shift` +545.3 ps (SS); after one repeater and 55 cells moved to LVT by the ECO | met | `signoff` slack, cluster-signoff-13 |
+| cluster hold, extracted | 0 ps | +29.8 ps (SS), +18.8 ps (TT), +6.5 ps (FF), after 16 hold cells placed by the ECO and the level routed again | met | `signoff` slack, cluster-signoff-13 |
+| flat timing across the hierarchy, `func` and `shift` | 0 ps | setup +4.3 ps (SS, `func`; inside the tiles), hold +3.2 ps (FF) and +15.9 ps (SS); across the tiles' boundary setup +28.0 ps (SS) and hold +3.2 ps (FF) | met | `scripts/flat_timing.sh` on the hand-offs of cluster-eco-9 and tile-eco-6 (flat-12, and again in own-checks-13) |
 | tile clock tree | port registers within 44 ps of the mean, clock-pin slew at most 60 ps (TT) | 21 ps, 45 ps | met | `signoff` clocks, tile-signoff-5 |
-| cluster clock tree | as the tile | 29.3 ps (SS; 0 of 684 port registers over; 24.2 ps at TT, 23.1 ps at FF), 25.2 ps (0 of 5,214 pins over); insertion 504.5 ps at SS (693 ps before) | met | `signoff` clocks, cluster-signoff-8 (the same figures in cluster-clocks-7); 51.8 ps and 174.3 ps with the earlier tree in cluster-signoff-4 |
-| routing, DRC, LVS, grid | clean | both levels: no router marker, no judged DRC marker (the cluster's deck on 246 of 1,230 windows), LVS (traced) and grid pass | met | `signoff` routing, drc, lvs, grid; tile-signoff-7, cluster-signoff-4 |
+| cluster clock tree | as the tile | 30.8 ps (SS), 30.0 ps (TT); mean insertion 554.6 ps at SS, the top's registers balanced to the tiles' | met | `signoff` clocks, cluster-signoff-13; 51.8 ps and 174.3 ps with the builder's tree in cluster-signoff-4 |
+| routing, DRC, LVS, grid | clean | both levels: no router marker, no judged DRC marker (the cluster's deck on 246 of 1,230 windows), LVS (traced) and grid pass | met | `signoff` routing, drc, lvs, grid; tile-signoff-9, cluster-signoff-13 |
 | tile static IR drop at 1 x virus power | 0.8% | 0.37% (2.3 mV), at 36.1 mW | met | `signoff` ir, tile-signoff-5 |
-| cluster static IR drop at 1 x virus power | 1.6% | 1.40% (8.82 mV), at 192.7 mW | met | `signoff` ir, cluster-signoff-8; runs/cluster_ir.rst (cluster-signoff-4: 1.38% VDD, 1.40% VSS) |
-| per-rail IR maps at 1.25 x virus power | 3% per rail, tile and top together | tile 0.46% on each rail; top 1.72% (VDD), 1.75% (VSS); sums 2.18% and 2.21% | met | `scripts/ir_maps.sh` on the voltage files of tile-signoff-8 and cluster-signoff-8, runs/mxu_tile_ir_vdd.png, runs/mxu_cluster_ir_vdd.png and the VSS maps |
+| cluster static IR drop at 1 x virus power | 1.6% | 1.40% (8.82 mV), at 193.1 mW | met | `signoff` ir, cluster-signoff-13; runs/cluster_ir.rst |
+| per-rail IR maps at 1.25 x virus power | 3% per rail, tile and top together | tile 0.46% on each rail; top 1.72% (VDD), 1.75% (VSS); sums 2.18% and 2.21% | met | `scripts/ir_maps.sh` on the voltage files of tile-signoff-9 and cluster-signoff-13 (own-checks-13), runs/mxu_tile_ir_vdd.png, runs/mxu_cluster_ir_vdd.png and the VSS maps (drawn from earlier runs with the same figures) |
 | port buffers | a buffer at each switching port | every port buffered at both levels | met | `signoff` electrical |
-| slew | Liberty's limit (320 ps at SS) | tile: none over; cluster: none over, worst _22502_/Y 270.5 ps (SS) | met | `signoff` electrical, tile-signoff-7, cluster-signoff-4 |
+| slew | Liberty's limit (320 ps at SS) | tile: none over; cluster: none over, worst _21413_/B1 313.2 ps (SS) | met | `signoff` electrical, tile-signoff-9, cluster-signoff-13 |
 | tile die area | at most 22,200 um2 | 19,849.9 um2 (197.1 x 100.71 um) | met | `signoff` goals, `scripts/utilization.tcl` |
 | tile utilization, outline | 53% placed, 2:1 | 52.5% placed, 55.5% at the end; core 2.000:1 (192.78 x 96.39 um) with 2.16 um margins | met | `scripts/utilization.tcl` |
 | pins | tile: north edge, pin order, clock in the middle; cluster: NoC north, register port west, tiles facing the spine | tile: 365 in order on M5; cluster: all pass | met | `scripts/pin_check.tcl` |
@@ -36,12 +36,12 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 | full scan | every flip-flop on a chain, synchronizers aside | tile 6,439 of 6,440 (99.98%; the tile's reset register is kept off); top 5,202 of 5,214 (12 synchronizer stages off); chains of 1,609 and 1,610 in the tile, 1,292 to 1,293 and 33 at the top | met | `scripts/dft_report.py` on both final netlists |
 | clock gating | registers behind a clock gate | tile 4,270 of 6,440 (66.3%, 70 gates); top 4,507 of 5,214 (86.4%, 51 gates; none on `reg_clk`) | recorded | `scripts/dft_report.py` |
 | scan shift through every chain | no wrong bit | tile: four chains; cluster: all 21 chains | met | `scripts/scan_shift.sh` on both final netlists |
-| memory BIST on the final netlists | all 22 macros collared and reached by the BIST engine and controller | 22 collars connected, 4 in each tile and 6 at the top; the bench's BIST test passes on both final netlists (gate-level items final/test=bist), with results in the cluster's u_bist.u_result and each tile's bist_fail | met | `scripts/dft_report.py`; `signoff` gatesim, tile-signoff-7 and cluster-signoff-4 |
+| memory BIST on the final netlists | all 22 macros collared and reached by the BIST engine and controller | 22 collars connected, 4 in each tile and 6 at the top; the bench's BIST test passes on both final netlists (gate-level items final/test=bist), with results in the cluster's u_bist.u_result and each tile's bist_fail | met | `scripts/dft_report.py`; `signoff` gatesim, tile-signoff-7 and cluster-signoff-13 |
 | channel between tiles | at most 12 um | 5.41 um at the end | met | `scripts/channel_width.tcl` |
 | tile cells | 52,000 planned (26,000 estimated); the size check allows 78,000 synthesized logic cells | 35,430 synthesized logic cells (39,064 cells with buffers and ties), 42,184 placed at the end (3,095 hold cells, 2,194 repair buffers, 1,104 tree cells, 356 port buffers added; 3,634 synthesis buffers removed) | met | `signoff` size, tile-signoff-7; `scripts/cell_growth.py`, runs/tile_route.rst |
-| top cells of its own | 32,000 planned (16,000 estimated); the size check allows 48,000 synthesized logic cells | 20,606 synthesized logic cells (22,611 with buffers and ties), 34,689 placed at the end on the new tree (cluster-signoff-8); on the earlier tree 33,626, 5% over the planned figure (7,712 hold cells, 3,380 repair buffers, 1,229 tree cells, 359 port buffers, 326 load-slew buffers added; 2,005 synthesis buffers removed) | size met; final count recorded | `signoff` size, cluster-signoff-4; `scripts/cell_growth.py`, runs/cluster_route.rst |
-| power on the virus workload (SS) | none set | tile 36.1 mW (SRAMs 24.3 mW of it, 11.4 mW of that the specification's fixed figure); cluster 192.7 mW (cluster-signoff-8), of which its macros (the four tiles, each counted with its own run's 36.1 mW, and the six staging SRAMs) 182.4 mW | recorded | `signoff` power, tile-signoff-7 and cluster-signoff-4 |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (cluster), 27 of 30 and 17 of 20 (tile) | met | `signoff` mutants, tile-signoff-7 and cluster-signoff-4 |
+| top cells of its own | 32,000 planned (16,000 estimated); the size check allows 48,000 synthesized logic cells | 20,606 synthesized logic cells (22,611 with buffers and ties), 35,402 placed at the end (8,737 LVT, 26,665 RVT); on the earlier tree 33,626 (7,712 hold cells, 3,380 repair buffers, 1,229 tree cells, 359 port buffers, 326 load-slew buffers added; 2,005 synthesis buffers removed) | size met; final count recorded | `signoff` size, cluster-signoff-13; `scripts/slvt_share.py`; `scripts/cell_growth.py`, runs/cluster_route.rst |
+| power on the virus workload (SS) | none set | tile 36.1 mW (SRAMs 24.3 mW of it, 11.4 mW of that the specification's fixed figure); cluster 193.1 mW, of which its macros (the four tiles, each counted with its own run's 36.1 mW, and the six staging SRAMs) 182.4 mW | recorded | `signoff` power, tile-signoff-7 and cluster-signoff-13 |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (cluster), 27 of 30 and 17 of 20 (tile) | met | `signoff` mutants, tile-signoff-7 and cluster-signoff-13 |
 | coverage | 90% of lines and branches | 99.8% and 99.7% (cluster), 99.7% and 99.6% (tile) | met | `signoff` coverage, in CI |
 | project checks seen to fail | each on a planted fault | 13 of 13 caught | met | `scripts/check_faults.sh`, runs/own_checks.rst |
 
@@ -49,21 +49,19 @@ Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS 
 
 Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and the tile: rebuilt from an empty build/ by `make signoff`, with hold cells placed and routed on its routed database by the ECO, and signed off (SIGNOFF PASS, runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by run tile-signoff-6). At the cluster's earlier tree, setup, hold, slew, flat timing, static IR drop, the per-rail maps, DRC, LVS, the grid and `levels` passed (run cluster-signoff-4 and build/checks): hold and slew closed once the NoC port wires were kept off M3 beside the top-row tiles, the repair after global route aimed at 55% of the slew limit and gave the NoC inputs 30 ps more hold, and the ECO routed the whole level again after its 12 hold cells (runs/cluster_route.rst). Every project check had been seen to fail on a planted fault (runs/own_checks.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist.
 
-Open at the cluster on the new views (runs cluster-grt-16, cluster-drt-5, cluster-eco-8): setup on the NoC input res_out_ready into the 128 egress output registers, -51.1 ps at SS in the flow's report on the routed extraction and -33.5 ps in the ECO's session. The input's 400 ps budget counts from a reference register's late arrival while the capture closes at its early one, so the tree's insertion (about 600 ps late at SS, balanced to the tiles' registers) costs about 75 ps of derate, and the port wire over a top-row tile and the enable fan-out take the rest. Useful skew within the 44 ps port-register window and threshold swaps cannot close it; a shorter trunk to the tiles' pins and a fan-out tree for res_out_ready built from the spine's north edge are the remedies written down and not yet tried.
+Closed since on the new views: the cluster passes the sign-off command (cluster-signoff-13, figures recorded) and the project's checks (own-checks-13), flat timing included, and `signoff/pending` is empty.
 
-Open at the cluster, with its row in `signoff/pending`:
-
-- flat timing (`checks:flat_timing`, a row of the project's own): setup -19.1 ps at SS in `func` on the path from the top's core reset synchronizer to tile 3's reset register, through 412 ps of buffers at the top and two of the tile's hold cells (hand-offs of cluster-eco-6 and cluster-eco-7). The tile's timing view read that path more than 24 ps better than flat timing. The cause, read since (runs/timing_views.rst): OpenROAD's model writer sets the level's derate aside and times the level at ideal transitions, and writes each setup and hold arc as one figure, which the level above never derates. For the reset input that is 24.2 ps of derate at ideal transitions (setup -17.80 ps falling in the model's view, +6.36 ps derated), and 33.7 ps more at a 100 ps edge on the pin. `flow/view_checks.tcl` now writes every check arc again with the derate, as a table over the clock pin's and the input's transition, and requires the figures without the derate to equal the model's; `scripts/view_checks_test.sh` (in CI) shows the rewritten view within 1.5 ps of flat timing into a small block where the model's view was up to 61.4 ps off. The cluster has not yet been built, signed off and timed flat on the new views (its build was started on the tile of tile-eco-6), so the row stays.
+Open: one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and the release that rests on it. The step-wise builds match what such a run would build (each stage reruns when the content of its inputs changes), but that has not been shown by a finished clean run on the current flow.
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
 `make signoff` as one command from a clean checkout and an empty build/ has been started twice and has not finished: on commit 66fa126 it was cut off by a restart of the machine in the cluster's detailed route (its tile and its cluster global route had matched the step-wise run's bit for bit and line for line where they were compared), and on commit 36c96d7 (the same flow), on a machine with 2.0 GHz cores, the tile alone took 4 h 13 min (detailed route 1 h 55 min against 43 min before, the ECO 1 h 17 min against 27 min), so the cluster's stages (about 2.5 h on the earlier machine) could not end within the session; its tile hand-off passed sign-off (tile-signoff-8), and its cluster tree matched cluster-cts-5 (runs/tile_route.rst, runs/runs.csv). The cluster's figures above therefore still come from the flow run in steps. No release has been made (see Releases).
 
-Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines. The tile's views give the delay arcs from the clock pin to the outputs as the model writer wrote them, at an ideal transition on the clock pin: at the tile's 4_cts a 100 ps edge there made every output 12.6 to 15.6 ps later at SS, so setup out of a tile is read about 0.16 ps better than flat timing for each ps of transition at its clock pin, and only flat timing judges it; a first attempt at tables for those arcs read hold 3.8 ps better than flat timing on the small block and was not kept (runs/timing_views.rst). Writing the three views with their check tables takes about 10 minutes a corner at the tile. The resizer's hold repair backs out a buffer that grows its driver's slew by a fifth or moves the design's worst setup slack while below the setup margin, and its pass limit is read only after a whole sweep of the endpoints, so the repair after global route ends after one sweep (82 min in cluster-grt-16) with u_bist.u_result.q[69] at -14.9 ps; `flow/hold_mend.tcl` mends such endpoints in the ECO by hand, and was run only on a scratch copy of the tile (the ECO of cluster-eco-8 met its margin without it). The useful-skew step of the ECO bounds a buffer's shift by 20 ps ahead of measuring it, since taking a clock buffer out again broke the timer; on the extraction of cluster-drt-5 that bound held back leaves that a measured shift of 16 to 20 ps would have let through.
+Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines. The tile's views give the delay arcs from the clock pin to the outputs as the model writer wrote them, at an ideal transition on the clock pin: at the tile's 4_cts a 100 ps edge there made every output 12.6 to 15.6 ps later at SS, so setup out of a tile is read about 0.16 ps better than flat timing for each ps of transition at its clock pin, and only flat timing judges it; a first attempt at tables for those arcs read hold 3.8 ps better than flat timing on the small block and was not kept (runs/timing_views.rst). Writing the three views with their check tables takes about 10 minutes a corner at the tile. The resizer's hold repair backs out a buffer that grows its driver's slew by a fifth or moves the design's worst setup slack while below the setup margin, and its pass limit is read only after a whole sweep of the endpoints, so the repair after global route ends after one sweep (82 min in cluster-grt-16) with u_bist.u_result.q[69] at -14.9 ps; `flow/hold_mend.tcl` mends such endpoints in the ECO by hand, and was run only on a scratch copy of the tile (the ECO of cluster-eco-8 met its margin without it). The useful-skew step of the ECO bounds a buffer's shift by 20 ps ahead of measuring it, since taking a clock buffer out again broke the timer; on the extraction of cluster-drt-5 that bound held back leaves that a measured shift of 16 to 20 ps would have let through. The ECO's repeater step places a repeater halfway between a driver and its far loads, or at the nearest edge of a macro under that point, and keeps it on an estimate of its two nets; in cluster-eco-9 it took a second repeater out again, and the one kept gave +14.3 ps on that estimate and +10.3 ps at sign-off. The port delays count from the register that at_mean_arrival finds nearest the mean, so the choice moves with the parasitics in the session: a flow step that sources the constraints before its extraction times the NoC ports against another register than sign-off does (16.5 ps apart in cluster-eco-8). Hold into the cluster's BIST result register from tile 2 is +6.5 ps at FF, and flat timing reads hold across the tiles' boundary at +3.2 ps, below the 4 to 6 ps that flat timing can cost inside a block.
 
 ## Releases
 
-None yet. Both levels pass the sign-off command (tile-signoff-8, cluster-signoff-8), but from hand-offs built in steps, and flat timing misses by 19.1 ps. Release 1.0 waits for a `make signoff` run from a clean checkout that finishes, to be compared with this README; two such runs were started and neither finished (see above), and a build of both levels takes longer than a working session on this machine. The tile alone passes (tile-signoff-5, tile-signoff-7, and tile-signoff-8 from the clean build of commit 36c96d7).
+None yet. Both levels pass the sign-off command on the current flow (tile-signoff-9, cluster-signoff-13) and the project's checks pass on those hand-offs, but from builds run in steps. Release 1.0 waits for a `make signoff` run from a clean checkout that finishes, to be compared with this README; a build of both levels takes longer than a working session on this machine (the tile alone 4 h 13 min, the cluster about 6 h).
 
 ## Use
 
@@ -77,9 +75,10 @@ The project needs the machine's installed tools: the `signoff` command (the proj
     make tile-handoff  # final layout, netlists, parasitics and SDC under build/mxu_tile
     make cluster-cts   # cluster through its clock tree, on the tile's views
     make cluster-route # cluster through global and detailed route
-    make cluster-eco   # the cluster's ECO (hold cells, then the whole level routed again), its final report and GDS (with the tiles' GDS); ECO_HOLD_MARGIN= leaves the hold step out
+    make cluster-eco   # the cluster's ECO (threshold swaps and repeaters to 15 ps of setup, hold cells, then the whole level routed again), its final report and GDS (with the tiles' GDS)
     make handoff       # both levels' final files and views under build/LEVEL, and build/LEVEL/manifest.txt
     make signoff       # every level handed off, then the sign-off command and the project's checks
+    OWN_CHECKS_ONLY=1 scripts/signoff.sh   # the project's checks alone, on the hand-offs and sign-off runs in build/
     signoff run signoff/mxu_cluster.toml --only design,bench --out build/signoff/bench
 
 `build/` is scratch and is not committed. Each flow stage reruns when the content of its inputs changes. `make ci` runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the project's RTL checks, the test of the views' check arcs (`scripts/view_checks_test.sh`), the tile's flow through global placement with the floorplan check, and `signoff run --early` at both levels. `make signoff` calls `scripts/signoff.sh`, which runs `signoff run` on both levels and then the project's own checks (scan shift, flat timing, SLVT share, utilization, channel width, pin order and sides, per-rail IR maps, the four-state reset check and the fill-latency probe), one line a check.
