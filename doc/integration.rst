@@ -22,7 +22,7 @@ Views
      - pins, obstructions and the power pins on the top supply layer
    * - timing
      - ``views/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - each corner written in a session of its own, from the level's constraints with every ``set_driving_cell`` left out (178 commands at the tile), so that no arc counts a port driver; each setup and hold arc carries the level's on-chip-variation derate (0.95 early, 1.05 late) on its inner data and clock delay (``flow/view_derate.tcl``), which the model writer leaves out and the level above does not apply to check arcs. The delay arcs carry no derate, since the level above derates them as cell delays. The check arcs are scalars written at an ideal input slew, so a slow edge at a pin is not seen: on the small block of ``scripts/view_derate_test.sh`` the derated view still read setup 2.3 ps and hold 3.7 ps better than flat timing
+     - each corner written in a session of its own, from the level's constraints with every ``set_driving_cell`` left out, so that no arc counts a port driver; each setup and hold arc is written again by ``flow/view_checks.tcl`` with the level's on-chip-variation derate (0.95 early, 1.05 late) on its inner data and clock delay, as a table over the clock pin's and the input's transition, since the model writer leaves the derate out and writes one figure at an ideal transition. The delay arcs carry no derate, since the level above derates them as cell delays. ``scripts/view_checks_test.sh`` shows the rewritten view within 1.5 ps of flat timing on a small block
    * - netlist
      - ``final.v``, ``final_pg.v``
      - the final netlist with scan, without and with supply pins
@@ -36,7 +36,7 @@ Views
      - ``flow/pin_order.txt``, ``flow/noc_pin_order.txt``
      - the tile's spine edge and the cluster's NoC edge, west to east
 
-The chip's tree must reach ``clk`` early by the cluster's mean register latency, and ``reg_clk`` by its own. In run cluster-signoff-4 these were 494 ps (SS), 378 ps (TT) and 313 ps (FF) at ``clk``, and 60.5 ps, 44.1 ps and 35.4 ps at ``reg_clk``. Inside each tile the registers sit 262.5 ps (SS), 196.7 ps (TT) and 160.2 ps (FF) after the tile's clock pin (``build/mxu_tile/views/mxu_tile_*_latency.tcl``), and the top's tree reaches the tiles' pins early by that much. Port budgets count from those means.
+The chip's tree must reach ``clk`` early by the cluster's mean register latency, and ``reg_clk`` by its own. In run cluster-signoff-13 these were 554.6 ps (SS), 431.1 ps (TT) and 361.2 ps (FF) at ``clk``, and 58.6 ps, 43.2 ps and 34.8 ps at ``reg_clk``. Inside each tile the registers sit 262.5 ps (SS), 196.7 ps (TT) and 160.2 ps (FF) after the tile's clock pin (``build/mxu_tile/views/mxu_tile_*_latency.tcl``), and the top's tree reaches the tiles' pins early by that much. Port budgets count from those means.
 
 SRAM timing in every view rests on a typical-only Liberty view of the macros with a 10% derate, so slacks that depend on it are estimates.
 
