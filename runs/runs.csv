@@ -90,3 +90,4 @@ cluster-eco-9,mxu_cluster,ECO (eco variant; 6_final),+14.4 (eco_setup on the lev
 flat-12,mxu_cluster,scripts/flat_timing.sh on the hand-offs of cluster-eco-9 and tile-eco-6,+4.3 (SS func),0,+3.2 (FF; +15.9 SS),not read,not read,not read,all passed in both modes at SS and FF; across the tiles' boundary setup +28.0 ps (SS) and hold +3.2 ps (FF)
 cluster-signoff-13,mxu_cluster,signoff run (whole; -j 14; --record) on the hand-off of cluster-eco-9,+10.3 (SS func; res_out_ready to u_egress.out_data[100]; +118.3 TT; +168.2 FF; shift +545.3 SS),0.0,+6.5 (FF; u_tile2 to u_bist.u_result.q[140]; +18.8 TT; +29.8 SS),0,0 judged (246 of 1230 windows),5015.7 (cell area),SIGNOFF PASS: 29 passed; clocks: port skew 30.8 ps and clock-pin slew 30.0 ps; mean clk arrival 554.6 ps (SS); IR 1.40% (8.82 mV); 193.1 mW; 35402 placed cells; worst slew 313.2 ps of 320; 39 min; figures recorded in runs/signoff.csv; signoff/pending emptied before the run (a pending row over a passing item fails)
 own-checks-13,both,OWN_CHECKS_ONLY=1 scripts/signoff.sh on the hand-offs of tile-eco-6 and cluster-eco-9 and the sign-off runs tile-signoff-9 and cluster-signoff-13,+4.3 (flat timing SS func),0,+3.2 (flat timing FF),not read,not read,not read,14 of 14 project checks pass in 10 min: four-state reset; fill latency; scan shift through every chain; flat timing; SLVT share 0.0%; utilization; channel 5.41 um; pin order and sides; IR maps 2.18% (VDD) and 2.21% (VSS) at 1.25 x; BIST and scan counts; accumulate loop
+handoff-13,both,make handoff (tile ECO database and tile views held by -o) on the ECO databases of tile-eco-6 and cluster-eco-9,not read,not read,not read,not read,not read,not read,hand-off names copied again; the cluster's LEF and its Liberty at SS, TT and FF written a corner a session; build/LEVEL/manifest.txt lists 11 files for each level (commit db8044f); 55 min beside CI

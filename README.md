@@ -51,6 +51,8 @@ Closed: the interface and specification, the reference model, the RTL of both le
 
 Closed since on the new views: the cluster passes the sign-off command (cluster-signoff-13, figures recorded) and the project's checks (own-checks-13), flat timing included, and `signoff/pending` is empty.
 
+`make handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-13, 55 min).
+
 Open: one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and the release that rests on it. The step-wise builds match what such a run would build (each stage reruns when the content of its inputs changes), but that has not been shown by a finished clean run on the current flow.
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
