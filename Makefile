@@ -12,7 +12,8 @@ PYTHON_EXE ?= python3
 BASE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(BASE_DONT_USE) SDF*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# -j1: the flow's own targets run one after another even under make -j here
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
 results = $(BUILD)/results/asap7/$(1)/base
 
@@ -161,15 +162,16 @@ $(eval $(call eco,mxu_cluster,cluster))
 # signoff/ reads, and the views that a level above reads (the cluster's are
 # written the same way as the tile's, from its final database)
 define handoff
-$(2)-handoff: $(call final_results,$(1))/6_final.odb
+$(2)-handoff: build/$(1)/final.gds
+build/$(1)/final.gds: $(call final_results,$(1))/6_final.odb
 	mkdir -p build/$(1)
 	cp $(call results,$(1))/1_2_yosys.v build/$(1)/synth.v
 	cp $(call final_results,$(1))/6_final.odb build/$(1)/final.odb
-	cp $(call final_results,$(1))/6_final.gds build/$(1)/final.gds
 	cp $(call final_results,$(1))/6_final.v build/$(1)/final.v
 	cp $(call final_results,$(1))/6_final.spef build/$(1)/final.spef
 	cp $(call final_results,$(1))/6_final.sdc build/$(1)/final.sdc
 	echo 'read_db build/$(1)/final.odb; write_verilog -include_pwr_gnd build/$(1)/final_pg.v' | openroad -no_init -no_splash -exit
+	cp $(call final_results,$(1))/6_final.gds build/$(1)/final.gds
 $(2)-views: build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_typ.lib \
 		build/$(1)/views/$(1)_fast.lib
 .PHONY: $(2)-handoff $(2)-views
@@ -181,8 +183,6 @@ handoff: tile-handoff cluster-handoff tile-views cluster-views
 
 # the cluster's GDS merges the tile's hand-off layout
 $(BUILD)/hash/mxu_cluster.final.sha: | build/mxu_tile/final.gds
-build/mxu_tile/final.gds: $(call final_results,mxu_tile)/6_final.odb
-	$(MAKE) --no-print-directory tile-handoff
 
 build/mxu_cluster/views/mxu_cluster.lef: $(call final_results,mxu_cluster)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
@@ -242,10 +242,22 @@ check-rtl:
 ci:
 	scripts/ci.sh
 
-# every level to GDS, then the sign-off command and the project's own checks
-.PHONY: signoff
-signoff: handoff
-	scripts/signoff.sh
+# every level to GDS, then the sign-off command and the project's own checks,
+# as one run of make with SIGNOFF_JOBS jobs: the tile's sign-off runs beside
+# the cluster's stages, and the cluster's views beside its sign-off; each
+# level's verdict goes to build/checks, the project's checks follow both, and
+# the tally fails if any check failed
+.PHONY: signoff signoff-steps signoff-tile signoff-cluster
+SIGNOFF_JOBS ?= 6
+signoff:
+	rm -rf build/checks
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-steps
+	scripts/signoff.sh own
+signoff-steps: signoff-cluster handoff
+signoff-tile: tile-handoff
+	SIGNOFF_THREADS=4 scripts/signoff.sh level mxu_tile
+signoff-cluster: cluster-handoff | signoff-tile
+	SIGNOFF_THREADS=10 scripts/signoff.sh level mxu_cluster
 
 # sign-off's supply sources at the bump pads, from the cluster's grid
 .PHONY: bump-sources

@@ -4,9 +4,21 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# usage:
+#   scripts/signoff.sh               both levels' sign-off, then the project's checks, then the tally
+#   scripts/signoff.sh level LEVEL   one level's sign-off alone; its verdict goes to build/checks,
+#                                    and the script exits 0 either way (make signoff goes on)
+#   scripts/signoff.sh own           the project's checks, then the tally over every verdict in
+#                                    build/checks, both levels' among them (a missing one fails)
+# OWN_CHECKS_ONLY=1 with no argument runs the project's checks alone, on the
+# sign-off runs already in build/, and tallies those; SIGNOFF_THREADS sets
+# the sign-off command's -j
+mode=${1:-all}
 out=build/checks
 mkdir -p "$out"
-rm -f "$out"/*.verdict
+if [ "$mode" = all ]; then
+    rm -f "$out"/*.verdict
+fi
 names=()
 
 check() {
@@ -31,7 +43,7 @@ openroad_check() {
 signoff_pass() {
     local log
     log=$(mktemp)
-    signoff run "$@" > "$log" 2>&1
+    signoff run "$@" ${SIGNOFF_THREADS:+-j "$SIGNOFF_THREADS"} > "$log" 2>&1
     local status=$?
     cat "$log"
     local verdict
@@ -40,12 +52,38 @@ signoff_pass() {
     [ "$status" -eq 0 ] && [[ $verdict == "SIGNOFF PASS"* ]]
 }
 
-# sign-off, the tile first since the cluster reads its power and its verdict;
-# OWN_CHECKS_ONLY=1 runs only the checks below, on the sign-off runs already in build/
-if [ "${OWN_CHECKS_ONLY:-0}" != 1 ]; then
-    check signoff_tile signoff_pass signoff/mxu_tile.toml
-    check signoff_cluster signoff_pass signoff/mxu_cluster.toml
-fi
+level_name() {
+    case $1 in
+        mxu_tile) echo signoff_tile ;;
+        mxu_cluster) echo signoff_cluster ;;
+        *) echo "signoff.sh: unknown level $1" >&2; exit 2 ;;
+    esac
+}
+
+case $mode in
+    level)
+        name=$(level_name "${2:-}") || exit 2
+        rm -f "$out/$name.verdict"
+        check "$name" signoff_pass "signoff/$2.toml"
+        exit 0 ;;
+    own)
+        rm -f $(ls "$out"/*.verdict 2>/dev/null | grep -v '/signoff_[a-z]*\.verdict$')
+        for name in signoff_tile signoff_cluster; do
+            names+=("$name")
+            if [ ! -f "$out/$name.verdict" ]; then
+                echo "FAIL $name (no verdict in $out)" | tee "$out/$name.verdict"
+            fi
+        done ;;
+    all)
+        # sign-off, the tile first since the cluster reads its power and its verdict
+        if [ "${OWN_CHECKS_ONLY:-0}" != 1 ]; then
+            check signoff_tile signoff_pass signoff/mxu_tile.toml
+            check signoff_cluster signoff_pass signoff/mxu_cluster.toml
+        fi ;;
+    *)
+        echo "signoff.sh: unknown mode $mode" >&2
+        exit 2 ;;
+esac
 
 # own checks
 check reset_xcheck scripts/xcheck.sh
