@@ -79,11 +79,12 @@ The project needs the machine's installed tools: the `signoff` command (the proj
     make cluster-route # cluster through global and detailed route
     make cluster-eco   # the cluster's ECO (threshold swaps and repeaters to 15 ps of setup, hold cells, then the whole level routed again), its final report and GDS (with the tiles' GDS)
     make handoff       # both levels' final files and views under build/LEVEL, and build/LEVEL/manifest.txt
-    make signoff       # every level handed off, then the sign-off command and the project's checks
+    make signoff       # every level handed off, then the sign-off command and the project's checks (one make run, SIGNOFF_JOBS=6 jobs)
     OWN_CHECKS_ONLY=1 scripts/signoff.sh   # the project's checks alone, on the hand-offs and sign-off runs in build/
+    scripts/signoff.sh level mxu_tile      # one level's sign-off, its verdict into build/checks (make signoff's step)
     signoff run signoff/mxu_cluster.toml --only design,bench --out build/signoff/bench
 
-`build/` is scratch and is not committed. Each flow stage reruns when the content of its inputs changes. `make ci` runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the project's RTL checks, the test of the views' check arcs (`scripts/view_checks_test.sh`), the tile's flow through global placement with the floorplan check, and `signoff run --early` at both levels. `make signoff` calls `scripts/signoff.sh`, which runs `signoff run` on both levels and then the project's own checks (scan shift, flat timing, SLVT share, utilization, channel width, pin order and sides, per-rail IR maps, the four-state reset check and the fill-latency probe), one line a check.
+`build/` is scratch and is not committed. Each flow stage reruns when the content of its inputs changes. `make ci` runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the project's RTL checks, the test of the views' check arcs (`scripts/view_checks_test.sh`), the tile's flow through global placement with the floorplan check, and `signoff run --early` at both levels. `make signoff` runs as one make run of SIGNOFF_JOBS jobs (the flow's own make one step at a time under it): the tile's `signoff run` starts once its hand-off is written, beside the cluster's stages, the cluster's starts after both the tile's run and its own hand-off, beside the cluster's views, and `scripts/signoff.sh own` then runs the project's own checks and the tally over both levels' verdicts and its own checks (scan shift, flat timing, SLVT share, utilization, channel width, pin order and sides, per-rail IR maps, the four-state reset check and the fill-latency probe), one line a check.
 
 ## Layout of the repository
 
