@@ -56,7 +56,7 @@ inputs.mxu_cluster.floorplan := $(cluster_config)@floorplan flow/mxu_cluster/out
 inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl flow/detail_place_repair.tcl \
 	constraints/mxu_cluster_shift.sdc
 inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl \
-	flow/mxu_cluster/pre_cts.tcl flow/mxu_cluster/post_cts.tcl flow/mxu_cluster/clock_trees.tcl $(filter-out %.lef,$(TILE_VIEWS)) $(TILE_LATENCY)
+	flow/mxu_cluster/pre_cts.tcl flow/mxu_cluster/post_cts.tcl flow/mxu_cluster/clock_trees.tcl flow/mxu_cluster/noc_hold.tcl $(filter-out %.lef,$(TILE_VIEWS)) $(TILE_LATENCY)
 inputs.mxu_cluster.route := $(cluster_config)@routing flow/mxu_cluster/global_route.tcl flow/mxu_cluster/noc_hold.tcl \
 	flow/mxu_cluster/post_global_route.tcl flow/scan_out_buffers.tcl flow/mxu_cluster/detail_route.tcl
 inputs.mxu_cluster.final := $(cluster_config)@finishing flow/mxu_cluster/final_report.tcl build/mxu_tile/final.gds

@@ -116,12 +116,21 @@ foreach net [dict values $nets] {
 global_route -end_incremental
 puts "eco: $added cells added, [dict size $changed] cells placed, [dict size $nets] nets rerouted"
 
-# With ECO_REROUTE_ALL = 1 every signal wire goes, and the detailed router
-# routes the level again from its guides. On the cluster the incremental route
-# met DRT-1231 twice on nets that the repair had not touched, and once those
-# were cleared it stopped at 573 markers, 456 of them on clock wires near
-# the clock gates, whose cause was not found
-if {[env_var_or_empty ECO_REROUTE_ALL] eq "1"} {
+# How the level is routed again (ECO_REROUTE_ALL):
+# - 1: every signal wire goes, and the detailed router routes the level again
+#   from its guides. On the cluster the incremental route of cluster-eco-2 met
+#   DRT-1231 twice on nets that the repair had not touched, and once those
+#   were cleared it stopped at 573 markers, 456 of them on clock wires near
+#   the clock gates; that ECO's skew step had put buffers on clock leaves,
+#   which later ECOs (cluster-eco-9) no longer do.
+# - incremental-first: the touched nets alone are routed, within
+#   ECO_INCREMENTAL_ITERATIONS iterations; if markers remain, every signal
+#   wire goes and the level is routed again as with 1. A full route of the
+#   cluster took 80 min on 14 threads (cluster-eco-9); the tile's incremental
+#   route of 164 nets took 68 min on 10 threads (tile-eco-6), most of it in the
+#   router's first iteration, which visits the whole level.
+# - anything else: the touched nets alone, with the router's own iteration limit.
+proc eco_destroy_all_wires {block} {
   set destroyed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -133,7 +142,12 @@ if {[env_var_or_empty ECO_REROUTE_ALL] eq "1"} {
       incr destroyed
     }
   }
-  puts "eco: every signal wire destroyed ($destroyed nets), the level is routed again from its guides"
+  return $destroyed
+}
+
+set reroute_mode [env_var_or_empty ECO_REROUTE_ALL]
+if {$reroute_mode eq "1"} {
+  puts "eco: every signal wire destroyed ([eco_destroy_all_wires $block] nets), the level is routed again from its guides"
 }
 
 # detailed route
@@ -149,45 +163,65 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# on DRT-1231 (a pin without access point, on a net that the repair did not
-# touch), destroy that net's wire as well and route again, a few times at most
-set retries [env_var_or_empty ECO_ROUTE_RETRIES]
-if {$retries eq ""} {
-  set retries 2
-}
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# one detailed route; on DRT-1231 (a pin without access point, on a net that
+# the repair did not touch), that net's wire is destroyed as well and the
+# route runs again, a few times at most
+proc eco_detailed_route {block route_args} {
+  set retries [env_var_or_empty ECO_ROUTE_RETRIES]
+  if {$retries eq ""} {
+    set retries 2
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
-    error "eco: detailed route failed: $message"
-  }
-  if {$attempt >= $retries} {
-    error "eco: detailed route still stops with DRT-1231 after $retries reroutes"
-  }
-  set cleared {}
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL"} {
-      set net [$iterm getNet]
-    } else {
-      set net [[$block findBTerm $pin] getNet]
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error "eco: detailed route failed: $message"
     }
-    lappend cleared [$net getName]
+    if {$attempt >= $retries} {
+      error "eco: detailed route still stops with DRT-1231 after $retries reroutes"
+    }
+    set cleared {}
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      } else {
+        set net [[$block findBTerm $pin] getNet]
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend cleared [$net getName]
+    }
+    puts "eco: DRT-1231 on [llength $cleared] pins, rerouting nets [join [lsort -unique $cleared] {, }]"
   }
-  puts "eco: DRT-1231 on [llength $cleared] pins, rerouting nets [join [lsort -unique $cleared] {, }]"
+  return [drt::detailed_route_num_drvs]
 }
 
-set violations [drt::detailed_route_num_drvs]
+if {$reroute_mode eq "incremental-first"} {
+  set iterations [env_var_or_empty ECO_INCREMENTAL_ITERATIONS]
+  if {$iterations eq ""} {
+    set iterations 20
+  }
+  set violations [eco_detailed_route $block [concat $route_args -droute_end_iter $iterations]]
+  puts "eco: incremental detailed route ends with $violations violations after at most $iterations iterations"
+  if {$violations > 0} {
+    puts "eco: every signal wire destroyed ([eco_destroy_all_wires $block] nets), the level is routed again from its guides"
+    set full_args $route_args
+    append_env_var full_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    set violations [eco_detailed_route $block $full_args]
+  }
+} else {
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set violations [eco_detailed_route $block $route_args]
+}
+
 puts "eco: detailed route ends with $violations violations"
 if {$violations > 0} {
   error "eco: detailed route left $violations violations, see $::env(REPORTS_DIR)/eco_hold_route_drc.rpt"

@@ -73,7 +73,12 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# the tree's hold repair works to the margin of the repair after global
+# route (25 ps, and 30 ps more on the NoC inputs; post_cts.tcl), on placement
+# parasitics, where a hold cell costs no incremental global route: at 10 ps
+# here the repair after global route swept 4,319 endpoints in 82 min
+# (cluster-grt-16), mostly buffers that this stage can place
+export HOLD_SLACK_MARGIN = 25
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
@@ -104,9 +109,11 @@ export ECO_ROUTE_CORES = 14
 # the global route gave signals M8 at no capacity (global_route.tcl), so the
 # ECO's incremental global route gets the same range
 export ECO_GLOBAL_ROUTE_LAYERS = M2-M8
-# where hold cells are added, every signal wire is routed again from its
-# guides (eco_hold.tcl): the incremental route stopped at 573 markers here
-export ECO_REROUTE_ALL = 1
+# where cells are added, the touched nets are routed first, and the whole
+# level again from its guides if markers remain (eco_hold.tcl): a route of
+# every wire took 80 min on 14 threads in cluster-eco-9
+export ECO_REROUTE_ALL = incremental-first
+export ECO_INCREMENTAL_ITERATIONS = 20
 # useful skew (flow/eco_skew.tcl): the NoC inputs' budgets count from a
 # reference register's late arrival and the capture registers close them at
 # their early one, about 75 ps of derate at SS across the tree's insertion

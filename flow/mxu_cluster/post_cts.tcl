@@ -133,6 +133,17 @@ foreach entry $::sram_clock_pins {
 set ::sram_clock_pins {}
 detailed_placement
 
+# the NoC inputs get the hold margin of the repair after global route here
+# too (noc_hold.tcl), set after flow/post_cts.tcl has sourced the SDC again
+# and taken off before 4_cts.sdc is written
+source $::env(LEVEL_DIR)/noc_hold.tcl
+if {[info commands ::orfs_repair_timing_helper_cts] eq ""} {
+  rename ::repair_timing_helper ::orfs_repair_timing_helper_cts
+  proc ::repair_timing_helper {args} {
+    noc_hold_margin_apply
+    ::orfs_repair_timing_helper_cts {*}$args
+  }
+}
 source $::env(PROJECT_DIR)/flow/post_cts.tcl
 
 # hold endpoints left by the repair (RSZ-0064) get a delay cell ahead of the
@@ -195,4 +206,5 @@ for {set round 0} {$round < 6} {incr round} {
   puts [format "post_cts: hold round %d, %d endpoints within %s ps, %d delay cells, hold now %.1f ps, setup %.1f ps" \
     $round [llength $ends] $hold_target [dict size $chosen] [sta::worst_slack -min] [sta::worst_slack -max]]
 }
+noc_hold_margin_remove
 check_placement
