@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/flow
 NUM_CORES := 8
 # detailed routing runs alone at the end of a level, on a fixed count a level so that it repeats
-ROUTE_CORES.mxu_tile := 10
+ROUTE_CORES.mxu_tile := 14
 ROUTE_CORES.mxu_cluster := 14
 PYTHON_EXE ?= python3
 

@@ -13,3 +13,8 @@ foreach layer $::env(UPPER_ROUTING_LAYERS) {
 source $::env(PROJECT_DIR)/flow/scan_out_buffers.tcl
 buffer_scan_outputs
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+
+# the repair after global route gets its own hold margin where the level sets one
+if {[env_var_or_empty GRT_HOLD_SLACK_MARGIN] ne ""} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+}

@@ -67,6 +67,11 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export UPPER_ROUTING_LAYERS = M4 M5
+# the repair after global route works to this hold margin (flow/global_route.tcl):
+# at the tree's 10 ps, hold at FF fell to +1.2 ps by extraction (tile-eco-6),
+# 8.8 ps, and the ECO then placed 82 hold cells and routed the tile a second
+# time (about 1 h); at 20 ps the routed tile should keep the ECO's 8 ps
+export GRT_HOLD_SLACK_MARGIN = 20
 
 # eco
 # hold cells placed and routed on the routed database (flow/eco_hold.tcl)
@@ -75,7 +80,7 @@ export UPPER_ROUTING_LAYERS = M4 M5
 # so the tile keeps 8 ps at sign-off extraction
 export ECO_HOLD_MARGIN = 8
 # the detailed route's thread count, fixed so that the result repeats
-export ECO_ROUTE_CORES = 10
+export ECO_ROUTE_CORES = 14
 
 # views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
