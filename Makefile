@@ -19,9 +19,15 @@ results = $(BUILD)/results/asap7/$(1)/base
 
 TILE_RTL := $(filter-out rtl/mxu_cluster%,$(sort $(wildcard rtl/*.v)))
 CLUSTER_RTL := $(sort $(wildcard rtl/*.v))
-TILE_LATENCY := build/mxu_tile/views/mxu_tile_slow_latency.tcl
-TILE_VIEWS := build/mxu_tile/views/mxu_tile.lef build/mxu_tile/views/mxu_tile_slow.lib \
-	build/mxu_tile/views/mxu_tile_typ.lib build/mxu_tile/views/mxu_tile_fast.lib
+# the cluster is built on the tile's views as committed in views/mxu_tile, so
+# that it does not wait for the tile; make views writes them again from the
+# tile's final database, sign-off's rebuilt check holds the two equal, and
+# make views-commit copies the written ones over the committed ones
+TILE_VIEW_FILES := mxu_tile.lef mxu_tile_slow.lib mxu_tile_typ.lib mxu_tile_fast.lib \
+	mxu_tile_slow_latency.tcl mxu_tile_typ_latency.tcl mxu_tile_fast_latency.tcl
+TILE_LATENCY := views/mxu_tile/mxu_tile_slow_latency.tcl
+TILE_VIEWS := $(addprefix views/mxu_tile/,$(filter-out %.tcl,$(TILE_VIEW_FILES)))
+TILE_VIEWS_BUILT := $(addprefix build/mxu_tile/views/,$(filter-out %.tcl,$(TILE_VIEW_FILES)))
 
 .PHONY: all synth floorplan place cts route final views handoff ci-flow picture clean-flow
 all: final
@@ -32,7 +38,11 @@ place: tile-place cluster-place
 cts: tile-cts cluster-cts
 route: tile-route cluster-route
 final: tile-final cluster-final
-views: $(TILE_VIEWS)
+views: $(TILE_VIEWS_BUILT)
+.PHONY: views-commit
+views-commit: $(TILE_VIEWS_BUILT)
+	mkdir -p views/mxu_tile
+	cp $(addprefix build/mxu_tile/views/,$(TILE_VIEW_FILES)) views/mxu_tile/
 picture: runs/mxu_tile_placed.png runs/mxu_cluster_placed.png runs/mxu_tile_routed.png runs/mxu_cluster_routed.png
 ci-flow: tile-global-place
 	$(MAKE) --no-print-directory check-tile CHECK_STAGE=3_3_place_gp
@@ -53,7 +63,7 @@ inputs.mxu_tile.final := $(tile_config)@finishing
 inputs.mxu_cluster.synth := $(CLUSTER_RTL) $(cluster_config)@design $(cluster_config)@corners $(cluster_config)@synthesis \
 	flow/mxu_cluster/flow.sdc constraints/mxu_cluster_func.sdc
 inputs.mxu_cluster.floorplan := $(cluster_config)@floorplan flow/mxu_cluster/outline.tcl flow/mxu_cluster/pins.tcl \
-	flow/noc_pin_order.txt flow/mxu_cluster/macros.tcl flow/mxu_cluster/pdn.tcl flow/scan_swap.tcl build/mxu_tile/views/mxu_tile.lef
+	flow/noc_pin_order.txt flow/mxu_cluster/macros.tcl flow/mxu_cluster/pdn.tcl flow/scan_swap.tcl $(TILE_VIEWS)
 inputs.mxu_cluster.place := $(cluster_config)@placement flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl flow/mode_check.tcl flow/setup_checks.tcl flow/place_repair.tcl flow/detail_place_repair.tcl \
 	constraints/mxu_cluster_shift.sdc
 inputs.mxu_cluster.cts := $(cluster_config)@clock-tree flow/pre_cts.tcl flow/post_cts.tcl \
@@ -114,12 +124,9 @@ $(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb $(BUILD)/hash
 endef
 $(eval $(call level,mxu_tile,tile))
 $(eval $(call level,mxu_cluster,cluster))
-# placement reads the tile's shape, and the tree and every repair after it its
-# timing, so each stage waits for the view it reads and reruns when its content changes
-# (the floorplan's first step reads the tile's Liberty as well, so it waits
-# for every view; only the LEF's content is among its inputs)
-$(BUILD)/hash/mxu_cluster.floorplan.sha: | $(TILE_VIEWS)
-$(BUILD)/hash/mxu_cluster.cts.sha: | $(TILE_VIEWS) $(TILE_LATENCY)
+# the floorplan reads the tile's shape and (in its first step) its Liberty,
+# the tree and every repair after it its timing: each reruns when the
+# committed views' content changes
 
 # the cluster reads the tile as a macro, from views of the routed tile written
 # each corner in a session of its own; ABSTRACT_SOURCE = 4_cts lets the top
@@ -130,7 +137,7 @@ build/mxu_tile/views/mxu_tile.lef: $(BUILD)/results/asap7/mxu_tile/$(VIEW_VARIAN
 	@mkdir -p $(@D)
 	$(call orfs,mxu_tile) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
 		VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_KIND=lef VIEW_FILE=$(CURDIR)/$@
-$(TILE_LATENCY): build/mxu_tile/views/mxu_tile_slow.lib
+build/mxu_tile/views/mxu_tile_%_latency.tcl: build/mxu_tile/views/mxu_tile_%.lib ;
 build/mxu_tile/views/mxu_tile_%.lib: $(BUILD)/results/asap7/mxu_tile/$(VIEW_VARIANT)/$(ABSTRACT_SOURCE).odb flow/views.tcl flow/view_checks.tcl
 	@mkdir -p $(@D)
 	$(call orfs,mxu_tile) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
@@ -254,7 +261,7 @@ signoff:
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-steps
 	scripts/signoff.sh own
 signoff-steps: signoff-cluster handoff
-signoff-tile: tile-handoff
+signoff-tile: tile-handoff tile-views
 	SIGNOFF_THREADS=4 scripts/signoff.sh level mxu_tile
 signoff-cluster: cluster-handoff | signoff-tile
 	SIGNOFF_THREADS=10 scripts/signoff.sh level mxu_cluster

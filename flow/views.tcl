@@ -2,6 +2,19 @@
 # session that loads only that corner
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# every view opens with a line that names its generator, so that a copy
+# committed for the level above says what wrote it; the line holds nothing
+# that changes from run to run, so a rebuilt view equals the committed one
+proc views_header {file open close} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set out [open $file w]
+  puts $out "$open Generated file: $::env(DESIGN_NAME) [file tail $file], written by flow/views.tcl (make views) from the level's final database; the copy in views/ is refreshed by make views-commit. Do not edit.$close"
+  puts -nonewline $out $text
+  close $out
+}
+
 # the views come from the level's constraints without their port drivers
 # (set_driving_cell): a model written with them counts the driver into every
 # arc, the clock's too, and the level above drives the ports with its own
@@ -44,6 +57,7 @@ load_design $::env(VIEW_SOURCE).odb $sdc_name
 
 if {$::env(VIEW_KIND) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
+  views_header $::env(VIEW_FILE) "#" ""
   exit
 }
 
@@ -69,6 +83,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 set file [open [file rootname $::env(VIEW_FILE)]_latency.tcl w]
+puts $file "# Generated file: mean clock arrival at the registers of $::env(DESIGN_NAME) at $::env(CORNERS), written by flow/views.tcl (make views); the copy in views/ is refreshed by make views-commit. Do not edit."
 puts $file [format "set tile_latency(%s) %.1f" $::env(CORNERS) [expr {$sum / $count}]]
 close $file
 
@@ -77,3 +92,4 @@ close $file
 # the session's port delays and derates, so it comes last
 source $::env(PROJECT_DIR)/flow/view_checks.tcl
 view_checks_write $::env(VIEW_FILE) $::env(REPORTS_DIR)/views_$::env(CORNERS)_checks.rpt
+views_header $::env(VIEW_FILE) "/*" " */"

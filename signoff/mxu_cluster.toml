@@ -26,9 +26,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "mxu_tile"
-lef = "build/mxu_tile/views/mxu_tile.lef"
+lef = "views/mxu_tile/mxu_tile.lef"
 gds = "build/mxu_tile/final.gds"
-lib = { slow = "build/mxu_tile/views/mxu_tile_slow.lib", typical = "build/mxu_tile/views/mxu_tile_typ.lib", fast = "build/mxu_tile/views/mxu_tile_fast.lib" }
+lib = { slow = "views/mxu_tile/mxu_tile_slow.lib", typical = "views/mxu_tile/mxu_tile_typ.lib", fast = "views/mxu_tile/mxu_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -40,3 +40,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into four chains after placement"
+
+# the cluster is built on the tile's views as committed; they must equal the
+# views that make views writes again from the tile's final database
+[[rebuilt]]
+committed = "views/mxu_tile/*.lef"
+built = "build/mxu_tile/views/*.lef"
+
+[[rebuilt]]
+committed = "views/mxu_tile/*.lib"
+built = "build/mxu_tile/views/*.lib"
+
+[[rebuilt]]
+committed = "views/mxu_tile/*.tcl"
+built = "build/mxu_tile/views/*.tcl"
