@@ -37,6 +37,11 @@ proc path_cells {ends} {
   set names {}
   foreach end $ends {
     foreach pin [[$end path] pins] {
+      # a port is no cell's pin: get_cells would look its name up as a net's
+      # (scan_out[0] has none, and clk's net holds the clock's root cells)
+      if {[$pin is_top_level_port]} {
+        continue
+      }
       foreach cell [get_cells -quiet -of_objects $pin] {
         lappend names [get_full_name $cell]
       }

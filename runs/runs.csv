@@ -91,3 +91,8 @@ flat-12,mxu_cluster,scripts/flat_timing.sh on the hand-offs of cluster-eco-9 and
 cluster-signoff-13,mxu_cluster,signoff run (whole; -j 14; --record) on the hand-off of cluster-eco-9,+10.3 (SS func; res_out_ready to u_egress.out_data[100]; +118.3 TT; +168.2 FF; shift +545.3 SS),0.0,+6.5 (FF; u_tile2 to u_bist.u_result.q[140]; +18.8 TT; +29.8 SS),0,0 judged (246 of 1230 windows),5015.7 (cell area),SIGNOFF PASS: 29 passed; clocks: port skew 30.8 ps and clock-pin slew 30.0 ps; mean clk arrival 554.6 ps (SS); IR 1.40% (8.82 mV); 193.1 mW; 35402 placed cells; worst slew 313.2 ps of 320; 39 min; figures recorded in runs/signoff.csv; signoff/pending emptied before the run (a pending row over a passing item fails)
 own-checks-13,both,OWN_CHECKS_ONLY=1 scripts/signoff.sh on the hand-offs of tile-eco-6 and cluster-eco-9 and the sign-off runs tile-signoff-9 and cluster-signoff-13,+4.3 (flat timing SS func),0,+3.2 (flat timing FF),not read,not read,not read,14 of 14 project checks pass in 10 min: four-state reset; fill latency; scan shift through every chain; flat timing; SLVT share 0.0%; utilization; channel 5.41 um; pin order and sides; IR maps 2.18% (VDD) and 2.21% (VSS) at 1.25 x; BIST and scan counts; accumulate loop
 handoff-13,both,make handoff (tile ECO database and tile views held by -o) on the ECO databases of tile-eco-6 and cluster-eco-9,not read,not read,not read,not read,not read,not read,hand-off names copied again; the cluster's LEF and its Liberty at SS, TT and FF written a corner a session; build/LEVEL/manifest.txt lists 11 files for each level (commit db8044f); 55 min beside CI
+cluster-cts-13,mxu_cluster,clock tree (4_cts),-51.3 (repair's own figure; placement parasitics),not read,+25 (tree's repair margin; 7265 hold endpoints),not routed,not routed,not read,flow of branch commit 0c99c46 (tree's hold repair to HOLD_SLACK_MARGIN 25 and the NoC inputs' 30 ps) on the views of tile-views-6 in a build of its own; repair 505 s; 17 delay cells; 15 min 16 s
+cluster-grt-17,mxu_cluster,global route (5_1_grt),-12.7 (repair's own figure at u_egress.out_data[107]),not read,-35.6 (hold repair's own figure at u_bist.u_result.q[74]; TNS -1616; 25 ps margin),0,not routed,not read,same run; 1898 hold endpoints (4319 in cluster-grt-16); hold repair 2078 s (4496 s); 181 hold buffers reported (RSZ-0032); 58 min 5 s against 1 h 47 min
+cluster-drt-6,mxu_cluster,detailed route (stopped),not read,not read,not read,0,16012 after the first iteration,not read,same run; 14 threads beside tile-drt-7; first iteration 39 min 14 s; stopped in the second by a replacement of the machine (build folder lost)
+tile-grt-7,mxu_tile,global route (5_1_grt),not read,not read,+18.7 (repair's own figure at u_crossbar.sum_q[6]; 20 ps margin),0,not routed,+1.7% cell area,flow of branch commit f4772b3 (GRT_HOLD_SLACK_MARGIN 20) from the tile's tree in a build of its own; 2402 hold endpoints; repair 766 s; 25 min 19 s
+tile-drt-7,mxu_tile,detailed route (stopped),not read,not read,not read,0,9 after iteration 3 or later (17999 3828 3370 ...),not read,same run; 14 threads beside cluster-drt-6; iterations 15 min 28 s; 24 min 25 s; 22 min 51 s; stopped by a replacement of the machine before its last iteration
