@@ -18,3 +18,8 @@ detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 if {[env_var_or_empty GRT_HOLD_SLACK_MARGIN] ne ""} {
   set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 }
+
+# and its own slew margin (the share of the limit kept free, in %)
+if {[env_var_or_empty GRT_SLEW_MARGIN] ne ""} {
+  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+}

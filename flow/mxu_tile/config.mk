@@ -70,8 +70,13 @@ export UPPER_ROUTING_LAYERS = M4 M5
 # the repair after global route works to this hold margin (flow/global_route.tcl):
 # at the tree's 10 ps, hold at FF fell to +1.2 ps by extraction (tile-eco-6),
 # 8.8 ps, and the ECO then placed 82 hold cells and routed the tile a second
-# time (about 1 h); at 20 ps the routed tile should keep the ECO's 8 ps
+# time (about 1 h); at 20 ps the routed tile kept 11.9 ps (tile-eco-7)
 export GRT_HOLD_SLACK_MARGIN = 20
+# and aims at this share of the slew limit below it, in %: five pins reached
+# 326 to 328 ps of 320 at SS by extraction (tile-signoff-10), on a scan flop
+# (SDFHx1, the one size of scan flop) driving five loads and on one driving
+# the scan_out[0] port buffer, drivers that the ECO cannot swap to LVT
+export GRT_SLEW_MARGIN = 20
 
 # eco
 # hold cells placed and routed on the routed database (flow/eco_hold.tcl)
