@@ -96,3 +96,8 @@ cluster-grt-17,mxu_cluster,global route (5_1_grt),-12.7 (repair's own figure at 
 cluster-drt-6,mxu_cluster,detailed route (stopped),not read,not read,not read,0,16012 after the first iteration,not read,same run; 14 threads beside tile-drt-7; first iteration 39 min 14 s; stopped in the second by a replacement of the machine (build folder lost)
 tile-grt-7,mxu_tile,global route (5_1_grt),not read,not read,+18.7 (repair's own figure at u_crossbar.sum_q[6]; 20 ps margin),0,not routed,+1.7% cell area,flow of branch commit f4772b3 (GRT_HOLD_SLACK_MARGIN 20) from the tile's tree in a build of its own; 2402 hold endpoints; repair 766 s; 25 min 19 s
 tile-drt-7,mxu_tile,detailed route (stopped),not read,not read,not read,0,9 after iteration 3 or later (17999 3828 3370 ...),not read,same run; 14 threads beside cluster-drt-6; iterations 15 min 28 s; 24 min 25 s; 22 min 51 s; stopped by a replacement of the machine before its last iteration
+tile-grt-8,mxu_tile,global route (5_1_grt),not read,not read,+18.7 (repair's own figure at u_crossbar.sum_q[6]; 20 ps margin),0,not routed,+1.7% cell area,make signoff's tile stages from an empty build/ (flow of commit 92428df) on a 15-core 2.45 GHz machine; the repair line for line as tile-grt-7 (2402 hold endpoints; the same final figure); repair 408 s; 13 min 39 s; synthesis to tree 13 min 50 s
+tile-drt-8,mxu_tile,detailed route (5_route) and final (6_final),-8.6 (flow's final report),-59.6,not read,0,0 after the router's last iteration,not read,same run; 39 min 4 s on 14 threads; 20.0 GB peak
+tile-eco-7,mxu_tile,final after threshold-swap ECO (eco/6_final),+6.1 (eco session; eco_setup +6.1),0.0,+11.9 (eco session; 8 ps margin met),0,0 (no hold cells; no route),not read,same run; 116 cells to LVT in two rounds (99; 17); 5 pins over the slew limit and no driver to swap; no hold repair and no second route; 5 min; its first attempt stopped in round 1 where get_cells took the port scan_out[0] for a net (fixed in commit 9ea0e0d)
+tile-views-8,mxu_tile,timing views of tile-eco-7,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,make -j5 tile-handoff tile-views: three corners and the LEF side by side in 5 min; mean register latency 262.2 ps (SS) 196.5 (TT) 160.0 (FF); committed as views/mxu_tile (commit 327b286)
+tile-signoff-10,mxu_tile,signoff run (whole; -j 4) on the hand-off of tile-eco-7,+6.1 (SS),0.0,+11.9 (FF),0,0,6205.9 (cell area),SIGNOFF FAIL: 27 passed; electrical: 5 pins over the slew limit at SS (scan_out_buffer_09886/A 328.5 ps and four loads of u_unpacker.lane_pop_q[9] 326.4 to 326.6 ps; limit 320; both drivers SDFHx1); rebuilt: the views were not yet in views/mxu_tile when the run copied the project; record: cell area 6205.9 against 6043.8 recorded (within 121); 36.2 mW; 1173 s

@@ -1,2 +1,2 @@
 # Generated file: mean clock arrival at the registers of mxu_tile at slow, written by flow/views.tcl (make views); the copy in views/ is refreshed by make views-commit. Do not edit.
-set tile_latency(slow) 262.2
+set tile_latency(slow) 260.6

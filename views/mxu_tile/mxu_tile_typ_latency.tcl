@@ -1,2 +1,2 @@
 # Generated file: mean clock arrival at the registers of mxu_tile at typ, written by flow/views.tcl (make views); the copy in views/ is refreshed by make views-commit. Do not edit.
-set tile_latency(typ) 196.5
+set tile_latency(typ) 195.6
