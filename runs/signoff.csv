@@ -20,15 +20,15 @@ mxu_tile,bench_dense_one_group_cycles,34.3
 mxu_tile,bench_dense_three_group_cycles,33.4
 mxu_tile,bench_fresh_group_cycles,79.4
 mxu_tile,bench_group_cycles,32.9
-mxu_tile,cell_area_um2,6043.77
+mxu_tile,cell_area_um2,6209.37
 mxu_tile,core_area_um2,18582.1
 mxu_tile,die_area_um2,19849.9
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,3
-mxu_tile,hold_slack_ns,0.007981
+mxu_tile,hold_slack_ns,0.010241
 mxu_tile,period_ns,0.888
-mxu_tile,power_mw,36.1317
-mxu_tile,setup_slack_ns,0.005569
+mxu_tile,power_mw,36.2138
+mxu_tile,setup_slack_ns,0.008117
 mxu_tile,synth_cells,39064
 mxu_tile,timed_endpoints,27115
-mxu_tile,wire_length_um,309013
+mxu_tile,wire_length_um,311189
