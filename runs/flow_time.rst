@@ -115,3 +115,67 @@ for its first iteration (16,012 violations); both routers together used up to
    the run's length is set by the cluster alone: its stages took about 4 h 50
    min in the runs above, with the tile's (about 3 h to its views and 37 min of
    sign-off) beside them.
+
+Runs of the next session (15-core 2.45 GHz machine, empty build folder)
+-----------------------------------------------------------------------
+
+The machine was replaced between sessions, so every build started empty.
+Branches flow-time and flow-time-tile were merged into main (commit 02301eb,
+with change 5 in 92428df).
+
+Tile, from an empty build/ (tile-grt-8, tile-drt-8, tile-eco-7,
+tile-views-8, tile-signoff-10; flow of commit 92428df):
+
+- synthesis to the tree 13 min 50 s; global route 13 min 39 s, its repair
+  line for line as tile-grt-7 on the other machine (2,402 hold endpoints, the
+  same final +18.661 ps at u_crossbar.sum_q[6]); detailed route 39 min 4 s on
+  14 threads (20.0 GB), clean; final report 2 min 40 s.
+- ECO: setup -8.6 ps before, +6.1 ps after 116 threshold swaps; hold 11.9 ps
+  met the 8 ps margin, so no hold cell and no second route: 5 min. Its first
+  attempt stopped in the second swap round, where `get_cells -of_objects` took
+  the port scan_out[0] on a path for a net's name (commit 9ea0e0d skips port
+  pins).
+- Views, three corners and the LEF side by side: 5 min.
+- Sign-off (-j 4, 1,173 s): FAIL on electrical (five pins at 326.4 to
+  328.5 ps against 320 at SS, all driven by SDFHx1 scan flops, which the ECO
+  cannot swap) and on record (cell area 6,205.9 against 6,043.8 um2, the
+  cost of the 20 ps hold margin); rebuilt failed only because the run
+  copied the project before the views were committed.
+
+Tile again from its global route with the repair's slew margin at 20%
+(GRT_SLEW_MARGIN, commit 93a9dda; tile-grt-9, tile-drt-9, tile-eco-8,
+tile-views-9, tile-signoff-11):
+
+- global route 12 min 13 s (17 slew violations at the margin: 26 buffers on
+  16 nets, 2 resized); detailed route 39 min 7 s (19.7 GB); ECO 139 swaps,
+  setup -7.5 to +8.1 ps, hold 10.2 ps, no pin over the slew limit, no hold
+  cell; views 5 min.
+- Sign-off with --record (-j 4, about 20 min): SIGNOFF PASS, 29 passed,
+  rebuilt 7 of 7 against the views committed from this run (commit
+  6b10cf2): setup +8.1 ps, hold +10.2 ps, 6,209.4 um2 of cells, 36.2 mW.
+
+From an empty build/ to a signed-off tile on this machine therefore takes
+about 1 h 40 min (13 min 50 s + 12 min + 39 min + 3 min + 5 min + 5 min +
+20 min), against 4 h 13 min to its views alone on the earlier machine.
+
+The cluster on the current flow (cluster-cts-14, cluster-grt-18,
+cluster-drt-7, cluster-eco-10): built from its synthesis in a worktree of
+commit 327b286 with a build of its own, on the views of tile-views-8 and the
+tile hand-off of tile-eco-7 (the views one tile run before the committed
+ones), beside the tile's second run.
+
+- Synthesis to the end of the tree in 17 min 24 s: floorplan 1 min 13 s,
+  placement 7 min 20 s, tree 9 min 18 s (7,137 hold endpoints at the tree's
+  25 ps margin, repair 355 s).
+- Global route 1 h 11 min 39 s: the setup repair ended at -45.2 ps on its own
+  figure (u_ingress.writing; 152 endpoints, TNS -3,691) and the hold repair
+  found 2,909 endpoints and ended one sweep at -75.2 ps (u_bist.u_result.q[149],
+  TNS -3,315), where cluster-grt-17 on the views of tile-views-6 had ended at
+  -12.7 ps and -35.6 ps.
+- Detailed route 40 min 30 s on 14 threads (21.1 GB), clean; final report
+  4 min 36 s: setup -63.3 ps, TNS -4,979.
+- ECO (started 2 h 19 min after the cluster's synthesis): 231 cells to LVT
+  (setup -63.3 to -34.5 ps), four repeaters (to -6.9 ps), two leaves clocked
+  15.8 ps later, 230 hold cells (hold -33.9 to +8.0 ps at FF on its estimate),
+  458 nets routed again (incremental first, DRT-1231 on one pin, whose net was
+  routed again).

@@ -4,31 +4,33 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status: both levels pass the sign-off command on the current flow and views (SIGNOFF PASS: the tile in tile-signoff-9, the cluster in cluster-signoff-13, figures of commit faf9015 recorded in runs/signoff.csv), and the project's own checks all pass on those hand-offs (14 of 14, run own-checks-13). Both hand-offs were built in steps, not yet by one `make signoff` from a clean checkout, so no release has been made.**
+**Status (commit 8e68c17 and its successors): the tile passes the sign-off command on the current flow (SIGNOFF PASS in tile-signoff-11, 29 checks, its figures recorded in runs/signoff.csv), built from an empty build/ in 1 h 40 min to its sign-off. The cluster passed on the previous flow and tile views (cluster-signoff-13, commit faf9015); on the current flow and the tile's current views it has not yet passed: its one build on this flow (cluster-cts-14, cluster-grt-18, cluster-drt-7 and cluster-eco-10, on the views of tile-views-8) is recorded in runs/flow_time.rst, and its global route left hold at -75.2 ps into the BIST result register from the tiles and setup at -45.2 ps. No `make signoff` from a clean checkout has finished on the current flow, so no release has been made.**
+
+Earlier status: both levels passed the sign-off command on the flow and views of that time (SIGNOFF PASS: the tile in tile-signoff-9, the cluster in cluster-signoff-13, figures of commit faf9015), and the project's own checks all passed on those hand-offs (14 of 14, run own-checks-13).
 
 The tile is the hand-off of tile-eco-6, built from an empty build/ by the flow of commit 1d1fdab and given views by the flow of commit 3ea767b, whose check arcs carry the derate and are tables over the pins' transitions (runs/timing_views.rst). The cluster was built on those views from its synthesis: tree (cluster-cts-12), global route (cluster-grt-16), detailed route (cluster-drt-5) and ECO. On the first ECO of those views the cluster missed setup by 50.9 ps at sign-off (cluster-signoff-11) on the NoC input res_out_ready into the 128 egress output registers. The cause read on the routed path was the registers' enable, which crossed the spine SRAM of staging bank 2 with no buffer (75 ps of wire, 227 ps of slew at its far loads), and the ECO had chosen a reference register for the port delays 16.5 ps earlier than sign-off's, since it sourced the constraints before the SPEF. The ECO now reads the SPEF first, puts repeaters on such wires (`flow/eco_repeaters.tcl`) and takes its threshold swaps to 15 ps of setup on the cluster. Its run on the rebuilt route (cluster-eco-9, flow of commit 16cbf26, 1 h 31 min) gave +14.4 ps on the level's own extraction, and sign-off passed (runs/cluster_route.rst).
 
 ## Targets and results
 
-Tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS in 1 h 33 min, hold ECO included), timed by its whole `signoff run signoff/mxu_tile.toml` (run tile-signoff-5, and again tile-signoff-7 and tile-signoff-9 on the hand-offs that followed) and by the project's scripts. Cluster figures come from cluster-signoff-13 (`signoff run signoff/mxu_cluster.toml -j 14 --record` on the hand-off of cluster-eco-9, 39 min) and from the project's checks on that hand-off (own-checks-13: `OWN_CHECKS_ONLY=1 scripts/signoff.sh`, 10 min), unless a row names another run. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate, and the SRAMs' power and IR figures rest on the specification's fixed figures.
+Rows that name tile-signoff-11 come from the current flow (the tile built from an empty build/ by the flow of commit 93a9dda and signed off with `--record`); the other rows come from the runs they name, on the flow of commit faf9015 and earlier, and the cluster's rows have not yet been measured again on the current flow. Earlier tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS in 1 h 33 min, hold ECO included), timed by its whole `signoff run signoff/mxu_tile.toml` (run tile-signoff-5, and again tile-signoff-7 and tile-signoff-9 on the hand-offs that followed) and by the project's scripts. Cluster figures come from cluster-signoff-13 (`signoff run signoff/mxu_cluster.toml -j 14 --record` on the hand-off of cluster-eco-9, 39 min) and from the project's checks on that hand-off (own-checks-13: `OWN_CHECKS_ONLY=1 scripts/signoff.sh`, 10 min), unless a row names another run. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate, and the SRAMs' power and IR figures rest on the specification's fixed figures.
 
 | target | limit | measured | state | source |
 |---|---|---|---|---|
 | group throughput (virus, reuse 3) | at most 40 cycles a group | 32.9 cycles a group (12 lanes) | met | `signoff` bench, `bench_group_cycles` (tile-signoff-5) |
 | fill latency, no contention | at most 6 cycles | 5 cycles | met | `scripts/fill_latency.sh` |
 | each lane's 24-bit accumulate in one cycle | one cycle at 1.125 GHz, no exception | worst loop path g_lane[1].u_lane.accumulator[9] to accumulator[23], +43.0 ps at SS; no exception, false or multicycle path touches the 288 loop registers | met | `scripts/accumulate_loop.tcl` on the tile's final netlist and SPEF |
-| tile setup and hold at 1.125 GHz, SS/TT/FF, extracted, `func` and `shift` | 0 ps | setup +5.6 ps (SS), hold +8.0 ps (FF), +11.7 ps (TT), +17.2 ps (SS), after 82 hold cells placed and routed by the ECO | met | `signoff` slack, tile-signoff-5 |
+| tile setup and hold at 1.125 GHz, SS/TT/FF, extracted, `func` and `shift` | 0 ps | setup +8.1 ps (SS), hold +10.2 ps (FF), +20.9 ps (TT), +30.7 ps (SS), after 139 threshold swaps by the ECO and no hold cell (the repair after global route works to 20 ps of hold) | met | `signoff` slack, tile-signoff-11 (tile-signoff-5 on the earlier flow: +5.6 ps and +8.0 ps after 82 hold cells) |
 | cluster setup at 1.125 GHz, extracted, `func` and `shift` | 0 ps | +10.3 ps (SS; res_out_ready to u_egress.out_data[100]), +118.3 ps (TT), +168.2 ps (FF); `shift` +545.3 ps (SS); after one repeater and 55 cells moved to LVT by the ECO | met | `signoff` slack, cluster-signoff-13 |
 | cluster hold, extracted | 0 ps | +29.8 ps (SS), +18.8 ps (TT), +6.5 ps (FF), after 16 hold cells placed by the ECO and the level routed again | met | `signoff` slack, cluster-signoff-13 |
 | flat timing across the hierarchy, `func` and `shift` | 0 ps | setup +4.3 ps (SS, `func`; inside the tiles), hold +3.2 ps (FF) and +15.9 ps (SS); across the tiles' boundary setup +28.0 ps (SS) and hold +3.2 ps (FF) | met | `scripts/flat_timing.sh` on the hand-offs of cluster-eco-9 and tile-eco-6 (flat-12, and again in own-checks-13) |
-| tile clock tree | port registers within 44 ps of the mean, clock-pin slew at most 60 ps (TT) | 21 ps, 45 ps | met | `signoff` clocks, tile-signoff-5 |
+| tile clock tree | port registers within 44 ps of the mean, clock-pin slew at most 60 ps (TT) | 22.2 ps (SS), 45.3 ps | met | `signoff` clocks, tile-signoff-11 |
 | cluster clock tree | as the tile | 30.8 ps (SS), 30.0 ps (TT); mean insertion 554.6 ps at SS, the top's registers balanced to the tiles' | met | `signoff` clocks, cluster-signoff-13; 51.8 ps and 174.3 ps with the builder's tree in cluster-signoff-4 |
 | routing, DRC, LVS, grid | clean | both levels: no router marker, no judged DRC marker (the cluster's deck on 246 of 1,230 windows), LVS (traced) and grid pass | met | `signoff` routing, drc, lvs, grid; tile-signoff-9, cluster-signoff-13 |
-| tile static IR drop at 1 x virus power | 0.8% | 0.37% (2.3 mV), at 36.1 mW | met | `signoff` ir, tile-signoff-5 |
+| tile static IR drop at 1 x virus power | 0.8% | 0.37% (2.32 mV), at 36.2 mW | met | `signoff` ir, tile-signoff-11 |
 | cluster static IR drop at 1 x virus power | 1.6% | 1.40% (8.82 mV), at 193.1 mW | met | `signoff` ir, cluster-signoff-13; runs/cluster_ir.rst |
 | per-rail IR maps at 1.25 x virus power | 3% per rail, tile and top together | tile 0.46% on each rail; top 1.72% (VDD), 1.75% (VSS); sums 2.18% and 2.21% | met | `scripts/ir_maps.sh` on the voltage files of tile-signoff-9 and cluster-signoff-13 (own-checks-13), runs/mxu_tile_ir_vdd.png, runs/mxu_cluster_ir_vdd.png and the VSS maps (drawn from earlier runs with the same figures) |
 | port buffers | a buffer at each switching port | every port buffered at both levels | met | `signoff` electrical |
-| slew | Liberty's limit (320 ps at SS) | tile: none over; cluster: none over, worst _21413_/B1 313.2 ps (SS) | met | `signoff` electrical, tile-signoff-9, cluster-signoff-13 |
+| slew | Liberty's limit (320 ps at SS) | tile: none over, worst 279.5 ps (SS), after the repair after global route aimed at 80% of the limit (five pins up to 328.5 ps without it, tile-signoff-10); cluster: none over, worst _21413_/B1 313.2 ps (SS) | met | `signoff` electrical, tile-signoff-11, cluster-signoff-13 |
 | tile die area | at most 22,200 um2 | 19,849.9 um2 (197.1 x 100.71 um) | met | `signoff` goals, `scripts/utilization.tcl` |
 | tile utilization, outline | 53% placed, 2:1 | 52.5% placed, 55.5% at the end; core 2.000:1 (192.78 x 96.39 um) with 2.16 um margins | met | `scripts/utilization.tcl` |
 | pins | tile: north edge, pin order, clock in the middle; cluster: NoC north, register port west, tiles facing the spine | tile: 365 in order on M5; cluster: all pass | met | `scripts/pin_check.tcl` |
@@ -53,7 +55,9 @@ Closed since on the new views: the cluster passes the sign-off command (cluster-
 
 `make handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-13, 55 min).
 
-Open: one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and the release that rests on it. The step-wise builds match what such a run would build (each stage reruns when the content of its inputs changes), but that has not been shown by a finished clean run on the current flow.
+Closed since on the current flow: the cluster is built on the tile's views as committed in `views/mxu_tile`, so both levels build side by side in `make signoff`, and sign-off's `rebuilt` check holds the committed views equal to the ones the run writes (7 of 7 in tile-signoff-11). The tile was built from an empty build/ and signed off in about 1 h 40 min on the 15-core 2.45 GHz machine (runs/flow_time.rst); its repair after global route works to 20 ps of hold, so that its ECO needs no hold cell and no second route, and to 80% of the slew limit, which closed five pins that had reached 328.5 ps against 320 (tile-signoff-10). CI passed on commit 6b10cf2 (9 of 9, 11 min 51 s).
+
+Open: the cluster on the current flow and tile views, then one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and the release that rests on it. The cluster's build on this flow (on the views of tile-views-8, one tile run before the committed ones) left its global route with hold at -75.2 ps into u_bist.u_result.q[149] from tile 3's bist_fail_addr[5] and setup at -45.2 ps, and reached the routed database with setup at -63.3 ps and hold at -31.7 ps; its ECO took setup to -6.9 ps and hold to +8.0 ps on its own estimate (runs/flow_time.rst gives what followed). What was read of the hold miss, in a scratch report on the clock-tree database (placement parasitics, FF): tile 3's output reaches the register 218.4 ps after the tile's clock pin (443.3 ps), and the register's clock arrives at 530.5 ps, through a spine leaf wire of 117 ps at 356 ps of slew and six buffers of the gated BIST result tree, where the ECO read the top's mean register arrival at 382.6 ps on the extraction. So the gated BIST result tree, which the tree step balances to its latest leaf, lies late of the tiles' registers; the cause of the long leaf wire was not read, and nothing has been changed for it yet. The tile's figures moved with the new flow and were recorded again; the cluster's recorded figures are those of cluster-signoff-13, and a cluster run on the current flow will need `--record` once it passes.
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
@@ -63,7 +67,7 @@ Weaknesses found and listed: the cluster's tree step balances its trees on place
 
 ## Releases
 
-None yet. Both levels pass the sign-off command on the current flow (tile-signoff-9, cluster-signoff-13) and the project's checks pass on those hand-offs, but from builds run in steps. Release 1.0 waits for a `make signoff` run from a clean checkout that finishes, to be compared with this README; a build of both levels takes longer than a working session on this machine (the tile alone 4 h 13 min, the cluster about 6 h).
+None yet. Release 1.0 waits for a `make signoff` run from a clean checkout that passes at both levels, to be compared with this README. On the 15-core 2.45 GHz machine the tile takes about 1 h 40 min to its sign-off, and the cluster, which now builds beside it on the committed tile views, took about 2 h 25 min from synthesis to the end of its ECO's placement in its one run on this flow (runs/flow_time.rst), so such a run now fits a working session; the one started on commit 327b286 was stopped once the tile's sign-off had failed on slew (tile-signoff-10).
 
 ## Use
 
