@@ -179,3 +179,20 @@ ones), beside the tile's second run.
   15.8 ps later, 230 hold cells (hold -33.9 to +8.0 ps at FF on its estimate),
   458 nets routed again (incremental first, DRT-1231 on one pin, whose net was
   routed again).
+
+Read on the routed database before the ECO (a scratch session with the
+extraction of cluster-drt-7 and the flow's constraints): the worst setup
+endpoints are the BIST result registers u_bist.u_result.q[147] to q[162]
+(-60.7 to -63.3 ps at SS). The worst path launches at u_bist.tile_done[3],
+whose clock arrives at 633.8 ps, 76.0 ps after the result register's
+(557.8 ps), and runs through two OR4, three hold buffers that the repair
+after global route put on it (hold16754, hold16755 and hold15706, 116 ps
+together) and 218 ps of placement buffers and wire. The worst hold
+endpoints at FF are the same bank's other bits (q[149] -31.7 ps, q[145]
+-27.8, q[170] -19.9, q[174] -14.8) and u_return.g_tile[0].u_response.q[89]
+(-13.2 ps), reached from the tiles' outputs. The bank's D inputs thus carry
+a late-launched setup path and an early-arriving hold path at once, and the
+hold buffers that the repair after global route puts on their shared gates
+cost the setup path. A fix moves the launching registers' clock (the
+tile_done registers earlier) rather than adding delay to the shared gates; it
+was not tried in this session.
