@@ -101,3 +101,11 @@ tile-drt-8,mxu_tile,detailed route (5_route) and final (6_final),-8.6 (flow's fi
 tile-eco-7,mxu_tile,final after threshold-swap ECO (eco/6_final),+6.1 (eco session; eco_setup +6.1),0.0,+11.9 (eco session; 8 ps margin met),0,0 (no hold cells; no route),not read,same run; 116 cells to LVT in two rounds (99; 17); 5 pins over the slew limit and no driver to swap; no hold repair and no second route; 5 min; its first attempt stopped in round 1 where get_cells took the port scan_out[0] for a net (fixed in commit 9ea0e0d)
 tile-views-8,mxu_tile,timing views of tile-eco-7,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,make -j5 tile-handoff tile-views: three corners and the LEF side by side in 5 min; mean register latency 262.2 ps (SS) 196.5 (TT) 160.0 (FF); committed as views/mxu_tile (commit 327b286)
 tile-signoff-10,mxu_tile,signoff run (whole; -j 4) on the hand-off of tile-eco-7,+6.1 (SS),0.0,+11.9 (FF),0,0,6205.9 (cell area),SIGNOFF FAIL: 27 passed; electrical: 5 pins over the slew limit at SS (scan_out_buffer_09886/A 328.5 ps and four loads of u_unpacker.lane_pop_q[9] 326.4 to 326.6 ps; limit 320; both drivers SDFHx1); rebuilt: the views were not yet in views/mxu_tile when the run copied the project; record: cell area 6205.9 against 6043.8 recorded (within 121); 36.2 mW; 1173 s
+tile-grt-9,mxu_tile,global route (5_1_grt),not read,not read,+18.7 (repair's own figure at u_crossbar.sum_q[6]; 20 ps margin),0,not routed,not read,flow of commit 93a9dda (GRT_SLEW_MARGIN 20) from the tree of tile-grt-8's run; 17 slew violations at the margin: 26 buffers on 16 nets and 2 resized; 2405 hold endpoints; 12 min 13 s beside the cluster's stages
+tile-drt-9,mxu_tile,detailed route (5_route) and final (6_final),-7.5 (eco session on the extraction),not read,+10.2 (eco session),0,0 after the router's last iteration,not read,same run; 39 min 7 s on 14 threads; 19.7 GB peak
+tile-eco-8,mxu_tile,final after threshold-swap ECO (eco/6_final),+8.1 (eco session; eco_setup +8.1),0.0,+10.2 (eco session; 8 ps margin met),0,0 (no hold cells; no route),not read,same run; 139 cells to LVT in two rounds (115; 24); no pin over the slew limit; no hold repair; about 5 min
+tile-views-9,mxu_tile,timing views of tile-eco-8,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,make -j5 tile-handoff tile-views in 5 min 26 s; mean register latency 260.6 ps (SS) 195.6 (TT) 159.4 (FF); LEF as in tile-views-8; committed as views/mxu_tile (commit 6b10cf2)
+tile-signoff-11,mxu_tile,signoff run (whole; -j 4; --record) on the hand-off of tile-eco-8,+8.1 (SS; u_unpacker.start_q[5] to a scheduler queue slot),0.0,+10.2 (FF; +20.9 TT; +30.7 SS),0,0,6209.4 (cell area),SIGNOFF PASS: 29 passed; rebuilt 7 of 7 against views/mxu_tile; port skew 22.2 ps (SS) and clock-pin slew 45.3 ps (TT); worst slew 279.5 ps (SS); IR 0.37% (2.32 mV); 36.2 mW; about 20 min; figures recorded in runs/signoff.csv (commit 8e68c17)
+cluster-cts-14,mxu_cluster,clock tree (4_cts),not read,not read,+25 (tree's repair margin; 7137 hold endpoints),not routed,not routed,not read,flow of commit 327b286 in a worktree build on the views of tile-views-8 (built beside the tile's second run); synthesis to the end of the tree 17 min 24 s; repair 355 s; tree 9 min 18 s
+cluster-grt-18,mxu_cluster,global route (5_1_grt),-45.2 (setup repair's own figure at u_ingress.writing; 152 endpoints; TNS -3691),not read,-75.2 (hold repair's own figure at u_bist.u_result.q[149]; TNS -3315; 2909 endpoints; 25 ps margin),0,not routed,not read,same run; 1 h 11 min 39 s; the hold repair one sweep without moving its worst endpoint
+cluster-drt-7,mxu_cluster,detailed route (5_route) and final (6_final),-63.3 (flow's final report; u_bist.u_result.q[162] from u_bist.tile_done[3]),-4979.5,-31.7 (scratch session on the extraction; FF; u_bist.u_result.q[149]),0,0 after the router's last iteration (17414 after the first),not read,same run; 40 min 30 s on 14 threads; 21.1 GB peak; final report 4 min 36 s

@@ -109,11 +109,13 @@ export ECO_ROUTE_CORES = 14
 # the global route gave signals M8 at no capacity (global_route.tcl), so the
 # ECO's incremental global route gets the same range
 export ECO_GLOBAL_ROUTE_LAYERS = M2-M8
-# where cells are added, the touched nets are routed first, and the whole
-# level again from its guides if markers remain (eco_hold.tcl): a route of
-# every wire took 80 min on 14 threads in cluster-eco-9
-export ECO_REROUTE_ALL = incremental-first
-export ECO_INCREMENTAL_ITERATIONS = 20
+# where cells are added, every signal wire goes and the level is routed again
+# from its guides (eco_hold.tcl). Routing the touched nets first
+# (incremental-first) left 196 markers after 20 iterations in cluster-eco-10
+# (230 hold cells, 458 nets; 78 shorts, 72 end-of-line keep-outs, 35 spacing,
+# on signal and supply nets) and cost about 20 min before the whole route
+# that followed; cluster-eco-2's incremental route had stopped at 573
+export ECO_REROUTE_ALL = 1
 # useful skew (flow/eco_skew.tcl): the NoC inputs' budgets count from a
 # reference register's late arrival and the capture registers close them at
 # their early one, about 75 ps of derate at SS across the tree's insertion
