@@ -196,3 +196,11 @@ hold buffers that the repair after global route puts on their shared gates
 cost the setup path. A fix moves the launching registers' clock (the
 tile_done registers earlier) rather than adding delay to the shared gates; it
 was not tried in this session.
+
+The ECO's incremental route (change 3) did not converge: 196 markers after
+its 20 iterations (78 shorts, 72 end-of-line keep-outs, 35 spacing, on signal
+and supply nets), so the ECO destroyed every signal wire (39,385 nets) and
+routed the level again from its guides, as before the change. The incremental
+attempt cost about 20 min; the cluster's configuration routes every wire at
+once again (commit c24c0ba). The run's whole route was still going when this
+record was written.
