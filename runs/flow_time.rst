@@ -116,10 +116,10 @@ for its first iteration (16,012 violations); both routers together used up to
    min in the runs above, with the tile's (about 3 h to its views and 37 min of
    sign-off) beside them.
 
-Runs of the next session (15-core 2.45 GHz machine, empty build folder)
------------------------------------------------------------------------
+Runs on a 15-core 2.45 GHz machine (AMD EPYC, 47 GB), from an empty build folder
+----------------------------------------------------------------------------------
 
-The machine was replaced between sessions, so every build started empty.
+These runs started from an empty build folder on a new machine.
 Branches flow-time and flow-time-tile were merged into main (commit 02301eb,
 with change 5 in 92428df).
 
