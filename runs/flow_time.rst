@@ -202,5 +202,12 @@ its 20 iterations (78 shorts, 72 end-of-line keep-outs, 35 spacing, on signal
 and supply nets), so the ECO destroyed every signal wire (39,385 nets) and
 routed the level again from its guides, as before the change. The incremental
 attempt cost about 20 min; the cluster's configuration routes every wire at
-once again (commit c24c0ba). The run's whole route was still going when this
-record was written.
+once again (commit c24c0ba). That whole route went from 17,935 markers after
+its first iteration to 4,056 and 3,257, and then stalled at 197, so the
+markers come from the ECO's edits (230 hold cells, four repeaters, two
+leaves clocked later) and not from the incremental mode. Most of the
+incremental route's markers lie between x 140 and 210 um and y 100 and
+140 um, on M2 to M5, among gated clock nets (u_regfile.u_scratch,
+u_regport.u_core_rdata), signal nets and the supply rails; their cause was
+not read. The ECO stops on any marker, so this run has no hand-off and no
+sign-off.

@@ -114,7 +114,10 @@ export ECO_GLOBAL_ROUTE_LAYERS = M2-M8
 # (incremental-first) left 196 markers after 20 iterations in cluster-eco-10
 # (230 hold cells, 458 nets; 78 shorts, 72 end-of-line keep-outs, 35 spacing,
 # on signal and supply nets) and cost about 20 min before the whole route
-# that followed; cluster-eco-2's incremental route had stopped at 573
+# that followed; cluster-eco-2's incremental route had stopped at 573. The
+# whole route of cluster-eco-10 then stalled at 197 markers too, so those come
+# from the ECO's edits, not from the incremental mode (cause not read; most
+# lie between x 140 and 210 um, y 100 and 140 um, on M2 to M5)
 export ECO_REROUTE_ALL = 1
 # useful skew (flow/eco_skew.tcl): the NoC inputs' budgets count from a
 # reference register's late arrival and the capture registers close them at

@@ -57,7 +57,7 @@ Closed since on the new views: the cluster passes the sign-off command (cluster-
 
 Closed since on the current flow: the cluster is built on the tile's views as committed in `views/mxu_tile`, so both levels build side by side in `make signoff`, and sign-off's `rebuilt` check holds the committed views equal to the ones the run writes (7 of 7 in tile-signoff-11). The tile was built from an empty build/ and signed off in about 1 h 40 min on the 15-core 2.45 GHz machine (runs/flow_time.rst); its repair after global route works to 20 ps of hold, so that its ECO needs no hold cell and no second route, and to 80% of the slew limit, which closed five pins that had reached 328.5 ps against 320 (tile-signoff-10). CI passed on commit 6b10cf2 (9 of 9, 11 min 51 s) and again on commit 9b415bb (9 of 9, 33 min 21 s beside a cluster route, at low priority).
 
-Open: the cluster on the current flow and tile views, then one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and the release that rests on it. The cluster's build on this flow (on the views of tile-views-8, one tile run before the committed ones) left its global route with hold at -75.2 ps into u_bist.u_result.q[149] from tile 3's bist_fail_addr[5] and setup at -45.2 ps, and reached the routed database with setup at -63.3 ps and hold at -31.7 ps; its ECO took setup to -6.9 ps and hold to +8.0 ps on its own estimate, its incremental route of the 230 hold cells left 196 markers, and the route of every wire that followed had not ended when these records were written, so that run has no sign-off (runs/flow_time.rst). What was read of the hold miss, in a scratch report on the clock-tree database (placement parasitics, FF): tile 3's output reaches the register 218.4 ps after the tile's clock pin (443.3 ps), and the register's clock arrives at 530.5 ps, through a spine leaf wire of 117 ps at 356 ps of slew and six buffers of the gated BIST result tree, where the ECO read the top's mean register arrival at 382.6 ps on the extraction. So the gated BIST result tree, which the tree step balances to its latest leaf, lies late of the tiles' registers; the cause of the long leaf wire was not read, and nothing has been changed for it yet. On the routed database the same bank holds the worst setup paths too (-63.3 ps at q[162], launched at u_bist.tile_done[3] 76 ps after the bank's clock, through three hold buffers that the repair after global route put on the shared gates); runs/flow_time.rst gives the paths. The tile's figures moved with the new flow and were recorded again; the cluster's recorded figures are those of cluster-signoff-13, and a cluster run on the current flow will need `--record` once it passes.
+Open: the cluster on the current flow and tile views, then one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and the release that rests on it. The cluster's build on this flow (on the views of tile-views-8, one tile run before the committed ones) left its global route with hold at -75.2 ps into u_bist.u_result.q[149] from tile 3's bist_fail_addr[5] and setup at -45.2 ps, and reached the routed database with setup at -63.3 ps and hold at -31.7 ps; its ECO took setup to -6.9 ps and hold to +8.0 ps on its own estimate, its incremental route of the 230 hold cells left 196 markers, and the route of every wire that followed stalled at 197, so the ECO's edits leave markers the router does not clear (cause not read) and that run has no hand-off and no sign-off (runs/flow_time.rst). What was read of the hold miss, in a scratch report on the clock-tree database (placement parasitics, FF): tile 3's output reaches the register 218.4 ps after the tile's clock pin (443.3 ps), and the register's clock arrives at 530.5 ps, through a spine leaf wire of 117 ps at 356 ps of slew and six buffers of the gated BIST result tree, where the ECO read the top's mean register arrival at 382.6 ps on the extraction. So the gated BIST result tree, which the tree step balances to its latest leaf, lies late of the tiles' registers; the cause of the long leaf wire was not read, and nothing has been changed for it yet. On the routed database the same bank holds the worst setup paths too (-63.3 ps at q[162], launched at u_bist.tile_done[3] 76 ps after the bank's clock, through three hold buffers that the repair after global route put on the shared gates); runs/flow_time.rst gives the paths. The tile's figures moved with the new flow and were recorded again; the cluster's recorded figures are those of cluster-signoff-13, and a cluster run on the current flow will need `--record` once it passes.
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
