@@ -67,7 +67,7 @@ Weaknesses found and listed: the cluster's tree step balances its trees on place
 
 ## Releases
 
-None yet. Release 1.0 waits for a `make signoff` run from a clean checkout that passes at both levels, to be compared with this README. On the 15-core 2.45 GHz machine the tile takes about 1 h 40 min to its sign-off, and the cluster, which now builds beside it on the committed tile views, took about 2 h 25 min from synthesis to the end of its ECO's placement in its one run on this flow (runs/flow_time.rst), so such a run now fits a working session; the one started on commit 327b286 was stopped, before its own tile sign-off, once the tile's sign-off in a step-wise run of the same flow had failed on slew (tile-signoff-10).
+None yet. Release 1.0 waits for a `make signoff` run from a clean checkout that passes at both levels, to be compared with this README. On the 15-core 2.45 GHz machine the tile takes about 1 h 40 min to its sign-off, and the cluster, which now builds beside it on the committed tile views, took about 2 h 25 min from synthesis to the end of its ECO's placement in its one run on this flow (runs/flow_time.rst), so such a run is expected to fit a working session once the cluster closes, which no run has shown yet; the one started on commit 327b286 was stopped, before its own tile sign-off, once the tile's sign-off in a step-wise run of the same flow had failed on slew (tile-signoff-10).
 
 ## Use
 
