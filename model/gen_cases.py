@@ -752,8 +752,69 @@ def boundaries():
     return case
 
 
+def throughput(name, seed, make_weights, groups, reuse, tiles=range(mxu.TILES), job_fills=False, blocks=30):
+    """Group rate with every block written, filled and used as the sender would, F1 J1 J2 F2 J3(last) at reuse three.
+
+    Each tile's next block follows the second job of the block before it as one weight write, one activation
+    write with one activation fill and then the index fill. With job_fills each job gets its own activation
+    write and fill right ahead of it instead. The figure leaves out the first and last six blocks.
+    """
+    case = Case(name, seed)
+    rng = case.rng
+    rings = Rings()
+    share = reuse * groups
+    rows = {}
+
+    # Each tile rotates its blocks over as many staging regions as its 256 words hold. With two, a sender
+    # that runs a block ahead of a lone tile waits for the fill record before it may write the next block.
+    size = 32 * -(-30 * groups // 32)
+    region = lambda tile, block: 256 * tile + size * (block % (256 // size))
+
+    def fills(tile, block):
+        words = mxu.block_words(make_weights(rng, groups))
+        assert len(words) <= size
+        case.write_weights(region(tile, block), words)
+        if not job_fills:
+            source = rings.staging_groups(share)
+            case.write_activations(source, activation_groups(rng, share))
+            rows[tile, block] = rings.tile_rows(tile, share)
+            case.activation_fill(tile, source, share, rows[tile, block])
+        case.index_fill(tile, region(tile, block), len(words))
+
+    for tile in tiles:
+        fills(tile, 0)
+
+    for block in range(blocks):
+        for number in range(reuse):
+            # the figure starts at the last job ahead of its blocks, so that it spans whole blocks
+            inside = 6 <= block < blocks - 6 or (block == 5 and number == reuse - 1)
+            case.figure = FIGURE_GROUP if inside else 0
+            for tile in tiles:
+                if job_fills:
+                    base = rings.tile_rows(tile, groups)
+                    source = rings.staging_groups(groups)
+                    case.write_activations(source, activation_groups(rng, groups))
+                    case.activation_fill(tile, source, groups, base)
+                else:
+                    base = rows[tile, block] + number * groups
+                case.job(tile, base, groups, number == reuse - 1)
+                if number == min(1, reuse - 1) and block + 1 < blocks:
+                    fills(tile, block + 1)
+    case.end()
+    return case
+
+
+THROUGHPUT = [
+    lambda: throughput("throughput_one_group", 1101, dense_weights, 1, 3),
+    lambda: throughput("throughput_one_group_reuse_4", 1102, dense_weights, 1, 4),
+    lambda: throughput("throughput_two_groups", 1103, dense_weights, 2, 3),
+    lambda: throughput("throughput_virus_one_group", 1104, virus_weights, 1, 3),
+    lambda: throughput("throughput_virus_four_groups", 1105, virus_weights, 4, 2, job_fills=True),
+    lambda: throughput("throughput_one_tile", 1106, dense_weights, 1, 3, tiles=[0]),
+]
+
 RUNS = [virus_workload, dense, lambda: sparse(1, False), lambda: sparse(2, True), contention, backpressure,
-        registers, bist, reset_core, reset_reg, ordering, boundaries]
+        registers, bist, reset_core, reset_reg, ordering, boundaries] + THROUGHPUT
 
 
 def main():
