@@ -32,8 +32,8 @@ Bench runs are named by their plusargs, and the project's own checks by their pa
    * - R4
      - Four tiles at full rate read four staging words a cycle while the NoC brings two, so a new weight block for every job drops the cluster to about 80 cycles a group.
      - high
-     - The throughput target is stated for a block reused by three or more jobs, with its fill budget (at 12 lanes, tile port 25%, banks 50%, NoC 50%). SRAM power for IR stays at the fixed figures of the requirements.
-     - ``+test=virus_workload`` at reuse three prints ``group_cycles`` of at most 40, and ``+test=dense`` records the NoC-bound rate as ``fresh_group_cycles``
+     - The throughput target is stated for one-group blocks reused by four or more jobs and larger blocks by three or more, from a count of the ingress's cycles that takes in every head flit and both cycles of each activation flit (at 12 lanes and reuse 3, tile port 25% and banks 50%). A reuse of two does not hold it. SRAM power for IR stays at the fixed figures of the requirements.
+     - ``+test=virus_workload`` at reuse three prints ``group_cycles`` of at most 40, ``+test=dense`` records the NoC-bound rate as ``fresh_group_cycles``, and ``scripts/throughput.sh`` measures one-, two- and four-group blocks at reuses 2 to 4 (run throughput-1)
    * - R5
      - The core raises its acknowledge and ``rst_n`` then falls. The ``reg_clk`` side still passes the acknowledge while the read data is being cleared, and a short reset can let the access be performed twice.
      - high
@@ -67,7 +67,7 @@ Bench runs are named by their plusargs, and the project's own checks by their pa
    * - R11
      - "12 to 20 lanes accepted, throughput scales with it" can be read as allowing 20 lanes at 2.5 cycles a lane, 50 cycles a group.
      - none
-     - Not adopted. A group must take at most 40 cycles and L lanes need up to 2.5 L reads, so L stays between 12 and 16. It is 12 in this release.
+     - Not adopted. A group must take at most 40 cycles and L lanes need up to 2.5 L reads, with one read cycle lost at each change of job. At 16 lanes a full-density group needs exactly 40 reads, so the lost cycle takes every such job over 40 cycles a group, and L stays between 12 and 15. It is 12 in this release.
      - ``group_cycles`` of ``+test=virus_workload`` at 12 lanes
    * - R12
      - Tile 0 has requests queued for banks 1 and 2, and both banks grant in the same cycle. Two words reach its single ``fill_rsp`` port together, one is lost, its credit never returns, and the fill hangs.

@@ -36,7 +36,7 @@ Views
      - ``flow/pin_order.txt``, ``flow/noc_pin_order.txt``
      - the tile's spine edge and the cluster's NoC edge, west to east
 
-The chip's tree must reach ``clk`` early by the cluster's mean register latency, and ``reg_clk`` by its own. In run cluster-signoff-13 these were 554.6 ps (SS), 431.1 ps (TT) and 361.2 ps (FF) at ``clk``, and 58.6 ps, 43.2 ps and 34.8 ps at ``reg_clk``. Inside each tile the registers sit 262.5 ps (SS), 196.7 ps (TT) and 160.2 ps (FF) after the tile's clock pin (``views/mxu_tile/mxu_tile_*_latency.tcl``), and the top's tree reaches the tiles' pins early by that much. Port budgets count from those means.
+The chip's tree must reach ``clk`` early by the cluster's mean register latency, and ``reg_clk`` by its own. In run cluster-signoff-13 these were 554.6 ps (SS), 431.1 ps (TT) and 361.2 ps (FF) at ``clk``, and 58.6 ps, 43.2 ps and 34.8 ps at ``reg_clk``. Inside each tile the registers sit 260.6 ps (SS), 195.6 ps (TT) and 159.4 ps (FF) after the tile's clock pin (``views/mxu_tile/mxu_tile_*_latency.tcl``), and the top's tree reaches the tiles' pins early by that much. Port budgets count from those means.
 
 SRAM timing in every view rests on a typical-only Liberty view of the macros with a 10% derate, so slacks that depend on it are estimates.
 
@@ -67,5 +67,5 @@ The block checks the hazards inside a tile itself. The sender must keep these ru
 - Rewrite a staging word only after the fill-complete record of every fill that reads it has arrived.
 - Send index fills and the jobs that use them in the order of the tile's two index buffers, which alternate from buffer 0 after reset, and set ``last`` on the final job of each block.
 - Send each block's index fill after the second job of the block before it (F1 J1 J2 F2 J3 J4 J5 F3 and so on), so that the fill has two jobs' time. The tile takes commands in order, and a fill sent later holds up the next job.
-- Reuse a weight block for at least three jobs to hold every tile at the throughput target. A new block for every job makes the NoC the limit.
+- Use a one-group weight block for at least four jobs, and a larger block for at least three, to hold every tile at the throughput target. With a reuse of two, or a new block for every job, the NoC ingress sets the rate.
 - Start BIST only when no result is expected, because BIST destroys the contents of all 22 macros.

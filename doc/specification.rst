@@ -24,7 +24,7 @@ Everything that can be seen at the ports of either level is given in the *Lagos-
      - 16,000 of its own
      - 4 x ``fakeram_256x128`` (weight banks), 2 x ``fakeram_256x64`` (activation staging)
 
-The sign-off levels carry the module names. The lane count is the parameter ``LANES`` of ``mxu_tile`` (L below), and it is 12 in this release. The range is 12 to 16, and the upper end is fixed by the index reads (see Throughput). Trial placement of the tile gave 37,779 standard cells at 12 lanes and 45,234 at 16 lanes. Both are above the estimate of 26,000 and below the ceiling of 52,000, and 12 lanes is the nearer to the estimate. The register file carries its own ``LANES`` parameter for the ID register, which must be set to the tiles' value.
+The sign-off levels carry the module names. The lane count is the parameter ``LANES`` of ``mxu_tile`` (L below), and it is 12 in this release. The range is 12 to 15, and the upper end is fixed by the index reads, since at 16 lanes a full-density group needs 40 reads and the reader's lost cycle at each job change then takes every job past 40 cycles a group (see Throughput). Trial placement of the tile gave 37,779 standard cells at 12 lanes and 45,234 at 16 lanes. Both are above the estimate of 26,000 and below the ceiling of 52,000, and 12 lanes is the nearer to the estimate. The register file carries its own ``LANES`` parameter for the ID register, which must be set to the tiles' value.
 
 Every SRAM is reached through its wrapper and BIST collar (``mxu_sram_256x128``, ``mxu_sram_256x64``, both built on ``mxu_sram_collar``), every clock gate is an ``mxu_clock_gate`` (ICGx1 with its test pin on ``scan_en``), every synchronizer is an ``mxu_sync``, and every reset enters a domain through ``mxu_reset_sync``. All other flip-flops take the synchronized reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
 
@@ -278,44 +278,58 @@ With the block resident in its index buffer, a group of L lanes needs:
 
 In steady state a group takes the largest of the three. At 12 lanes the lanes bound it, at 32 cycles for the virus and for full density, with the reads at 30 or fewer. That leaves 8 cycles, or 20%, under the 40-cycle target. The reader's lost cycle at a job change is hidden behind the lanes, because one group needs at most 30 reads in its 32 cycles.
 
-The reads reach the lanes' 32 cycles at L = 12.8 and the 40-cycle target at L = 16. Above 16 lanes the reads alone pass 40 cycles, so L cannot rise above 16. A tile completes L channels x 16 inputs = 16L multiply-accumulates a group, 192 at 12 lanes. At the 40-cycle target that is 0.4L = 4.8 a cycle for a tile and 1.6L = 19.2 for the cluster, or 21.6 x 10^9 a second at 1.125 GHz. At the lanes' bound of 32 cycles it is 6 and 24 a cycle, or 27 x 10^9 a second.
+The reads reach the lanes' 32 cycles at L = 12.8, and above that they set the pace and the lost cycle at each job change is no longer hidden. A job of g groups at full density then takes ceil(2.5 Lg) reads and one cycle more. At L = 16 a group needs exactly 40 reads, so every full-density job takes more than 40 cycles a group (41 for a one-group job). At L = 15 a one-group job takes 38 reads and the lost cycle, 39 cycles in all. L therefore lies between 12 and 15. A tile completes L channels x 16 inputs = 16L multiply-accumulates a group, 192 at 12 lanes. At the 40-cycle target that is 0.4L = 4.8 a cycle for a tile and 1.6L = 19.2 for the cluster, or 21.6 x 10^9 a second at 1.125 GHz. At the lanes' bound of 32 cycles it is 6 and 24 a cycle, or 27 x 10^9 a second.
 
 The testbench measures the rate at the ports in ``+test=virus_workload`` and prints ``FIGURE group_cycles N``, the steady-state cycles per group of back-to-back jobs. It becomes the figure ``bench_group_cycles`` that both levels' limits hold at 40.
 
 Fill bandwidth
 ~~~~~~~~~~~~~~
 
-At the 40-cycle target a tile reads at most 30 words in 40 cycles, or 3/4 word a cycle, and four tiles read three. The 256-bit NoC brings two staging words a cycle. A weight block must therefore serve several jobs (several activation vectors) for the cluster to keep every tile at full rate. For a block reused by k jobs:
+A block of g groups at full density holds 30g index words, which the NoC ingress writes into staging before a tile's fill reads them out again. At the 40-cycle target and a reuse of k jobs a tile reads 30/k words a group, 3/(4k) word a cycle or 25% of its fill port at k = 3, and the tiles' reads with the ingress's writes make 6/k accesses a cycle over the four banks, 50% at k = 3. The ingress is the tighter resource, because it handles the flits one at a time (see NoC ingress). A head flit and a weight payload flit take one cycle each, and an activation payload flit takes two, since its two groups are written one after the other. A block of g groups for one tile, used by k jobs, with its weights in one write and its kg activation groups in one write and one fill, therefore costs the ingress
+
+   (1 + 15g) + (k + 2) + (1 + 2 ceil(kg/2)) cycles
+
+for the weight head and payload, the command heads (index fill, activation fill and the k jobs), and the activation head and payload. The four tiles need four times that for their kg groups each, and bank waits come on top, since the ingress's weight writes meet the tiles' index fills at the banks. Run throughput-1 (``scripts/throughput.sh`` on the ``throughput_`` cases, RTL at 12 lanes, the NoC offering a flit in every cycle and ``res_out_ready`` high, runs/throughput.rst) measured, on the sender order below with each block's fills after its second job:
 
 .. list-table::
    :header-rows: 1
 
-   * - reuse k
-     - tile fill port
-     - staging banks (reads and ingress writes)
-     - NoC ingress
-     - group rate
-   * - 1
-     - 50%
-     - 100%
-     - 100%
-     - at least 60 cycles, bound by the NoC and the banks
-   * - 2
-     - 38%
-     - 75%
-     - 75%
-     - 40 cycles
-   * - 3
-     - 25%
-     - 50%
-     - 50%
-     - 40 cycles
+   * - block
+     - reuse k
+     - ingress cycles a tile and block
+     - ingress bound, cycles a group
+     - measured, cycles a group
+   * - one group, full density
+     - 3
+     - 26
+     - 34.7
+     - 41.7
+   * - one group, full density
+     - 4
+     - 27
+     - 27.0
+     - 34.0
+   * - two groups, full density
+     - 3
+     - 43
+     - 28.7
+     - 35.2
+   * - one group, virus
+     - 3
+     - 25.4
+     - 33.9
+     - 39.2
+   * - four groups, virus, an activation fill for each job
+     - 2
+     - 72.4
+     - 36.2
+     - 48.1
 
-At reuse k each tile needs 3/(4k) word a cycle. The four tiles read 3/k words a cycle from the banks and the ingress writes the same words, which is 6/k accesses a cycle over four banks, and the NoC carries 3/(2k) flits a cycle. In terms of L, the tile port needs L/(16k) and the banks and the NoC L/(8k) of their capacity. At the lanes' bound of 32 cycles every figure rises by a quarter, to 31%, 63% and 63% at k = 3. Activation fills add one word a group to each tile's port, and the NoC carries half a flit a group for each tile's activations and one head flit for each command. The spare capacity also covers arbitration losses. The throughput target and the virus run are stated for a reuse of three or more. With a new block for every job, the NoC holds the cluster to 60 cycles a group at best, and ``+test=dense`` records the rate as ``FIGURE fresh_group_cycles``.
+The bank waits added 5 to 7 cycles a group to the ingress bound, and one tile alone on the one-group stream at reuse 3 read 32.7. The throughput target therefore holds for blocks reused by at least four jobs when they hold one group, and by at least three jobs when they hold two groups or more, since the ingress cycles a group fall as a block grows (27.6 at three groups and reuse 3). The sign-off bench's own streams, whose staging writes come in pieces between the jobs, read 32.9 cycles a group for three-group virus blocks at reuse 3 (``+test=virus_workload``), and 33.4 for three-group and 34.3 for one-group blocks at full density at reuses 3 and 6 (``+test=dense``, run cluster-signoff-13). The throughput target and the virus run are stated under that condition. A reuse of two does not hold the target, and one-group blocks at a reuse of three miss it by 1.7 cycles. With a new block for every job the count gives 72 cycles a group for three-group blocks at full density, and ``+test=dense`` records the rate as ``FIGURE fresh_group_cycles`` (79.4 in run cluster-signoff-13).
 
 A tile's four credits allow at most four requests in every six cycles, because a credit returns with its response at edge 5 (see Fill latency) and is used again at edge 6. That is 67% of the port, more than the steady state needs, but a block is loaded as a burst. The W index words of a block take at least 1.5W cycles to load, while a job reads them in at least W + 1 cycles. A block therefore takes longer to load than one job takes to read it, and less long than two jobs.
 
-The tile runs commands in order, and a job waits for every fill before it, so the place of a fill in the command stream decides how much time it has. A fill that follows job n is dispatched at the earliest just after job n, which is when job n - 2 has issued its last read. It can start only when the buffer it fills has been freed by the last job of the block two back. Job n + 1 waits behind the fill and must be dispatched before job n issues its last read, or the reads stop. For a reuse of two or more, the index fill of block b + 1 with its activation fill must therefore follow the second job of block b or a later job of block b. It then loads while two jobs run. Right behind the first job of block b it has the time of one job only, which is less than it needs. With a reuse of three the sender order
+The tile runs commands in order, and a job waits for every fill before it, so the place of a fill in the command stream decides how much time it has. A fill that follows job n is dispatched at the earliest just after job n, which is when job n - 2 has issued its last read. It can start only when the buffer it fills has been freed by the last job of the block two back. Job n + 1 waits behind the fill and must be dispatched before job n issues its last read, or the reads stop. For a reuse of two or more, the index fill of block b + 1 with its activation fill is therefore best sent after the second job of block b or a later job of block b, where it loads while two jobs run. Right behind the first job of block b it has the time of one job only, which is less than it needs. With a reuse of three the sender order
 
    F1 J1 J2 F2 J3(last) J4 J5 F3 J6(last) J7 J8 F4 ...
 
@@ -500,10 +514,10 @@ The top's tree is built by ``flow/mxu_cluster/pre_cts.tcl`` and ``post_cts.tcl``
 #. Register tree. The builder builds the tree of BUFx12f from the root. It treats the clock gates as sinks with insertion delay, builds their branches first, and delays the free registers to meet them.
 #. Rebuilt trees (``flow/mxu_cluster/clock_trees.tcl``). The builder's H-tree puts buffers on the staging SRAMs, whence the legalizer moves them to an SRAM's edge, up to 135 um from their registers. So the free register tree, and every gated tree whose registers see more than 45 ps of slew at SS on placement parasitics, are built again: registers are halved along the longer side of their box where the larger half's span is least, the same number of times throughout a tree, until each leaf drives at most 14 registers within 25 um; each buffer (BUFx12f) stands at the centroid of what it drives, the gate beside the top buffer, except that a buffer whose midpoint falls on a macro stands at the nearer half's buffer, since the legalizer would move it to the macro's edge, off the way. Leaf nets of the other trees over 45 ps are split into groups fed in parallel from the leaf's input, so that no register gains a level.
 #. Balance. Within each rebuilt tree, a leaf whose registers' mean arrival at SS is more than 8 ps ahead of the tree's mean gets a BUFx4f in front of its buffer. The builder's balancing buffers come out. Every tree, gated or free, then gets BUFx4f in front of its gate or root until its registers' mean arrival at SS is within 8 ps (about half a BUFx4f) below that of the latest tree as rebuilt. The insertion delay stays close to that of the builder's tree (588.5 ps to the registers at SS on placement parasitics, against 578.6), and the register arrivals lie within -9.3 to +20.9 ps of their mean (run cluster-cts-10, runs/cluster_clock_tree.rst).
-#. Tiles. A branch from the end of the trunk drives the four tile pins, through one root buffer and one buffer for each tile halfway to its pin. The tiles' registers run their view's mean latency behind the pin (292.2 ps at SS). Buffer stages after the spine root, or after the tile root, bring the tiles' registers within 15 ps of the top's mean.
+#. Tiles. A branch from the end of the trunk drives the four tile pins, through one root buffer and one buffer for each tile halfway to its pin. The tiles' registers run their view's mean latency behind the pin (260.6 ps at SS). Buffer stages after the spine root, or after the tile root, bring the tiles' registers within 15 ps of the top's mean.
 #. SRAMs. Each staging SRAM gets a BUFx12f beside its clock pin, fed from the input of the nearest register leaf buffer.
 
-Registers on port paths must lie within 44 ps (5% of the period) of the mean arrival at every corner, and clock pins see at most 60 ps of slew at TT. The builder's balancing of gated against free branches met neither on this design (run cluster-signoff-4 read 51.8 ps and 174.3 ps, and three designed trees for the gates each missed; runs/cluster_clock_tree.rst). The rebuilt and balanced trees above read, as slow-corner estimates on placement parasitics, 26.9 ps of clock-pin slew at worst and port registers within 11.5 ps of the mean (11.3 ps at FF) (run cluster-cts-10). Without the leaf balance and the macro rule (run cluster-cts-9) the estimate read 28.6 ps at the tree, but 51.7 ps once routed globally (cluster-grt-11), so these figures are judged at global route and at sign-off, not at the tree. Routed and put through the ECO, the tree of cluster-cts-10 passes sign-off's clock check: port registers within 29.3 ps of the mean at SS (24.2 ps at TT, 23.1 ps at FF), clock-pin slew at most 25.2 ps at TT, 504.5 ps of insertion to the registers at SS (run cluster-clocks-7). Hold is repaired after the tree with a margin of 10 ps and after global routing with 25 ps (at 30 ps the repair stalled). In that repair the 259 NoC inputs see their -min input delay 30 ps lower (``flow/mxu_cluster/noc_hold.tcl``, taken off again before the stage's SDC is written): their port wires run 110 to 125 um from the north edge to the spine, and on an earlier route hold on noc_in_data[200] fell 40 ps between that repair's estimate and extraction. The ECO then places hold cells on the routed, extracted database up to a margin of 8 ps at both levels (``flow/eco_hold.tcl``). The tile keeps those 8 ps because flat timing costs a block 4 to 6 ps of hold. At the cluster the ECO's route destroys every signal wire and routes the level again from its guides (``ECO_REROUTE_ALL``), since an incremental route there stopped at 573 markers; on the route of run cluster-signoff-4 it added 12 hold cells (runs/cluster_route.rst). Since routing every wire again can cost a few picoseconds of setup (6.5 ps in run cluster-eco-5), a last step extracts the routed level in a session of its own (``flow/eco_extract.tcl``) and moves each RVT cell on a path within the ECO's setup margin (5 ps at the tile, 15 ps at the cluster) to LVT, whose footprint and pins are the same, so that no wire changes (``flow/eco_setup.tcl``).
+Registers on port paths must lie within 44 ps (5% of the period) of the mean arrival at every corner, and clock pins see at most 60 ps of slew at TT. The builder's balancing of gated against free branches met neither on this design (run cluster-signoff-4 read 51.8 ps and 174.3 ps, and three designed trees for the gates each missed; runs/cluster_clock_tree.rst). The rebuilt and balanced trees above read, as slow-corner estimates on placement parasitics, 26.9 ps of clock-pin slew at worst and port registers within 11.5 ps of the mean (11.3 ps at FF) (run cluster-cts-10). Without the leaf balance and the macro rule (run cluster-cts-9) the estimate read 28.6 ps at the tree, but 51.7 ps once routed globally (cluster-grt-11), so these figures are judged at global route and at sign-off, not at the tree. Routed and put through the ECO, the tree of cluster-cts-10 passes sign-off's clock check: port registers within 29.3 ps of the mean at SS (24.2 ps at TT, 23.1 ps at FF), clock-pin slew at most 25.2 ps at TT, 504.5 ps of insertion to the registers at SS (run cluster-clocks-7). The cluster's hold is repaired after the tree and again after global routing, both times to a margin of 25 ps (at 30 ps the repair after global routing stalled), and the tile's to 10 ps after its tree and 20 ps after global routing. In both of the cluster's repairs the 259 NoC inputs see their -min input delay 30 ps lower (``flow/mxu_cluster/noc_hold.tcl``, taken off again before the stage's SDC is written): their port wires run 110 to 125 um from the north edge to the spine, and on an earlier route hold on noc_in_data[200] fell 40 ps between that repair's estimate and extraction. The ECO then places hold cells on the routed, extracted database up to a margin of 8 ps at both levels (``flow/eco_hold.tcl``). The tile keeps those 8 ps because flat timing costs a block 4 to 6 ps of hold. At the cluster the ECO's route destroys every signal wire and routes the level again from its guides (``ECO_REROUTE_ALL``), since an incremental route there stopped at 573 markers; on the route of run cluster-signoff-4 it added 12 hold cells (runs/cluster_route.rst). Since routing every wire again can cost a few picoseconds of setup (6.5 ps in run cluster-eco-5), a last step extracts the routed level in a session of its own (``flow/eco_extract.tcl``) and moves each RVT cell on a path within the ECO's setup margin (5 ps at the tile, 15 ps at the cluster) to LVT, whose footprint and pins are the same, so that no wire changes (``flow/eco_setup.tcl``).
 
 On the tile views now in use, the same tree balances the top's registers to the tiles' registers, which lie later than before, so the insertion at SS is 554.6 ps, with port registers within 30.8 ps of the mean and at most 30.0 ps of clock-pin slew at TT (run cluster-signoff-13). Each NoC input's 400 ps budget counts from the reference register's late arrival, while the capture register closes at its early one, so about 75 ps of the budget at SS goes to the derate across that insertion. What is left must carry the port wire over a top-row tile and the enable fan-out into the 128 egress output registers. Before the cluster's hold repair, the ECO therefore puts a repeater on every net of a setup path within its margin whose routed wire takes more than 20 ps to a load (``flow/eco_repeaters.tcl``), and keeps it only where the slack through the net improves. The egress enable crosses the spine SRAM of staging bank 2 and gets one at the SRAM's west edge, which took its paths from -45.5 to +14.3 ps in the ECO's session and to +10.3 ps at sign-off. The ECO reads the extraction before the constraints, so that the port delays count from the register that sign-off chooses.
 
@@ -694,11 +708,11 @@ Budgets
      - 5 cycles planned, 6 allowed
      - ``scripts/fill_latency.sh``
    * - group throughput
-     - 40 cycles a group, block reused by three or more jobs
+     - 40 cycles a group, one-group blocks reused by four or more jobs and larger blocks by three or more
      - both limits (``bench_group_cycles``)
    * - fill bandwidth at that reuse
-     - tile port 25%, banks 50%, NoC 50% at 12 lanes
-     - bench runs
+     - tile port 25% and banks 50% at reuse 3 and 12 lanes; NoC ingress by its count of flit cycles (Fill bandwidth)
+     - bench runs and ``scripts/throughput.sh``
    * - static IR drop
      - 2.4% at 1 x virus power (3% at 1.25 x), 1.6% top and 0.8% tile
      - both limits (``ir_drop_pct``, SS corner)
@@ -733,11 +747,14 @@ Figures and the runs that give them
    * - cycles a group, block reused three times
      - at most 40
      - ``+test=virus_workload`` (``FIGURE group_cycles``)
+   * - cycles a group under sender streams, one- to four-group blocks at reuses 2 to 4
+     - at most 40 under the reuse condition, recorded otherwise
+     - ``scripts/throughput.sh``
    * - cycles a group at full density
      - at most 40
      - ``+test=dense`` (``FIGURE dense_one_group_cycles``, ``FIGURE dense_three_group_cycles``)
    * - cycles a group, new block every job
-     - recorded, 60 at best
+     - recorded
      - ``+test=dense`` (``FIGURE fresh_group_cycles``)
    * - fill latency without contention
      - 5 cycles, at most 6

@@ -110,3 +110,4 @@ cluster-cts-14,mxu_cluster,clock tree (4_cts),not read,not read,+25 (tree's repa
 cluster-grt-18,mxu_cluster,global route (5_1_grt),-45.2 (setup repair's own figure at u_ingress.writing; 152 endpoints; TNS -3691),not read,-75.2 (hold repair's own figure at u_bist.u_result.q[149]; TNS -3315; 2909 endpoints; 25 ps margin),0,not routed,not read,same run; 1 h 11 min 39 s; the hold repair one sweep without moving its worst endpoint
 cluster-drt-7,mxu_cluster,detailed route (5_route) and final (6_final),-63.3 (flow's final report; u_bist.u_result.q[162] from u_bist.tile_done[3]),-4979.5,-31.7 (scratch session on the extraction; FF; u_bist.u_result.q[149]),0,0 after the router's last iteration (17414 after the first),not read,same run; 40 min 30 s on 14 threads; 21.1 GB peak; final report 4 min 36 s
 cluster-eco-10,mxu_cluster,ECO (stopped in its route),-6.9 (eco session; estimate after 231 swaps; four repeaters; two leaves 15.8 ps later),not read,+8.0 (eco session; FF; 230 hold cells; new nets estimated),0,196 after the incremental route's 20 iterations; 197 where the whole route stalled,not read,same run; ECO from the routed database of cluster-drt-7; incremental route about 20 min then every signal wire (39385 nets) routed again from its guides: 17935 4056 3257 ... 197; no hand-off; stopped with the session
+throughput-1,mxu_cluster,RTL simulation (scripts/throughput.sh on the throughput_ cases),not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,commit 6b0c07a; cycles a group (worst tile) 41.67 one group at reuse 3; 34.01 one group at reuse 4; 35.17 two groups at reuse 3; 39.20 one virus group at reuse 3; 48.13 four virus groups at reuse 2; 32.67 one tile alone; runs/throughput.rst
