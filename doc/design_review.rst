@@ -82,7 +82,7 @@ Bench runs are named by their plusargs, and the project's own checks by their pa
    * - R14
      - The host writes block B to staging, sends an index fill for it, and then writes the next block to the same words. The fill is queued behind a running job and reads part of B and part of the new block.
      - high
-     - Each finished fill sends a fill-complete record on the result port. A staging word may be rewritten only after every fill that reads it has completed.
+     - Each finished fill sends a fill-complete record on the result port. A staging word may be rewritten only after every fill that reads it has completed, or after a core reset has ended them.
      - ``+test=ordering`` (weight and activation staging rewritten as soon as the fill-complete record of the fill that reads them arrives)
    * - R15
      - An index fill for the next block arrives while jobs of the current block run. Nothing orders them, so the fill can overwrite the buffer a job reads, a job can start on a half-filled buffer, and an activation fill can overwrite rows a waiting job still needs.

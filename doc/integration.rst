@@ -57,15 +57,19 @@ The static drop limit of 3% at 1.25 times virus power is split as 1.6% for the t
 Clocks and resets
 -----------------
 
-``clk`` and ``reg_clk`` are asynchronous. Each must run while its reset is held, because both resets are synchronized on assertion and release. A reset must stay low for at least 20 ns. After ``rst_n`` rises, ``noc_in_ready`` rises no earlier than the third ``clk`` edge. In ``shift`` mode both clock pins are driven at 100 MHz, ``scan_en`` is high and both resets are held inactive.
+``clk`` and ``reg_clk`` are asynchronous. Each must run while its reset is held, because both resets are synchronized on assertion and release. A reset must stay low for at least 20 ns. In ``shift`` mode both clock pins are driven at 100 MHz, ``scan_en`` is high and both resets are held inactive.
 
 Software rules
 --------------
 
-The block checks the hazards inside a tile itself. The sender must keep these rules.
+The block checks the hazards inside a tile itself. The sender must keep these rules for correct operation.
 
-- Rewrite a staging word only after the fill-complete record of every fill that reads it has arrived.
+- Rewrite a staging word only after the fill-complete record of every fill that reads it has arrived, or after a core reset, which ends every fill. The fill-complete records of the fills that a core reset cuts never arrive.
 - Send index fills and the jobs that use them in the order of the tile's two index buffers, which alternate from buffer 0 after reset, and set ``last`` on the final job of each block.
-- Send each block's index fill after the second job of the block before it (F1 J1 J2 F2 J3 J4 J5 F3 and so on), so that the fill has two jobs' time. The tile takes commands in order, and a fill sent later holds up the next job.
-- Use a one-group weight block for at least four jobs, and a larger block for at least three, to hold every tile at the throughput target. With a reuse of two, or a new block for every job, the NoC ingress sets the rate.
+- Send an index fill only after the last job of the block that holds its buffer, which is the block two before it. The tile takes commands in order, so a fill sent earlier waits for a job that stands behind it, and the tile stops. Once the tile's queue and its dispatch queue in the top are full, the next command for that tile holds up every flit at the ingress, and only a core reset recovers. For example F1 F2 F3 J1 J2 J3, with one job a block, stops at F3.
 - Start BIST only when no result is expected, because BIST destroys the contents of all 22 macros.
+
+To hold every tile at the throughput target, the sender should also keep these.
+
+- From a reuse of two, send each block's index fill after the second job of the block before it (F1 J1 J2 F2 J3 J4 J5 F3 and so on), so that the fill has two jobs' time. A fill sent later holds up the next job.
+- Use a one-group weight block for at least four jobs, and a larger block for at least three. With a reuse of two, or a new block for every job, the NoC ingress sets the rate.

@@ -162,7 +162,7 @@ Tile ports
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the top, active low, registered in the tile
+     - synchronous reset from the top, active low, registered in the tile, and one cycle low resets the tile
    * - ``job_valid``, ``job_ready``
      - in, out
      - 1, 1
@@ -214,7 +214,7 @@ Tile ports
    * - ``idle``
      - out
      - 1
-     - no command queued or running and no record waiting
+     - no command queued or running and no record waiting (a job counts as finished once its record is queued)
    * - ``bist_start``
      - in
      - 1
@@ -226,11 +226,11 @@ Tile ports
    * - ``bist_fail``
      - out
      - 4
-     - a failure was seen, one bit a macro
+     - a failure was seen, one bit a macro, zero after reset and after a run without a failure
    * - ``bist_fail_addr``
      - out
      - 32
-     - first failing row, eight bits a macro (macro k in bits 8k+7 to 8k)
+     - first failing row, eight bits a macro (macro k in bits 8k+7 to 8k), zero after reset and while its macro has not failed
    * - ``scan_en``
      - in
      - 1
@@ -270,7 +270,7 @@ Staging addresses
 NoC ingress
 -----------
 
-A flit is transferred at a rising edge of ``clk`` with ``noc_in_valid`` and ``noc_in_ready`` both high. A packet is a head flit (``noc_in_head`` high) followed by its payload flits (``noc_in_head`` low). The head flit's fields are:
+A flit is transferred at a rising edge of ``clk`` with ``noc_in_valid`` and ``noc_in_ready`` both high. A flit that has not been taken may be withdrawn or changed, and only a taken flit counts. A packet is a head flit (``noc_in_head`` high) followed by its payload flits (``noc_in_head`` low). The head flit's fields are:
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ Errors. A head flit of an unknown kind, or a tile command with op 3, is dropped 
 Result egress
 -------------
 
-A flit is transferred at a rising edge of ``clk`` with ``res_out_valid`` and ``res_out_ready`` both high. Each record is one head flit (``res_out_head`` high), followed by three payload flits for a job result.
+A flit is transferred at a rising edge of ``clk`` with ``res_out_valid`` and ``res_out_ready`` both high. A flit offered on ``res_out`` stays, with ``res_out_valid`` high and its head and data unchanged, until it is taken or a core reset cuts it. Each record is one head flit (``res_out_head`` high), followed by three payload flits for a job result.
 
 .. list-table::
    :header-rows: 1
@@ -343,13 +343,13 @@ Tile commands
 ``job_data`` holds the command fields of the head flit: op in 1:0, tag in 9:2, address in 19:10, count in 27:20, destination in 35:28 and last in 36. A command is taken at an edge with ``job_valid`` and ``job_ready`` high.
 
 Index fill
-   Reads ``count`` + 1 consecutive staging words from the source word address into the free index buffer, from its row 0, and records the length. The fill waits until that buffer is free. The two buffers are filled alternately, starting at buffer 0 after reset. When the last word is written the buffer is full and a fill-complete record is sent.
+   Reads ``count`` + 1 consecutive staging words from the source word address, modulo 1024, into the free index buffer, from its row 0, and records the length. The fill waits until that buffer is free. The two buffers are filled alternately, starting at buffer 0 after reset. When the last word is written the buffer is full and a fill-complete record is sent.
 
 Activation fill
    Copies ``count`` + 1 groups from activation staging, starting at the source group, to the tile's activation rows starting at the destination, both modulo 256. It waits while its destination rows overlap the rows of a job that is running or waiting to run, so it never overwrites a group that an earlier job still reads. When the last group is written a fill-complete record is sent.
 
 Job
-   Multiplies ``count`` + 1 activation groups, starting at the activation base, by the block in the next full index buffer, and sends the L sums as a job result record. Buffers are used alternately, starting at buffer 0. A job waits until its buffer is full and every fill that came before it has completed. A job with ``last`` set frees its buffer once it has read it, so the next index fill can use it. Jobs run back to back. The next job's reads start while the current job's last groups are still in the lanes, and its result drains while the next job runs.
+   Multiplies ``count`` + 1 activation groups, group g read from activation row base + g modulo 256, by the block in the next full index buffer, and sends the L sums as a job result record. Buffers are used alternately, starting at buffer 0. A job waits until its buffer is full and every fill that came before it has completed. A job with ``last`` set frees its buffer once it has read it, so the next index fill can use it. Jobs run back to back. The next job's reads start while the current job's last groups are still in the lanes, and its result drains while the next job runs.
 
 The tile takes commands in order. It holds at most one running fill and three jobs: one finishing in the lanes, one reading its index words and one waiting. ``job_ready`` high means that the tile has room for two more commands. An activation fill waits on the rows of all three jobs. A command with op 3 is dropped without a record. Fills run ahead of the jobs that follow them wherever these rules allow, so a block for the next jobs is loaded while the current jobs run.
 
@@ -365,7 +365,7 @@ Requests that meet on one resource
    * - case
      - outcome
    * - NoC write and a tile fill on one staging word
-     - A fill whose command comes after the write in NoC order reads the new data. A write that comes after a fill's command may be read by that fill or not, so the sender must wait for the fill-complete record before it rewrites the words the fill reads.
+     - A fill whose command comes after the write in NoC order reads the new data. A write that comes after a fill's command may be read by that fill or not, so the sender must wait for the fill-complete record, or a core reset, before it rewrites the words the fill reads.
    * - Two or more tiles filling from one bank
      - Requests are served by round-robin, one word a cycle a bank. Every request is answered once, with its own tag and the data at its address. The order between tiles is free.
    * - Index fill and job on one index buffer
@@ -377,16 +377,16 @@ Requests that meet on one resource
    * - Register access during a core reset
      - The access waits and completes after the reset, from the register values after reset.
    * - Register access during a register port reset
-     - The access is abandoned. No register is written in part.
+     - The access is abandoned. No register is written in part. A request that is still high when ``reg_rst_n`` rises is then performed as a new access.
    * - BIST start during traffic
      - The ingress stops taking flits, BIST waits until every tile is idle and every record has left, runs, and the ingress resumes.
 
 Register port
 -------------
 
-A four-phase handshake on ``reg_clk``. The master sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises ``reg_req``. They must stay stable until ``reg_ack`` is high. The cluster performs the access in the ``clk`` domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The master lowers ``reg_req``, the cluster lowers ``reg_ack``, and the next access may begin once ``reg_ack`` is low. ``reg_rdata`` keeps the data of the last read until the next access completes, and is zero after a write and after either reset. ``reg_ack`` rises within six ``reg_clk`` edges of ``reg_req`` when no reset or BIST intervenes.
+A four-phase handshake on ``reg_clk``. The master sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises ``reg_req``. They must stay stable until ``reg_ack`` is high. The cluster performs the access in the ``clk`` domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The master lowers ``reg_req``, the cluster lowers ``reg_ack``, and the next access may begin once ``reg_ack`` is low. ``reg_rdata`` keeps the data of the last read until the next access completes, and is zero after a write and after either reset. ``reg_ack`` is high at or before the sixth rising edge of ``reg_clk`` after ``reg_req`` rises, unless a reset intervenes.
 
-No register has a side effect on read, and writing the same value twice has the same effect as writing it once, so an access that is performed again after a core reset gives the same result.
+No register has a side effect on read, and writing the same value twice has the same effect as writing it once, so an access that is performed again after either reset gives the same result.
 
 .. list-table::
    :header-rows: 1
@@ -422,13 +422,13 @@ No register has a side effect on read, and writing the same value twice has the 
    * - 0x10 to 0x25
      - BIST_RESULT m
      - read
-     - 9 done, 8 failed, 7:0 first failing row, for macro m
+     - 9 done, 8 failed, 7:0 first failing row (zero while the macro has not failed), for macro m, reset 0
 
-A tile counts as idle in STATUS when the tile reports ``idle`` and its command queue in the top is empty. The tile's ``idle`` is registered, lags by one cycle and does not cover BIST. The ingress counts as idle when it holds no flit, even while a packet still expects payload. When a new error and a write that clears it meet in one cycle, the error is kept. DROPPED is cleared only by a core reset.
+A tile counts as idle in STATUS when the tile reports ``idle`` and its command queue in the top is empty. The tile's ``idle`` is registered, lags by one cycle and does not cover BIST. A job counts as finished once its record is queued, so a tile can read idle while its index reader still reads the rest of that job's block, and BIST can start then. Those reads affect no later command and no BIST result. The ingress counts as idle when it holds no flit, even while a packet still expects payload. When a new error and a write that clears it meet in one cycle, the error is kept. DROPPED is cleared only by a core reset.
 
-Other addresses read as zero and ignore writes. Macros are numbered 0 to 3 (weight banks 0 to 3), 4 and 5 (activation staging, bits 63:0 and 127:64), and 6 + 4t + k for macro k of tile t.
+Bits that are not listed, and other addresses, read as zero, and other addresses ignore writes. Macros are numbered 0 to 3 (weight banks 0 to 3), 4 and 5 (activation staging, bits 63:0 and 127:64), and 6 + 4t + k for macro k of tile t.
 
-Memory BIST runs March C- on every macro (write 0 up; read 0 write 1 up; read 1 write 0 up; read 0 write 1 down; read 1 write 0 down; read 0 down), with all-zero and all-one words. It destroys the contents of all 22 macros. BIST done is set once every macro has finished, 2,560 to 3,000 cycles of ``clk`` after the start when the cluster is idle. From the write to BIST_CTRL until the results are stored, STATUS bit 8 and BIST_CTRL bit 0 read 1 and the ingress takes no flit. Flits already taken in are processed first, and BIST begins once every tile is idle, every command queue is empty and the egress has been quiet for four cycles. The results are cleared at the start and stored together at the end, so every macro's done bit equals STATUS bit 9.
+Memory BIST runs March C- on every macro (write 0 up; read 0 write 1 up; read 1 write 0 up; read 0 write 1 down; read 1 write 0 down; read 0 down), with all-zero and all-one words. It destroys the contents of all 22 macros. BIST done is set once every macro has finished, 2,560 to 3,000 cycles of ``clk`` after the rise of ``reg_req`` for the BIST_CTRL write when the cluster is idle. From the write to BIST_CTRL until the results are stored, STATUS bit 8 and BIST_CTRL bit 0 read 1, and the ingress takes no flit after the first rising edge of ``clk`` that follows the write. Flits already taken in are processed first, and BIST begins once every tile is idle, every command queue is empty and the egress has been quiet for four cycles. The results are cleared at the start and stored together at the end, so every macro's done bit equals STATUS bit 9. BIST changes no index buffer state and keeps the alternation of the buffers, but a buffer that was full holds zeros afterwards, and a job that is still reading its block when BIST starts can free its buffer during BIST. A write packet left open when BIST starts goes on with its next payload flit afterwards, and the words it wrote before BIST are lost.
 
 Resets
 ------
@@ -441,7 +441,7 @@ Each reset is synchronized into both clock domains, on assertion and on release,
    * - reset
      - effect
    * - ``rst_n`` alone
-     - All ``clk`` logic, the tiles and the register values return to their reset state. ``noc_in_ready`` and ``res_out_valid`` are low from the third rising edge of ``clk`` after ``rst_n`` falls until at least two edges after it rises. A packet in flight is lost, a record not yet sent is lost, and the ingress drops payload flits until the next head flit. SRAM contents are kept but are not guaranteed. In the ``reg_clk`` domain ``reg_ack`` is held low while the core is in reset, so a register access waits and completes after the reset.
+     - All ``clk`` logic, the tiles and the register values return to their reset state. ``noc_in_ready`` and ``res_out_valid`` are low from the third rising edge of ``clk`` after ``rst_n`` falls, and the first flit on either port can be taken at the third rising edge of ``clk`` after ``rst_n`` rises, at the earliest. A packet in flight is lost, a record not yet sent is lost, and the ingress drops payload flits until the next head flit. SRAM contents are kept but are not guaranteed. In the ``reg_clk`` domain ``reg_ack`` is low from the third rising edge of ``reg_clk`` after ``rst_n`` falls and ``reg_rdata`` is zero from the fourth, as for ``reg_rst_n``, and ``reg_ack`` stays low while the core is in reset, so a register access waits and completes after the reset.
    * - ``reg_rst_n`` alone
      - The ``reg_clk`` logic returns to reset, ``reg_ack`` is low from the third rising edge of ``reg_clk`` after the fall, and ``reg_rdata`` is zero from the fourth. The core abandons an access in progress and does not start another while the register reset lasts. NoC and result traffic go on.
 

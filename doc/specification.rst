@@ -242,7 +242,7 @@ Each index buffer is either free or full, and fills and jobs take the two buffer
      - at once, and dropped
      - without a record
 
-A job with ``last`` set frees its buffer when it issues its last index read. A job counts as reading until then, and from then on it only finishes in the lanes, so the next job's reads start while its last groups are in the lanes. A fill that follows a job in the queue waits until that job is dispatched. The rules as seen at the ports, and the fill-complete records, are given in the *Lagos-MXU interface*, section Tile commands.
+A job with ``last`` set frees its buffer when it issues its last index read. A job counts as reading until then, and the next job's reads start while its last groups are in the lanes. A job that names fewer groups than its block holds can finish in the lanes, and queue its record, while its reads go on. A fill that follows a job in the queue waits until that job is dispatched. The rules as seen at the ports, and the fill-complete records, are given in the *Lagos-MXU interface*, section Tile commands.
 
 Fill controller and records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,7 +385,7 @@ A tile command is passed into its tile's dispatch queue, and the ingress waits w
 Staging
 ~~~~~~~
 
-The weight banks are word-interleaved. Staging word A is row A / 4 of bank A mod 4, so consecutive words rotate over the banks. A tile's fill of consecutive words visits the four banks in turn, which spreads four tiles' fills over all banks. A staging word may be rewritten only after every fill that reads it has sent its fill-complete record, because a write that comes after a fill's command in NoC order may or may not be seen by that fill.
+The weight banks are word-interleaved. Staging word A is row A / 4 of bank A mod 4, so consecutive words rotate over the banks. A tile's fill of consecutive words visits the four banks in turn, which spreads four tiles' fills over all banks. A staging word may be rewritten only after every fill that reads it has sent its fill-complete record, or after a core reset, which ends every fill, because a write that comes after a fill's command in NoC order may or may not be seen by that fill.
 
 Bank crossbar and return path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
