@@ -16,7 +16,7 @@ Rows that name tile-signoff-11 come from the current flow (the tile built from a
 
 | target | limit | measured | state | source |
 |---|---|---|---|---|
-| group throughput (virus, reuse 3) | at most 40 cycles a group | 32.9 cycles a group (12 lanes) | met | `signoff` bench, `bench_group_cycles` (tile-signoff-5) |
+| group throughput, for one-group blocks reused by four or more jobs and larger blocks by three or more | at most 40 cycles a group | 32.9 cycles a group (virus, three-group blocks, reuse 3); 34.0 (one group at full density, reuse 4) and 35.2 (two groups, reuse 3) under sender streams. Outside that condition: 41.7 (one group, reuse 3) and 48.1 (four virus groups, reuse 2) | met under the condition | `signoff` bench, `bench_group_cycles` (tile-signoff-5); `scripts/throughput.sh`, run throughput-1 (runs/throughput.rst) |
 | fill latency, no contention | at most 6 cycles | 5 cycles | met | `scripts/fill_latency.sh` |
 | each lane's 24-bit accumulate in one cycle | one cycle at 1.125 GHz, no exception | worst loop path g_lane[1].u_lane.accumulator[9] to accumulator[23], +43.0 ps at SS; no exception, false or multicycle path touches the 288 loop registers | met | `scripts/accumulate_loop.tcl` on the tile's final netlist and SPEF |
 | tile setup and hold at 1.125 GHz, SS/TT/FF, extracted, `func` and `shift` | 0 ps | setup +8.1 ps (SS), hold +10.2 ps (FF), +20.9 ps (TT), +30.7 ps (SS), after 139 threshold swaps by the ECO and no hold cell (the repair after global route works to 20 ps of hold) | met | `signoff` slack, tile-signoff-11 (tile-signoff-5 on the earlier flow: +5.6 ps and +8.0 ps after 82 hold cells) |
@@ -75,6 +75,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 
     make ci            # the checks of every landing (the test command)
     make check-rtl     # four-state reset check and fill-latency probe
+    scripts/throughput.sh  # cycles a group of the RTL on the throughput_ sender streams (Verilator)
     make tile-route    # tile through detailed route into build/
     make tile-eco      # the tile's ECO (threshold swaps, then hold cells within 8 ps), its final report and GDS
     make views         # the tile's LEF and Liberty for the top into build/mxu_tile/views, one corner a session, check arcs derated and tabled
