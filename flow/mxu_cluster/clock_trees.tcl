@@ -403,6 +403,63 @@ proc gt_split_leaves {threshold} {
   return $split
 }
 
+# a clock sink more than gt_repeat_span um from its buffer, where it is the
+# net's only sink or a split group's buffer (a gate or a group left far from
+# its leaf), is fed through BUFx12f repeaters along the way: on an unbuffered
+# wire the delay is set by the wire, which does not scale with the corner as
+# the tiles' buffered branches do, so a tree balanced at SS ran late at FF and
+# missed hold from the tiles
+set ::gt_repeat_span 50
+proc gt_repeat_long {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::gt_buffer]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    set from [[$driver getInst] getBBox]
+    foreach sink $sinks {
+      if {[llength $sinks] > 1 && ![string match clkbuf_gt_split_* [[$sink getInst] getName]]} {
+        continue
+      }
+      set to [[$sink getInst] getBBox]
+      set distance [expr {abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])}]
+      if {$distance > $::gt_repeat_span * $dbu} {
+        lappend far [list $net $sink [$from xMin] [$from yMin] [$to xMin] [$to yMin] $distance]
+      }
+    }
+  }
+  set repeaters 0
+  foreach entry $far {
+    lassign $entry net sink x0 y0 x1 y1 distance
+    set count [expr {int(ceil(double($distance) / ($::gt_repeat_span * $dbu))) - 1}]
+    $sink disconnect
+    set feed $net
+    for {set k 1} {$k <= $count} {incr k} {
+      set fraction [expr {double($k) / ($count + 1)}]
+      set name [incr ::gt_count]
+      set buffer [odb::dbInst_create $block $master clkbuf_gt_repeat_$name]
+      set next [odb::dbNet_create $block clknet_gt_repeat_$name]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $next
+      $buffer setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
+      $buffer setPlacementStatus PLACED
+      set feed $next
+      incr repeaters
+    }
+    $sink connect $feed
+  }
+  return $repeaters
+}
+
 # the builder's balancing buffers (delaybuf_*), which delayed the free
 # registers and some gates to meet its own idea of the gated branches, are
 # taken out; returns their number
@@ -507,6 +564,8 @@ proc clock_trees_rebuild {} {
   set split [gt_split_leaves $::clock_trees_select]
   set removed [gt_remove_delays]
   puts "clock_trees: $removed balancing buffers of the builder taken out"
+  set repeaters [gt_repeat_long]
+  puts "clock_trees: $repeaters repeaters on single-sink clock wires over $::gt_repeat_span um"
   detailed_placement
   puts [format "clock_trees: %d trees rebuilt with %d leaves and %d buffers in all, %d leaf nets split" \
     $::gt_trees $::gt_leaves $::gt_count $split]

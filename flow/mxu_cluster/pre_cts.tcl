@@ -40,6 +40,68 @@ foreach name $::tile_clock_pins {
   [[$block findInst $name] findITerm clk] disconnect
 }
 
+# a gate whose registers spread over more than 200 um (the BIST result bank,
+# fed from every tile) is cloned, one copy for each part of its registers
+# halved down to 120 um: its one tree across the spine arrived 112 ps after
+# the mean, and every other tree was delayed to meet it (389 delay buffers)
+source $::env(PROJECT_DIR)/flow/mxu_cluster/clock_trees.tcl
+set clone_span [expr {200 * $dbu}]
+set clone_part [expr {120 * $dbu}]
+set wide {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend wide $inst
+  }
+}
+set clones 0
+foreach inst $wide {
+  set net [[$inst findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $iterm]
+  }
+  if {[llength $points] < 2 || [gt_span $points] <= $clone_span} {
+    continue
+  }
+  set groups [list $points]
+  while {1} {
+    set next {}
+    foreach group $groups {
+      if {[llength $group] > 1 && [gt_span $group] > $clone_part} {
+        set next [concat $next [gt_halve $group]]
+      } else {
+        lappend next $group
+      }
+    }
+    if {[llength $next] == [llength $groups]} {
+      break
+    }
+    set groups $next
+  }
+  set part 0
+  foreach group [lrange $groups 1 end] {
+    incr part
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$part"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$net getName]_clone$part"]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach p $group {
+      [lindex $p 2] disconnect
+      [lindex $p 2] connect $clone_net
+    }
+    incr clones
+  }
+  puts [format "pre_cts: %s cloned for %d parts of its %d registers over %.0f um" [$inst getName] \
+    [llength $groups] [llength $points] [expr {[gt_span $points] / double($dbu)}]]
+}
+puts "pre_cts: $clones clock gate clones"
+
 # each clock gate stands at the centroid of its registers, so that the
 # branch built through it is short and its arrival can be balanced after the tree
 set gates 0
