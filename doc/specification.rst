@@ -510,9 +510,9 @@ The top's tree is built by ``flow/mxu_cluster/pre_cts.tcl`` and ``post_cts.tcl``
 
 #. Trunk. ``clk`` enters on the west edge and runs to a root buffer (``clk_spine_root``, BUFx12f) at the center of the spine, clear of the activation pair. Every sink of the top hangs below that root.
 #. Held-off sinks. The six staging SRAMs and the four tiles leave the clock net before the tree is built, since the builder would put them on a macro branch and delay the register tree to meet them.
-#. Clock gates. Each of the 51 clock gates is placed at the centroid of its registers, so that its branch is short.
+#. Clock gates. A gate whose registers span more than 200 um (half-perimeter) is cloned, one clone for each part of its registers halved down to 120 um, with the same clock, enable and test pins. Only the BIST result bank's gate qualifies: its 198 registers take the results of every tile and span 308 um, and its one tree arrived 112 ps after the other trees' mean and set the balance target for all of them (run cluster-cts-15, runs/cluster_clock_tree.rst). It gets three parts, so the top has 53 clock gates. Each gate is placed at the centroid of its registers, so that its branch is short.
 #. Register tree. The builder builds the tree of BUFx12f from the root. It treats the clock gates as sinks with insertion delay, builds their branches first, and delays the free registers to meet them.
-#. Rebuilt trees (``flow/mxu_cluster/clock_trees.tcl``). The builder's H-tree puts buffers on the staging SRAMs, whence the legalizer moves them to an SRAM's edge, up to 135 um from their registers. So the free register tree, and every gated tree whose registers see more than 45 ps of slew at SS on placement parasitics, are built again: registers are halved along the longer side of their box where the larger half's span is least, the same number of times throughout a tree, until each leaf drives at most 14 registers within 25 um; each buffer (BUFx12f) stands at the centroid of what it drives, the gate beside the top buffer, except that a buffer whose midpoint falls on a macro stands at the nearer half's buffer, since the legalizer would move it to the macro's edge, off the way. Leaf nets of the other trees over 45 ps are split into groups fed in parallel from the leaf's input, so that no register gains a level.
+#. Rebuilt trees (``flow/mxu_cluster/clock_trees.tcl``). The builder's H-tree puts buffers on the staging SRAMs, whence the legalizer moves them to an SRAM's edge, up to 135 um from their registers. So the free register tree, and every gated tree whose registers see more than 45 ps of slew at SS on placement parasitics, are built again: registers are halved along the longer side of their box where the larger half's span is least, the same number of times throughout a tree, until each leaf drives at most 14 registers within 25 um; each buffer (BUFx12f) stands at the centroid of what it drives, the gate beside the top buffer, except that a buffer whose midpoint falls on a macro stands at the nearer half's buffer, since the legalizer would move it to the macro's edge, off the way. Leaf nets of the other trees over 45 ps are split into groups fed in parallel from the leaf's input, so that no register gains a level. A sink more than 50 um from its buffer, where it is the net's only sink or a split group's buffer, is fed through BUFx12f repeaters along the way, because the delay of a long unbuffered wire does not fall at FF as the cells' does, and a branch balanced at SS on such a wire runs late of the tiles at FF.
 #. Balance. Within each rebuilt tree, a leaf whose registers' mean arrival at SS is more than 8 ps ahead of the tree's mean gets a BUFx4f in front of its buffer. The builder's balancing buffers come out. Every tree, gated or free, then gets BUFx4f in front of its gate or root until its registers' mean arrival at SS is within 8 ps (about half a BUFx4f) below that of the latest tree as rebuilt. The insertion delay stays close to that of the builder's tree (588.5 ps to the registers at SS on placement parasitics, against 578.6), and the register arrivals lie within -9.3 to +20.9 ps of their mean (run cluster-cts-10, runs/cluster_clock_tree.rst).
 #. Tiles. A branch from the end of the trunk drives the four tile pins, through one root buffer and one buffer for each tile halfway to its pin. The tiles' registers run their view's mean latency behind the pin (260.6 ps at SS). Buffer stages after the spine root, or after the tile root, bring the tiles' registers within 15 ps of the top's mean.
 #. SRAMs. Each staging SRAM gets a BUFx12f beside its clock pin, fed from the input of the nearest register leaf buffer.

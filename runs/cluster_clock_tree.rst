@@ -340,3 +340,42 @@ The project's checks (build/checks), SLVT share, utilization, channel width, bot
         -19.1 ps  u_core_reset.u_sync.second_stage$_DFF_P_/QN -> u_tile3/tile_rst_n$_DFF_P_/D
 
 The path runs from the top's core reset synchronizer (clock arrival 547.2 ps) through 412 ps of buffers across the top to tile 3, into the tile's reset register behind two of the tile's own hold cells (172.4 and 105.2 ps), captured at 461.6 ps; the tile's timing view gave the same path more than the ECO's 5 ps margin, so neither ECO step touched it. Everything else in flat timing passed: hold +2.9 ps at FF and +14.2 ps at SS in both modes, setup +182.1 ps in `func` at FF and +531.0 ps in `shift` at SS. What makes the view read this path more than 24 ps better than flat timing was not read.
+
+The BIST result bank's tree (cluster-cts-15 to cluster-cts-17)
+--------------------------------------------------------------
+
+On the committed tile views and the flow of commit 7f75b7d, the tree step of cluster-cts-15 balanced every tree to the latest one, which was the BIST result bank's, 112 ps after the other trees' mean::
+
+   clock_trees: tree below u_bist.u_result.gated_clk rebuilt, 198 registers under 6 levels of buffers
+   clock_trees: round 0, target 632.0 ps, all at 520.4 ps; 51 trees up to 192.0 ps early get a delay
+   clock_trees: 389 delay buffers ahead of gates and the free root
+
+A count of the delay buffers in front of each gate found none in front of ``u_bist.u_result.u_gate.u_icg`` and 3 to 11 in front of every other gate. The bank's 198 registers take the fail flags and rows of every tile and staging macro, so placement spreads them over x 146 to 365 um and y 104 to 193 um (308 um of half-perimeter, where no other gated register group passes 163 um), and one tree over them is deep and long. The same bank held the worst hold and setup paths of the previous run (cluster-grt-18 and cluster-drt-7, runs/flow_time.rst).
+
+``flow/mxu_cluster/pre_cts.tcl`` now clones a clock gate whose registers span more than 200 um, one clone with the same clock, enable and test pins for each part of its registers halved down to 120 um, before the builder runs (cluster-cts-16). The bank got three parts. In a scratch session on that tree (flow's clock wire setting, placement parasitics) the bank's registers sat at 563.7 to 591.2 ps at SS, mean 568.6, and the ``tile_done`` registers that launch into it at 571.6, and hold into the bank met the repair's 25 ps at FF. With the platform's default clock wire resistance the same session read hold -43.3 ps at FF into ``u_bist.u_result.q[153]`` from tile 3: the third clone stands 150 um from the builder's buffer whose leaf it had been split from, and that one wire took 156 ps at FF. A wire's delay does not shrink at FF as the tiles' buffered branches do, so a tree balanced at SS on such a wire runs late at FF. ``flow/mxu_cluster/clock_trees.tcl`` therefore feeds a clock sink more than 50 um from its buffer, where it is the net's only sink or a split group's buffer, through BUFx12f repeaters (four in cluster-cts-17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree target (SS)
+     - delay buffers ahead of gates
+     - hold endpoints after the tree
+     - global route: setup, hold (repair's own figures)
+   * - cluster-cts-15 (no change)
+     - 632.0 ps
+     - 389
+     - 7,139
+     - not run (cluster-grt-18 on the earlier views: -45.2 ps, -75.2 ps)
+   * - cluster-cts-16 (clones)
+     - 560.7 ps
+     - 235
+     - 6,515
+     - -9.8 ps, +15.3 ps (cluster-grt-19)
+   * - cluster-cts-17 (clones and repeaters)
+     - 559.7 ps
+     - 246
+     - 6,433
+     - +20.8 ps, +1.5 ps (cluster-grt-20)
+
+Both global routes ended without overflow, in 35 and 29 minutes against 72 for cluster-grt-18. The setup figures are the repair's own at its 15 ps margin and the hold figures at its 25 ps margin. Whether the repeaters or the repair's own path through its endpoints made most of the difference in setup between the two routes was not read; cluster-grt-20 went on to detailed route.
