@@ -72,4 +72,4 @@ The block checks the hazards inside a tile itself. The sender must keep these ru
 To hold every tile at the throughput target, the sender should also keep these.
 
 - From a reuse of two, send each block's index fill after the second job of the block before it (F1 J1 J2 F2 J3 J4 J5 F3 and so on), so that the fill has two jobs' time. A fill sent later holds up the next job.
-- Use a one-group weight block for at least four jobs, and a larger block for at least three. With a reuse of two, or a new block for every job, the NoC ingress sets the rate.
+- Use a one-group weight block for at least four jobs, and a larger block for at least three. A reuse of two, or a new block for every job, does not hold the target, because the NoC ingress then sets the rate.
