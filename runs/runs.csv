@@ -120,3 +120,4 @@ cluster-cts-16,mxu_cluster,clock tree (4_cts),-30.9 (tree step's own figure),not
 cluster-grt-19,mxu_cluster,global route (5_1_grt),-9.8 (setup repair's own figure at u_egress.g_queue[3].u_queue.u_entry3.q[52]; TNS -42.6),not read,+15.3 (hold repair's own figure; 1760 endpoints; 25 ps margin),0,not routed,+0.2% (repair),tree of cluster-cts-16; 34 min 48 s; not routed further
 cluster-cts-17,mxu_cluster,clock tree (4_cts),-27.1 (tree step's own figure),not read,+25.0 (tree's repair; 6433 hold endpoints),not routed,not routed,not read,same placement; clones and four repeaters on long single-sink clock wires (flow of commit f00e0e0); target 559.7 ps; 246 delay buffers; registers at 563.9 ps
 cluster-grt-20,mxu_cluster,global route (5_1_grt),+20.8 (setup repair's own figure; 15 ps margin met),not read,+1.5 (hold repair's own figure at u_tile1/scan_in[2]; 1258 endpoints; 31 hold buffers; 25 ps margin),0,not routed,+0.1% (repair),tree of cluster-cts-17; 28 min 34 s in a worktree build; copied into build/ for the detailed route
+tile-signoff-12,mxu_tile,signoff run (whole; -j 3; --record) on the hand-off of tile-eco-9,+8.1 (SS),0.0,+10.2 (FF),0,0,6209.4 (cell area),SIGNOFF PASS: 29 passed; rebuilt 7 of 7; record wrote the same 16 figures as tile-signoff-11 (runs/signoff.csv unchanged); 22 min 11 s beside the cluster's detailed route
