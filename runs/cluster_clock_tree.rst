@@ -344,7 +344,7 @@ The path runs from the top's core reset synchronizer (clock arrival 547.2 ps) th
 The BIST result bank's tree (cluster-cts-15 to cluster-cts-17)
 --------------------------------------------------------------
 
-On the committed tile views and the flow of commit 7f75b7d, the tree step of cluster-cts-15 balanced every tree to the latest one, which was the BIST result bank's, 112 ps after the other trees' mean::
+On the committed tile views and the flow of commit 11450ad, the tree step of cluster-cts-15 balanced every tree to the latest one, which was the BIST result bank's, 112 ps after the other trees' mean::
 
    clock_trees: tree below u_bist.u_result.gated_clk rebuilt, 198 registers under 6 levels of buffers
    clock_trees: round 0, target 632.0 ps, all at 520.4 ps; 51 trees up to 192.0 ps early get a delay

@@ -111,11 +111,11 @@ cluster-grt-18,mxu_cluster,global route (5_1_grt),-45.2 (setup repair's own figu
 cluster-drt-7,mxu_cluster,detailed route (5_route) and final (6_final),-63.3 (flow's final report; u_bist.u_result.q[162] from u_bist.tile_done[3]),-4979.5,-31.7 (scratch session on the extraction; FF; u_bist.u_result.q[149]),0,0 after the router's last iteration (17414 after the first),not read,same run; 40 min 30 s on 14 threads; 21.1 GB peak; final report 4 min 36 s
 cluster-eco-10,mxu_cluster,ECO (stopped in its route),-6.9 (eco session; estimate after 231 swaps; four repeaters; two leaves 15.8 ps later),not read,+8.0 (eco session; FF; 230 hold cells; new nets estimated),0,196 after the incremental route's 20 iterations; 197 where the whole route stalled,not read,same run; ECO from the routed database of cluster-drt-7; incremental route about 20 min then every signal wire (39385 nets) routed again from its guides: 17935 4056 3257 ... 197; no hand-off; stopped with the session
 throughput-1,mxu_cluster,RTL simulation (scripts/throughput.sh on the throughput_ cases),not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,commit 6b0c07a; cycles a group (worst tile) 41.67 one group at reuse 3; 34.01 one group at reuse 4; 35.17 two groups at reuse 3; 39.20 one virus group at reuse 3; 48.13 four virus groups at reuse 2; 32.67 one tile alone; runs/throughput.rst
-tile-grt-10,mxu_tile,global route (5_1_grt),+18.7 (repair's own figure; hold repair's table),not read,+18.7 (hold repair's own figure at u_crossbar.sum_q[6]; 20 ps margin),0,not routed,+1.7% cell area,flow of commit 7f75b7d from an empty build/ on a 15-core 2.45 GHz machine; synthesis to global route in about 25 min beside the cluster's runs; the same figures as tile-grt-9
+tile-grt-10,mxu_tile,global route (5_1_grt),+18.7 (repair's own figure; hold repair's table),not read,+18.7 (hold repair's own figure at u_crossbar.sum_q[6]; 20 ps margin),0,not routed,+1.7% cell area,flow of commit 11450ad (the tile's flow files as in 93a9dda) from an empty build/ on a 15-core 2.45 GHz machine; synthesis to global route in about 25 min beside the cluster's runs; the same figures as tile-grt-9
 tile-drt-10,mxu_tile,detailed route (5_route) and final (6_final),-7.5 (eco session on the extraction),not read,+10.2 (eco session),0,0 after the router's last iteration,not read,same run; 32 min 34 s on 14 threads; 19.6 GB peak
 tile-eco-9,mxu_tile,final after threshold-swap ECO (eco/6_final),+8.1 (eco session; eco_setup +8.1),0.0,+10.2 (eco session; 8 ps margin met),0,0 (no hold cells; no route),not read,same run; 139 cells to LVT in two rounds (115; 24) as in tile-eco-8; hand-off 1 h 1 min after the start of synthesis
 tile-views-10,mxu_tile,timing views of tile-eco-9,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,make -j5 tile-views in 5 min 16 s; all seven files byte-identical to the committed views/mxu_tile (cmp)
-cluster-cts-15,mxu_cluster,clock tree (4_cts),-21.2 (tree step's own figure),not read,+25.0 (tree's repair; 7139 hold endpoints),not routed,not routed,not read,flow of commit 7f75b7d on the committed tile views; tree target 632.0 ps set by u_bist.u_result's one tree (112 ps after the mean); 389 delay buffers ahead of gates; registers at 636.0 ps (SS; placement parasitics)
+cluster-cts-15,mxu_cluster,clock tree (4_cts),-21.2 (tree step's own figure),not read,+25.0 (tree's repair; 7139 hold endpoints),not routed,not routed,not read,flow of commit 11450ad on the committed tile views; tree target 632.0 ps set by u_bist.u_result's one tree (112 ps after the mean); 389 delay buffers ahead of gates; registers at 636.0 ps (SS; placement parasitics)
 cluster-cts-16,mxu_cluster,clock tree (4_cts),-30.9 (tree step's own figure),not read,+25.0 (tree's repair; 6515 hold endpoints),not routed,not routed,not read,same placement; result bank's gate cloned for three parts; target 560.7 ps; 235 delay buffers; registers at 564.7 ps
 cluster-grt-19,mxu_cluster,global route (5_1_grt),-9.8 (setup repair's own figure at u_egress.g_queue[3].u_queue.u_entry3.q[52]; TNS -42.6),not read,+15.3 (hold repair's own figure; 1760 endpoints; 25 ps margin),0,not routed,+0.2% (repair),tree of cluster-cts-16; 34 min 48 s; not routed further
 cluster-cts-17,mxu_cluster,clock tree (4_cts),-27.1 (tree step's own figure),not read,+25.0 (tree's repair; 6433 hold endpoints),not routed,not routed,not read,same placement; clones and four repeaters on long single-sink clock wires (flow of commit f00e0e0); target 559.7 ps; 246 delay buffers; registers at 563.9 ps
