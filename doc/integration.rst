@@ -36,7 +36,7 @@ Views
      - ``flow/pin_order.txt``, ``flow/noc_pin_order.txt``
      - the tile's spine edge and the cluster's NoC edge, west to east
 
-The chip's tree must reach ``clk`` early by the cluster's mean register latency, and ``reg_clk`` by its own. In run cluster-signoff-13 these were 554.6 ps (SS), 431.1 ps (TT) and 361.2 ps (FF) at ``clk``, and 58.6 ps, 43.2 ps and 34.8 ps at ``reg_clk``. Inside each tile the registers sit 260.6 ps (SS), 195.6 ps (TT) and 159.4 ps (FF) after the tile's clock pin (``views/mxu_tile/mxu_tile_*_latency.tcl``), and the top's tree reaches the tiles' pins early by that much. Port budgets count from those means.
+The chip's tree must reach ``clk`` early by the cluster's mean register latency, and ``reg_clk`` by its own. In run cluster-signoff-14 these were 467.4 ps (SS), 360.8 ps (TT) and 301.1 ps (FF) at ``clk``, and 58.1 ps, 42.5 ps and 34.0 ps at ``reg_clk``. Inside each tile the registers sit 260.6 ps (SS), 195.6 ps (TT) and 159.4 ps (FF) after the tile's clock pin (``views/mxu_tile/mxu_tile_*_latency.tcl``), and the top's tree reaches the tiles' pins early by that much. Port budgets count from those means.
 
 SRAM timing in every view rests on a typical-only Liberty view of the macros with a 10% derate, so slacks that depend on it are estimates.
 

@@ -519,7 +519,7 @@ The top's tree is built by ``flow/mxu_cluster/pre_cts.tcl`` and ``post_cts.tcl``
 
 Registers on port paths must lie within 44 ps (5% of the period) of the mean arrival at every corner, and clock pins see at most 60 ps of slew at TT. The builder's balancing of gated against free branches met neither on this design (run cluster-signoff-4 read 51.8 ps and 174.3 ps, and three designed trees for the gates each missed; runs/cluster_clock_tree.rst). The rebuilt and balanced trees above read, as slow-corner estimates on placement parasitics, 26.9 ps of clock-pin slew at worst and port registers within 11.5 ps of the mean (11.3 ps at FF) (run cluster-cts-10). Without the leaf balance and the macro rule (run cluster-cts-9) the estimate read 28.6 ps at the tree, but 51.7 ps once routed globally (cluster-grt-11), so these figures are judged at global route and at sign-off, not at the tree. Routed and put through the ECO, the tree of cluster-cts-10 passes sign-off's clock check: port registers within 29.3 ps of the mean at SS (24.2 ps at TT, 23.1 ps at FF), clock-pin slew at most 25.2 ps at TT, 504.5 ps of insertion to the registers at SS (run cluster-clocks-7). The cluster's hold is repaired after the tree and again after global routing, both times to a margin of 25 ps (at 30 ps the repair after global routing stalled), and the tile's to 10 ps after its tree and 20 ps after global routing. In both of the cluster's repairs the 259 NoC inputs see their -min input delay 30 ps lower (``flow/mxu_cluster/noc_hold.tcl``, taken off again before the stage's SDC is written): their port wires run 110 to 125 um from the north edge to the spine, and on an earlier route hold on noc_in_data[200] fell 40 ps between that repair's estimate and extraction. The ECO then places hold cells on the routed, extracted database up to a margin of 8 ps at both levels (``flow/eco_hold.tcl``). The tile keeps those 8 ps because flat timing costs a block 4 to 6 ps of hold. At the cluster the ECO's route destroys every signal wire and routes the level again from its guides (``ECO_REROUTE_ALL``), since an incremental route there stopped at 573 markers; on the route of run cluster-signoff-4 it added 12 hold cells (runs/cluster_route.rst). Since routing every wire again can cost a few picoseconds of setup (6.5 ps in run cluster-eco-5), a last step extracts the routed level in a session of its own (``flow/eco_extract.tcl``) and moves each RVT cell on a path within the ECO's setup margin (5 ps at the tile, 15 ps at the cluster) to LVT, whose footprint and pins are the same, so that no wire changes (``flow/eco_setup.tcl``).
 
-On the tile views now in use, the same tree balances the top's registers to the tiles' registers, which lie later than before, so the insertion at SS is 554.6 ps, with port registers within 30.8 ps of the mean and at most 30.0 ps of clock-pin slew at TT (run cluster-signoff-13). Each NoC input's 400 ps budget counts from the reference register's late arrival, while the capture register closes at its early one, so about 75 ps of the budget at SS goes to the derate across that insertion. What is left must carry the port wire over a top-row tile and the enable fan-out into the 128 egress output registers. Before the cluster's hold repair, the ECO therefore puts a repeater on every net of a setup path within its margin whose routed wire takes more than 20 ps to a load (``flow/eco_repeaters.tcl``), and keeps it only where the slack through the net improves. The egress enable crosses the spine SRAM of staging bank 2 and gets one at the SRAM's west edge, which took its paths from -45.5 to +14.3 ps in the ECO's session and to +10.3 ps at sign-off. The ECO reads the extraction before the constraints, so that the port delays count from the register that sign-off chooses.
+On the tile views now in use, with the result bank's gate cloned and the long clock wires repeated, the insertion at SS is 467.4 ps, with port registers within 33.0 ps of the mean and at most 24.3 ps of clock-pin slew at TT (run cluster-signoff-14). Each NoC input's 400 ps budget counts from the reference register's late arrival, while the capture register closes at its early one, so about 75 ps of the budget at SS goes to the derate across that insertion. What is left must carry the port wire over a top-row tile and the enable fan-out into the 128 egress output registers. Before the cluster's hold repair, the ECO therefore puts a repeater on every net of a setup path within its margin whose routed wire takes more than 20 ps to a load (``flow/eco_repeaters.tcl``), and keeps it only where the slack through the net improves. The egress enable crosses the spine SRAM of staging bank 2 and gets one at the SRAM's west edge, which took its paths from -45.5 to +14.3 ps in the ECO's session and to +10.3 ps at sign-off. The ECO reads the extraction before the constraints, so that the port delays count from the register that sign-off chooses.
 
 Resets
 ------

@@ -211,3 +211,36 @@ incremental route's markers lie between x 140 and 210 um and y 100 and
 u_regport.u_core_rdata), signal nets and the supply rails; their cause was
 not read. The ECO stops on any marker, so this run has no hand-off and no
 sign-off.
+
+Both levels on the committed tile views (15 cores of 2.45 GHz)
+--------------------------------------------------------------
+
+The build folder was empty at the start. The tile was built by make from
+its synthesis to its views on the flow of commit 11450ad (tile-grt-10,
+tile-drt-10, tile-eco-9, tile-views-10) while the cluster was built beside it
+on the committed views, step by step, with the tree changes of commit f00e0e0
+(cluster-cts-17, cluster-grt-20 in a worktree build, then cluster-drt-8 and
+cluster-eco-11 in build/)::
+
+   stage                         tile                    cluster
+   synthesis to placement        about 10 min            6 min 48 s
+   clock tree                    3 min 2 s               8 min 53 s
+   global route                  9 min 11 s              28 min 34 s (cluster-grt-20)
+   detailed route                32 min 34 s (14 threads) 35 min 7 s (14 threads, 20.3 GB)
+   final report                  2 min 20 s              3 min 2 s
+   ECO with its final report     about 6 min (swaps only) 41 min (96 swaps, every wire again in 31 min 46 s)
+   views, three corners          5 min 16 s (side by side) not run
+   sign-off command              22 min 11 s (-j 3)      see cluster-signoff-14
+
+The tile reached its hand-off 1 h 1 min after the start of its synthesis, and
+its views were byte-identical to the committed ones. The cluster's detailed
+route ended after 35 min with no marker, and its ECO found no hold endpoint
+within its 8 ps margin (hold +16.3 ps at FF, +36.1 ps at SS), moved 96 cells
+to LVT (setup -15.1 to +16.1 ps) and added no cell. It still destroyed and
+routed every signal wire (34,847 nets), because ECO_REROUTE_ALL = 1 routes
+the level again whatever the ECO changed; a swap between threshold flavors
+keeps the footprint and pins and needs no new route, so those 32 min are spent
+for nothing when no cell is added. The route ended with no marker. The
+cluster took about 2 h 10 min from synthesis to its hand-off in these steps,
+so with the tile beside it a `make signoff` from a clean checkout should need
+about 3 h to the two sign-off runs; no such run was made in this session.

@@ -121,3 +121,7 @@ cluster-grt-19,mxu_cluster,global route (5_1_grt),-9.8 (setup repair's own figur
 cluster-cts-17,mxu_cluster,clock tree (4_cts),-27.1 (tree step's own figure),not read,+25.0 (tree's repair; 6433 hold endpoints),not routed,not routed,not read,same placement; clones and four repeaters on long single-sink clock wires (flow of commit f00e0e0); target 559.7 ps; 246 delay buffers; registers at 563.9 ps
 cluster-grt-20,mxu_cluster,global route (5_1_grt),+20.8 (setup repair's own figure; 15 ps margin met),not read,+1.5 (hold repair's own figure at u_tile1/scan_in[2]; 1258 endpoints; 31 hold buffers; 25 ps margin),0,not routed,+0.1% (repair),tree of cluster-cts-17; 28 min 34 s in a worktree build; copied into build/ for the detailed route
 tile-signoff-12,mxu_tile,signoff run (whole; -j 3; --record) on the hand-off of tile-eco-9,+8.1 (SS),0.0,+10.2 (FF),0,0,6209.4 (cell area),SIGNOFF PASS: 29 passed; rebuilt 7 of 7; record wrote the same 16 figures as tile-signoff-11 (runs/signoff.csv unchanged); 22 min 11 s beside the cluster's detailed route
+cluster-drt-8,mxu_cluster,detailed route (5_route) and final (6_final),-15.1 (flow's final report),-21.8,+16.3 (eco session on the extraction; FF),0,0 after the router's last iteration (15602 3134 2711 120 2 1 0),not read,route of cluster-grt-20; 35 min 7 s on 14 threads; 20.3 GB peak
+cluster-eco-11,mxu_cluster,ECO (eco variant; 6_final),+16.2 (eco_setup on the level's own extraction; final report 0.00 WNS),0.0,+16.3 (eco session; FF; +36.1 SS),0,0 after the whole reroute,4892.2 (cell area at sign-off),96 cells to LVT (setup -15.1 to +16.1 ps); no hold cell and no repeater; every signal wire routed again all the same (34847 nets; 31 min 46 s); 41 min in all
+cluster-signoff-14,mxu_cluster,signoff run (whole; -j 14; --record) on the hand-off of cluster-eco-11,+16.6 (SS func; u_ingress.word_done[0] to u_staging.u_activation_high.u_macro/wd_in[58]; +131.3 TT; +187.7 FF; shift +532.9 SS),0.0,+16.3 (FF; u_return.g_bank[2].u_data.q[126] to u_return.g_tile[1].u_response.q[126]; +29.8 TT; +37.2 SS),0,0,4892.2 (cell area),SIGNOFF PASS: 29 passed; port skew 33.0 ps (SS); clock-pin slew 24.3 ps (TT); insertion 467.4 ps (SS); IR 1.40% at 192.7 mW; 33419 placed cells; figures recorded in runs/signoff.csv; 16 min 39 s
+own-checks-14,both,OWN_CHECKS_ONLY=1 scripts/signoff.sh on the hand-offs of tile-eco-9 and cluster-eco-11 and the sign-off runs tile-signoff-12 and cluster-signoff-14,+8.1 (flat timing SS func),0,+10.2 (flat timing FF),not read,not read,not read,14 of 14 passed in 5 min 13 s; across the tiles' boundary setup +39.5 ps (SS) and hold +20.0 ps (FF); IR map sums 2.19% (VDD) and 2.21% (VSS) against 3%; accumulate loop +46.0 ps
