@@ -230,7 +230,8 @@ cluster-eco-11 in build/)::
    final report                  2 min 20 s              3 min 2 s
    ECO with its final report     about 6 min (swaps only) 41 min (96 swaps, every wire again in 31 min 46 s)
    views, three corners          5 min 16 s (side by side) not run
-   sign-off command              22 min 11 s (-j 3)      see cluster-signoff-14
+   sign-off command              22 min 11 s (-j 3)      16 min 39 s (-j 14)
+   project checks                                        5 min 13 s (own-checks-14)
 
 The tile reached its hand-off 1 h 1 min after the start of its synthesis, and
 its views were byte-identical to the committed ones. The cluster's detailed

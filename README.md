@@ -4,70 +4,60 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status (commit 8e68c17 and its successors): the tile passes the sign-off command on the current flow (SIGNOFF PASS in tile-signoff-11, 29 checks, its figures recorded in runs/signoff.csv), built from an empty build/ in 1 h 40 min to its sign-off. The cluster passed on the previous flow and tile views (cluster-signoff-13, commit faf9015); on the current flow and the tile's current views it has not yet passed: its one build on this flow (cluster-cts-14, cluster-grt-18, cluster-drt-7 and cluster-eco-10, on the views of tile-views-8) is recorded in runs/flow_time.rst, and its global route left hold at -75.2 ps into the BIST result register from the tiles and setup at -45.2 ps. No `make signoff` from a clean checkout has finished on the current flow, so no release has been made.**
+**Status (commit d4f6873 and its successors): both levels pass the sign-off command on the current flow, each built from an empty build/ on the 15-core 2.45 GHz machine: the tile in tile-signoff-12 and the cluster in cluster-signoff-14 (SIGNOFF PASS, 29 checks each, figures recorded in runs/signoff.csv), and the project's own checks on those two hand-offs passed (own-checks-14, 14 of 14). The cluster was built in steps beside the tile, not by one `make signoff` from a clean checkout, so no release has been made.**
 
-Earlier status: both levels passed the sign-off command on the flow and views of that time (SIGNOFF PASS: the tile in tile-signoff-9, the cluster in cluster-signoff-13, figures of commit faf9015), and the project's own checks all passed on those hand-offs (14 of 14, run own-checks-13).
-
-The tile is the hand-off of tile-eco-6, built from an empty build/ by the flow of commit 1d1fdab and given views by the flow of commit 3ea767b, whose check arcs carry the derate and are tables over the pins' transitions (runs/timing_views.rst). The cluster was built on those views from its synthesis: tree (cluster-cts-12), global route (cluster-grt-16), detailed route (cluster-drt-5) and ECO. On the first ECO of those views the cluster missed setup by 50.9 ps at sign-off (cluster-signoff-11) on the NoC input res_out_ready into the 128 egress output registers. The cause read on the routed path was the registers' enable, which crossed the spine SRAM of staging bank 2 with no buffer (75 ps of wire, 227 ps of slew at its far loads), and the ECO had chosen a reference register for the port delays 16.5 ps earlier than sign-off's, since it sourced the constraints before the SPEF. The ECO now reads the SPEF first, puts repeaters on such wires (`flow/eco_repeaters.tcl`) and takes its threshold swaps to 15 ps of setup on the cluster. Its run on the rebuilt route (cluster-eco-9, flow of commit 16cbf26, 1 h 31 min) gave +14.4 ps on the level's own extraction, and sign-off passed (runs/cluster_route.rst).
+The cluster had not passed on this flow before: its one earlier build (on the views of tile-views-8) ended global route with hold at -75.2 ps into the BIST result bank and its ECO's route with markers. The cause read on the tree was that bank's single gated tree over 308 um, which arrived 112 ps after the other trees and set the balance target for all of them. The tree step now clones a clock gate whose registers span more than 200 um and feeds far single clock sinks through repeaters (commit f00e0e0, runs/cluster_clock_tree.rst). On the same placement, global route then ended at setup +20.8 ps and hold +1.5 ps on the repair's own figures, and the ECO needed no hold cell.
 
 ## Targets and results
 
-Rows that name tile-signoff-11 come from the current flow (the tile built from an empty build/ by the flow of commit 93a9dda and signed off with `--record`); the other rows come from the runs they name, on the flow of commit faf9015 and earlier, and the cluster's rows have not yet been measured again on the current flow. Earlier tile figures come from `make signoff` on an empty build/ (tile synthesis to GDS in 1 h 33 min, hold ECO included), timed by its whole `signoff run signoff/mxu_tile.toml` (run tile-signoff-5, and again tile-signoff-7 and tile-signoff-9 on the hand-offs that followed) and by the project's scripts. Cluster figures come from cluster-signoff-13 (`signoff run signoff/mxu_cluster.toml -j 14 --record` on the hand-off of cluster-eco-9, 39 min) and from the project's checks on that hand-off (own-checks-13: `OWN_CHECKS_ONLY=1 scripts/signoff.sh`, 10 min), unless a row names another run. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate, and the SRAMs' power and IR figures rest on the specification's fixed figures.
+Rows that name tile-signoff-12 or cluster-signoff-14 come from the current flow (commit f00e0e0 for the cluster, the same tile flow since commit 93a9dda), from the whole `signoff run ... --record` of each level on its hand-off, and rows that name own-checks-14 from `OWN_CHECKS_ONLY=1 scripts/signoff.sh` on the same hand-offs. Other rows name the run they come from. SRAM timing rests on the kit's typical-only fakeram view with a 10% derate, so every slack that touches an SRAM is an estimate, and the SRAMs' power and IR figures rest on the specification's fixed figures.
 
 | target | limit | measured | state | source |
 |---|---|---|---|---|
 | group throughput, for one-group blocks reused by four or more jobs and larger blocks by three or more | at most 40 cycles a group | 32.9 cycles a group (virus, three-group blocks, reuse 3); 34.0 (one group at full density, reuse 4) and 35.2 (two groups, reuse 3) under sender streams. Outside that condition: 41.7 (one group, reuse 3) and 48.1 (four virus groups, reuse 2) | met under the condition | `signoff` bench, `bench_group_cycles` (tile-signoff-5); `scripts/throughput.sh`, run throughput-1 (runs/throughput.rst) |
 | fill latency, no contention | at most 6 cycles | 5 cycles | met | `scripts/fill_latency.sh` |
-| each lane's 24-bit accumulate in one cycle | one cycle at 1.125 GHz, no exception | worst loop path g_lane[1].u_lane.accumulator[9] to accumulator[23], +43.0 ps at SS; no exception, false or multicycle path touches the 288 loop registers | met | `scripts/accumulate_loop.tcl` on the tile's final netlist and SPEF |
-| tile setup and hold at 1.125 GHz, SS/TT/FF, extracted, `func` and `shift` | 0 ps | setup +8.1 ps (SS), hold +10.2 ps (FF), +20.9 ps (TT), +30.7 ps (SS), after 139 threshold swaps by the ECO and no hold cell (the repair after global route works to 20 ps of hold) | met | `signoff` slack, tile-signoff-11 (tile-signoff-5 on the earlier flow: +5.6 ps and +8.0 ps after 82 hold cells) |
-| cluster setup at 1.125 GHz, extracted, `func` and `shift` | 0 ps | +10.3 ps (SS; res_out_ready to u_egress.out_data[100]), +118.3 ps (TT), +168.2 ps (FF); `shift` +545.3 ps (SS); after one repeater and 55 cells moved to LVT by the ECO | met | `signoff` slack, cluster-signoff-13 |
-| cluster hold, extracted | 0 ps | +29.8 ps (SS), +18.8 ps (TT), +6.5 ps (FF), after 16 hold cells placed by the ECO and the level routed again | met | `signoff` slack, cluster-signoff-13 |
-| flat timing across the hierarchy, `func` and `shift` | 0 ps | setup +4.3 ps (SS, `func`; inside the tiles), hold +3.2 ps (FF) and +15.9 ps (SS); across the tiles' boundary setup +28.0 ps (SS) and hold +3.2 ps (FF) | met | `scripts/flat_timing.sh` on the hand-offs of cluster-eco-9 and tile-eco-6 (flat-12, and again in own-checks-13) |
-| tile clock tree | port registers within 44 ps of the mean, clock-pin slew at most 60 ps (TT) | 22.2 ps (SS), 45.3 ps | met | `signoff` clocks, tile-signoff-11 |
-| cluster clock tree | as the tile | 30.8 ps (SS), 30.0 ps (TT); mean insertion 554.6 ps at SS, the top's registers balanced to the tiles' | met | `signoff` clocks, cluster-signoff-13; 51.8 ps and 174.3 ps with the builder's tree in cluster-signoff-4 |
-| routing, DRC, LVS, grid | clean | both levels: no router marker, no judged DRC marker (the cluster's deck on 246 of 1,230 windows), LVS (traced) and grid pass | met | `signoff` routing, drc, lvs, grid; tile-signoff-9, cluster-signoff-13 |
-| tile static IR drop at 1 x virus power | 0.8% | 0.37% (2.32 mV), at 36.2 mW | met | `signoff` ir, tile-signoff-11 |
-| cluster static IR drop at 1 x virus power | 1.6% | 1.40% (8.82 mV), at 193.1 mW | met | `signoff` ir, cluster-signoff-13; runs/cluster_ir.rst |
-| per-rail IR maps at 1.25 x virus power | 3% per rail, tile and top together | tile 0.46% on each rail; top 1.72% (VDD), 1.75% (VSS); sums 2.18% and 2.21% | met | `scripts/ir_maps.sh` on the voltage files of tile-signoff-9 and cluster-signoff-13 (own-checks-13), runs/mxu_tile_ir_vdd.png, runs/mxu_cluster_ir_vdd.png and the VSS maps (drawn from earlier runs with the same figures) |
+| each lane's 24-bit accumulate in one cycle | one cycle at 1.125 GHz, no exception | worst loop path g_lane[1].u_lane.accumulator[9] to accumulator[23], +46.0 ps at SS; no exception, false or multicycle path touches the 288 loop registers | met | `scripts/accumulate_loop.tcl` on the tile's final netlist and SPEF, own-checks-14 |
+| tile setup and hold at 1.125 GHz, SS/TT/FF, extracted, `func` and `shift` | 0 ps | setup +8.1 ps (SS), hold +10.2 ps (FF), +20.9 ps (TT), +30.7 ps (SS), after 139 threshold swaps by the ECO and no hold cell (the repair after global route works to 20 ps of hold) | met | `signoff` slack, tile-signoff-12 (the same figures as tile-signoff-11) |
+| cluster setup at 1.125 GHz, extracted, `func` and `shift` | 0 ps | +16.6 ps (SS; u_ingress.word_done[0] to the activation staging SRAM's wd_in[58]), +131.3 ps (TT), +187.7 ps (FF); `shift` +532.9 ps (SS); after 96 cells moved to LVT by the ECO | met | `signoff` slack, cluster-signoff-14 |
+| cluster hold, extracted | 0 ps | +37.2 ps (SS), +29.8 ps (TT), +16.3 ps (FF), with no hold cell placed by the ECO | met | `signoff` slack, cluster-signoff-14 |
+| flat timing across the hierarchy, `func` and `shift` | 0 ps | setup +8.1 ps (SS, `func`; inside the tiles), hold +10.2 ps (FF) and +29.2 ps (SS); across the tiles' boundary setup +39.5 ps (SS) and hold +20.0 ps (FF) | met | `scripts/flat_timing.sh` on the hand-offs of cluster-eco-11 and tile-eco-9 (own-checks-14) |
+| tile clock tree | port registers within 44 ps of the mean, clock-pin slew at most 60 ps (TT) | 22.2 ps (SS), 45.3 ps | met | `signoff` clocks, tile-signoff-12 |
+| cluster clock tree | as the tile | 33.0 ps (SS), 24.3 ps (TT); mean insertion 467.4 ps at SS, the top's registers balanced to the tiles' | met | `signoff` clocks, cluster-signoff-14; 51.8 ps and 174.3 ps with the builder's tree in cluster-signoff-4 |
+| routing, DRC, LVS, grid | clean | both levels: no router marker, no judged DRC marker (the cluster's deck on 246 of 1,230 windows), LVS (traced) and grid pass | met | `signoff` routing, drc, lvs, grid; tile-signoff-12, cluster-signoff-14 |
+| tile static IR drop at 1 x virus power | 0.8% | 0.37% (2.32 mV), at 36.2 mW | met | `signoff` ir, tile-signoff-12 |
+| cluster static IR drop at 1 x virus power | 1.6% | 1.40% (8.84 mV), at 192.7 mW | met | `signoff` ir, cluster-signoff-14; runs/cluster_ir.rst |
+| per-rail IR maps at 1.25 x virus power | 3% per rail, tile and top together | tile 0.46% on each rail; top 1.73% (VDD), 1.75% (VSS); sums 2.19% and 2.21% | met | `scripts/ir_maps.sh` on the voltage files of tile-signoff-12 and cluster-signoff-14 (own-checks-14), runs/mxu_tile_ir_vdd.png, runs/mxu_cluster_ir_vdd.png and the VSS maps |
 | port buffers | a buffer at each switching port | every port buffered at both levels | met | `signoff` electrical |
-| slew | Liberty's limit (320 ps at SS) | tile: none over, worst 279.5 ps (SS), after the repair after global route aimed at 80% of the limit (five pins up to 328.5 ps without it, tile-signoff-10); cluster: none over, worst _21413_/B1 313.2 ps (SS) | met | `signoff` electrical, tile-signoff-11, cluster-signoff-13 |
+| slew | Liberty's limit (320 ps at SS) | tile: none over, worst 279.5 ps (SS), after the repair after global route aimed at 80% of the limit (five pins up to 328.5 ps without it, tile-signoff-10); cluster: none over, worst _23345_/B 295.3 ps (SS) | met | `signoff` electrical, tile-signoff-12, cluster-signoff-14 |
 | tile die area | at most 22,200 um2 | 19,849.9 um2 (197.1 x 100.71 um) | met | `signoff` goals, `scripts/utilization.tcl` |
 | tile utilization, outline | 53% placed, 2:1 | 52.5% placed, 55.5% at the end; core 2.000:1 (192.78 x 96.39 um) with 2.16 um margins | met | `scripts/utilization.tcl` |
 | pins | tile: north edge, pin order, clock in the middle; cluster: NoC north, register port west, tiles facing the spine | tile: 365 in order on M5; cluster: all pass | met | `scripts/pin_check.tcl` |
 | SLVT share | at most 35% of cells | 0.0% on both levels | met | `scripts/slvt_share.py` |
 | full scan | every flip-flop on a chain, synchronizers aside | tile 6,439 of 6,440 (99.98%; the tile's reset register is kept off); top 5,202 of 5,214 (12 synchronizer stages off); chains of 1,609 and 1,610 in the tile, 1,292 to 1,293 and 33 at the top | met | `scripts/dft_report.py` on both final netlists |
-| clock gating | registers behind a clock gate | tile 4,270 of 6,440 (66.3%, 70 gates); top 4,507 of 5,214 (86.4%, 51 gates; none on `reg_clk`) | recorded | `scripts/dft_report.py` |
+| clock gating | registers behind a clock gate | tile 4,270 of 6,440 (66.3%, 70 gates); top 4,507 of 5,214 (86.4%, 53 gates, three of them the result bank's gate and its two clones; none on `reg_clk`) | recorded | `scripts/dft_report.py`, own-checks-14 |
 | scan shift through every chain | no wrong bit | tile: four chains; cluster: all 21 chains | met | `scripts/scan_shift.sh` on both final netlists |
-| memory BIST on the final netlists | all 22 macros collared and reached by the BIST engine and controller | 22 collars connected, 4 in each tile and 6 at the top; the bench's BIST test passes on both final netlists (gate-level items final/test=bist), with results in the cluster's u_bist.u_result and each tile's bist_fail | met | `scripts/dft_report.py`; `signoff` gatesim, tile-signoff-7 and cluster-signoff-13 |
+| memory BIST on the final netlists | all 22 macros collared and reached by the BIST engine and controller | 22 collars connected, 4 in each tile and 6 at the top; the bench's BIST test passes on both final netlists (gate-level items final/test=bist), with results in the cluster's u_bist.u_result and each tile's bist_fail | met | `scripts/dft_report.py`; `signoff` gatesim, tile-signoff-12 and cluster-signoff-14 |
 | channel between tiles | at most 12 um | 5.41 um at the end | met | `scripts/channel_width.tcl` |
-| tile cells | 52,000 planned (26,000 estimated); the size check allows 78,000 synthesized logic cells | 35,430 synthesized logic cells (39,064 cells with buffers and ties), 42,184 placed at the end (3,095 hold cells, 2,194 repair buffers, 1,104 tree cells, 356 port buffers added; 3,634 synthesis buffers removed) | met | `signoff` size, tile-signoff-7; `scripts/cell_growth.py`, runs/tile_route.rst |
-| top cells of its own | 32,000 planned (16,000 estimated); the size check allows 48,000 synthesized logic cells | 20,606 synthesized logic cells (22,611 with buffers and ties), 35,402 placed at the end (8,737 LVT, 26,665 RVT); on the earlier tree 33,626 (7,712 hold cells, 3,380 repair buffers, 1,229 tree cells, 359 port buffers, 326 load-slew buffers added; 2,005 synthesis buffers removed) | size met; final count recorded | `signoff` size, cluster-signoff-13; `scripts/slvt_share.py`; `scripts/cell_growth.py`, runs/cluster_route.rst |
-| power on the virus workload (SS) | none set | tile 36.1 mW (SRAMs 24.3 mW of it, 11.4 mW of that the specification's fixed figure); cluster 193.1 mW, of which its macros (the four tiles, each counted with its own run's 36.1 mW, and the six staging SRAMs) 182.4 mW | recorded | `signoff` power, tile-signoff-7 and cluster-signoff-13 |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (cluster), 27 of 30 and 17 of 20 (tile) | met | `signoff` mutants, tile-signoff-7 and cluster-signoff-13 |
+| tile cells | 52,000 planned (26,000 estimated); the size check allows 78,000 synthesized logic cells | 35,430 synthesized logic cells (39,064 cells with buffers and ties), 44,429 placed at the end | met | `signoff` size and placement, tile-signoff-12 |
+| top cells of its own | 32,000 planned (16,000 estimated); the size check allows 48,000 synthesized logic cells | 20,606 synthesized logic cells (22,611 with buffers and ties), 33,419 placed at the end (8,298 LVT, 25,121 RVT) | size met; final count recorded | `signoff` size, cluster-signoff-14; `scripts/slvt_share.py` |
+| power on the virus workload (SS) | none set | tile 36.2 mW; cluster 192.7 mW, of which its macros (the four tiles, each counted with the 36.21 mW of the tile's own run, and the six staging SRAMs) 182.7 mW | recorded | `signoff` power, tile-signoff-12 and cluster-signoff-14 |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (cluster), 27 of 30 and 17 of 20 (tile) | met | `signoff` mutants, tile-signoff-12 and cluster-signoff-14 |
 | coverage | 90% of lines and branches | 99.8% and 99.7% (cluster), 99.7% and 99.6% (tile) | met | `signoff` coverage, in CI |
 | project checks seen to fail | each on a planted fault | 13 of 13 caught | met | `scripts/check_faults.sh`, runs/own_checks.rst |
 
 ## What is closed and what is open
 
-Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and the tile: rebuilt from an empty build/ by `make signoff`, with hold cells placed and routed on its routed database by the ECO, and signed off (SIGNOFF PASS, runs tile-signoff-5 and tile-signoff-7; recorded in runs/signoff.csv by run tile-signoff-6). At the cluster's earlier tree, setup, hold, slew, flat timing, static IR drop, the per-rail maps, DRC, LVS, the grid and `levels` passed (run cluster-signoff-4 and build/checks): hold and slew closed once the NoC port wires were kept off M3 beside the top-row tiles, the repair after global route aimed at 55% of the slew limit and gave the NoC inputs 30 ps more hold, and the ECO routed the whole level again after its 12 hold cells (runs/cluster_route.rst). Every project check had been seen to fail on a planted fault (runs/own_checks.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist.
+Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and both levels on the current flow. The tile was rebuilt from an empty build/ (hand-off 1 h 1 min after its synthesis started, views byte-identical to the committed ones) and signed off in tile-signoff-12. The cluster was built on the committed tile views and signed off in cluster-signoff-14. Both runs used `--record`, and the project's checks on both hand-offs passed (own-checks-14, 14 of 14, flat timing included). `signoff/pending` is empty. Every project check had been seen to fail on a planted fault (runs/own_checks.rst), and `scripts/throughput.sh` on a case with no stream file and on one with no figure (runs/throughput.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist. CI passed on commit 3d0f032 (9 of 9, 12 min 1 s).
 
-Closed since on the new views: the cluster passes the sign-off command (cluster-signoff-13, figures recorded) and the project's checks (own-checks-13), flat timing included, and `signoff/pending` is empty.
-
-`make handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-13, 55 min).
-
-Closed since on the current flow: the cluster is built on the tile's views as committed in `views/mxu_tile`, so both levels build side by side in `make signoff`, and sign-off's `rebuilt` check holds the committed views equal to the ones the run writes (7 of 7 in tile-signoff-11). The tile was built from an empty build/ and signed off in about 1 h 40 min on the 15-core 2.45 GHz machine (runs/flow_time.rst); its repair after global route works to 20 ps of hold, so that its ECO needs no hold cell and no second route, and to 80% of the slew limit, which closed five pins that had reached 328.5 ps against 320 (tile-signoff-10). CI passed on commit 6b10cf2 (9 of 9, 11 min 51 s) and again on commit 9b415bb (9 of 9, 33 min 21 s beside a cluster route, at low priority).
-
-Open: the cluster on the current flow and tile views, then one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and the release that rests on it. The cluster's build on this flow (on the views of tile-views-8, one tile run before the committed ones) left its global route with hold at -75.2 ps into u_bist.u_result.q[149] from tile 3's bist_fail_addr[5] and setup at -45.2 ps, and reached the routed database with setup at -63.3 ps and hold at -31.7 ps; its ECO took setup to -6.9 ps and hold to +8.0 ps on its own estimate, its incremental route of the 230 hold cells left 196 markers, and the route of every wire that followed stalled at 197, so the ECO's edits leave markers the router does not clear (cause not read) and that run has no hand-off and no sign-off (runs/flow_time.rst). What was read of the hold miss, in a scratch report on the clock-tree database (placement parasitics, FF): tile 3's output reaches the register 218.4 ps after the tile's clock pin (443.3 ps), and the register's clock arrives at 530.5 ps, through a spine leaf wire of 117 ps at 356 ps of slew and six buffers of the gated BIST result tree, where the ECO read the top's mean register arrival at 382.6 ps on the extraction. So the gated BIST result tree, which the tree step balances to its latest leaf, lies late of the tiles' registers; the cause of the long leaf wire was not read, and nothing has been changed for it yet. On the routed database the same bank holds the worst setup paths too (-63.3 ps at q[162], launched at u_bist.tile_done[3] 76 ps after the bank's clock, through three hold buffers that the repair after global route put on the shared gates); runs/flow_time.rst gives the paths. The tile's figures moved with the new flow and were recorded again; the cluster's recorded figures are those of cluster-signoff-13, and a cluster run on the current flow will need `--record` once it passes.
+Open: one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and release 1.0 that rests on it. From the stage times of this build (runs/flow_time.rst) such a run should take about 3 h to the two sign-off runs on the 15-core 2.45 GHz machine, but none was made on the current flow. Two earlier attempts, on commits 66fa126 and 36c96d7, were cut off by a restart of the machine and by a machine with 2.0 GHz cores, on which the tile alone took 4 h 13 min (runs/tile_route.rst). `make handoff` (the cluster's own LEF and Liberty and each level's manifest) was not run on the current hand-offs; its last run is handoff-13 on the previous flow.
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
-`make signoff` as one command from a clean checkout and an empty build/ has been started twice and has not finished: on commit 66fa126 it was cut off by a restart of the machine in the cluster's detailed route (its tile and its cluster global route had matched the step-wise run's bit for bit and line for line where they were compared), and on commit 36c96d7 (the same flow), on a machine with 2.0 GHz cores, the tile alone took 4 h 13 min (detailed route 1 h 55 min against 43 min before, the ECO 1 h 17 min against 27 min), so the cluster's stages (about 2.5 h on the earlier machine) could not end within the session; its tile hand-off passed sign-off (tile-signoff-8), and its cluster tree matched cluster-cts-5 (runs/tile_route.rst, runs/runs.csv). The cluster's figures above therefore still come from the flow run in steps. No release has been made (see Releases).
-
-Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines. The tile's views give the delay arcs from the clock pin to the outputs as the model writer wrote them, at an ideal transition on the clock pin: at the tile's 4_cts a 100 ps edge there made every output 12.6 to 15.6 ps later at SS, so setup out of a tile is read about 0.16 ps better than flat timing for each ps of transition at its clock pin, and only flat timing judges it; a first attempt at tables for those arcs read hold 3.8 ps better than flat timing on the small block and was not kept (runs/timing_views.rst). Writing the three views with their check tables takes about 10 minutes a corner at the tile. The resizer's hold repair backs out a buffer that grows its driver's slew by a fifth or moves the design's worst setup slack while below the setup margin, and its pass limit is read only after a whole sweep of the endpoints, so the repair after global route ends after one sweep (82 min in cluster-grt-16) with u_bist.u_result.q[69] at -14.9 ps; `flow/hold_mend.tcl` mends such endpoints in the ECO by hand, and was run only on a scratch copy of the tile (the ECO of cluster-eco-8 met its margin without it). The useful-skew step of the ECO bounds a buffer's shift by 20 ps ahead of measuring it, since taking a clock buffer out again broke the timer; on the extraction of cluster-drt-5 that bound held back leaves that a measured shift of 16 to 20 ps would have let through. The ECO's repeater step places a repeater halfway between a driver and its far loads, or at the nearest edge of a macro under that point, and keeps it on an estimate of its two nets; in cluster-eco-9 it took a second repeater out again, and the one kept gave +14.3 ps on that estimate and +10.3 ps at sign-off. The port delays count from the register that at_mean_arrival finds nearest the mean, so the choice moves with the parasitics in the session: a flow step that sources the constraints before its extraction times the NoC ports against another register than sign-off does (16.5 ps apart in cluster-eco-8). Hold into the cluster's BIST result register from tile 2 is +6.5 ps at FF, and flat timing reads hold across the tiles' boundary at +3.2 ps, below the 4 to 6 ps that flat timing can cost inside a block.
+Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines. The tile's views give the delay arcs from the clock pin to the outputs as the model writer wrote them, at an ideal transition on the clock pin: at the tile's 4_cts a 100 ps edge there made every output 12.6 to 15.6 ps later at SS, so setup out of a tile is read about 0.16 ps better than flat timing for each ps of transition at its clock pin, and only flat timing judges it; a first attempt at tables for those arcs read hold 3.8 ps better than flat timing on the small block and was not kept (runs/timing_views.rst). Writing the three views with their check tables takes about 10 minutes a corner at the tile. The resizer's hold repair backs out a buffer that grows its driver's slew by a fifth or moves the design's worst setup slack while below the setup margin, and its pass limit is read only after a whole sweep of the endpoints, so the repair after global route ends after one sweep (82 min in cluster-grt-16) with u_bist.u_result.q[69] at -14.9 ps; `flow/hold_mend.tcl` mends such endpoints in the ECO by hand, and was run only on a scratch copy of the tile (the ECO of cluster-eco-8 met its margin without it). The useful-skew step of the ECO bounds a buffer's shift by 20 ps ahead of measuring it, since taking a clock buffer out again broke the timer; on the extraction of cluster-drt-5 that bound held back leaves that a measured shift of 16 to 20 ps would have let through. The ECO's repeater step places a repeater halfway between a driver and its far loads, or at the nearest edge of a macro under that point, and keeps it on an estimate of its two nets; in cluster-eco-9 it took a second repeater out again, and the one kept gave +14.3 ps on that estimate and +10.3 ps at sign-off. The port delays count from the register that at_mean_arrival finds nearest the mean, so the choice moves with the parasitics in the session: a flow step that sources the constraints before its extraction times the NoC ports against another register than sign-off does (16.5 ps apart in cluster-eco-8). The cluster's ECO routes every signal wire again even when it adds no cell (cluster-eco-11: 96 threshold swaps, no cell, 32 min of route), since ECO_REROUTE_ALL = 1 does not look at what changed, although a swap between flavors keeps footprint and pins. The markers that the ECO's route left after 230 hold cells in cluster-eco-10 were never read; cluster-eco-11 added no cell and routed clean, so their cause stays unknown. The tree step clones only gates whose registers span more than 200 um, which is the result bank's alone; the egress queue and register port gates span up to 163 um and keep one tree each. Its repeaters serve a far sink that is a net's only sink or a split group's buffer, not a far sink among several, and the builder's own leaves stand up to 113 um from their parent buffer (cluster-cts-15).
 
 ## Releases
 
-None yet. Release 1.0 waits for a `make signoff` run from a clean checkout that passes at both levels, to be compared with this README. On the 15-core 2.45 GHz machine the tile takes about 1 h 40 min to its sign-off, and the cluster, which now builds beside it on the committed tile views, took about 2 h 25 min from synthesis to the end of its ECO's placement in its one run on this flow (runs/flow_time.rst), so such a run is expected to fit a working session once the cluster closes, which no run has shown yet; the one started on commit 327b286 was stopped, before its own tile sign-off, once the tile's sign-off in a step-wise run of the same flow had failed on slew (tile-signoff-10).
+None yet. Release 1.0 waits for a `make signoff` run from a clean checkout that passes at both levels, to be compared with this README. On the 15-core 2.45 GHz machine the tile took 1 h 1 min to its hand-off and 22 min for its sign-off, and the cluster, built beside it on the committed tile views, about 2 h 10 min from synthesis to its hand-off in steps and 17 min for its sign-off (runs/flow_time.rst), so such a run is expected to fit a working session; no run has shown it yet.
 
 ## Use
 
