@@ -325,7 +325,7 @@ for the weight head and payload, the command heads (index fill, activation fill 
      - 36.2
      - 48.1
 
-The bank waits added 5 to 7 cycles a group to the ingress bound, and one tile alone on the one-group stream at reuse 3 read 32.7. The throughput target therefore holds for blocks reused by at least four jobs when they hold one group, and by at least three jobs when they hold two groups or more, since the ingress cycles a group fall as a block grows (27.6 at three groups and reuse 3). The sign-off bench's own streams, whose staging writes come in pieces between the jobs, read 32.9 cycles a group for three-group virus blocks at reuse 3 (``+test=virus_workload``), and 33.4 for three-group and 34.3 for one-group blocks at full density at reuses 3 and 6 (``+test=dense``, run cluster-signoff-13). The throughput target and the virus run are stated under that condition. A reuse of two does not hold the target, and one-group blocks at a reuse of three miss it by 1.7 cycles. With a new block for every job the count gives 72 cycles a group for three-group blocks at full density, and ``+test=dense`` records the rate as ``FIGURE fresh_group_cycles`` (79.4 in run cluster-signoff-13).
+The bank waits added 5 to 7 cycles a group to the ingress bound, and one tile alone on the one-group stream at reuse 3 read 32.7. The throughput target therefore holds for blocks reused by at least four jobs when they hold one group, and by at least three jobs when they hold two groups or more, since the ingress cycles a group fall as a block grows (27.6 at three groups and reuse 3). The sign-off bench's own streams, whose staging writes come in pieces between the jobs, read 32.9 cycles a group for three-group virus blocks at reuse 3 (``+test=virus_workload``), and 33.4 for three-group and 34.3 for one-group blocks at full density at reuses 3 and 6 (``+test=dense``, run cluster-signoff-14). The throughput target and the virus run are stated under that condition. A reuse of two does not hold the target, and one-group blocks at a reuse of three miss it by 1.7 cycles. With a new block for every job the count gives 72 cycles a group for three-group blocks at full density, and ``+test=dense`` records the rate as ``FIGURE fresh_group_cycles`` (79.4 in run cluster-signoff-14).
 
 A tile's four credits allow at most four requests in every six cycles, because a credit returns with its response at edge 5 (see Fill latency) and is used again at edge 6. That is 67% of the port, more than the steady state needs, but a block is loaded as a burst. The W index words of a block take at least 1.5W cycles to load, while a job reads them in at least W + 1 cycles. A block therefore takes longer to load than one job takes to read it, and less long than two jobs.
 
