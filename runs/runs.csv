@@ -125,3 +125,4 @@ cluster-drt-8,mxu_cluster,detailed route (5_route) and final (6_final),-15.1 (fl
 cluster-eco-11,mxu_cluster,ECO (eco variant; 6_final),+16.2 (eco_setup on the level's own extraction; final report 0.00 WNS),0.0,+16.3 (eco session; FF; +36.1 SS),0,0 after the whole reroute,4892.2 (cell area at sign-off),96 cells to LVT (setup -15.1 to +16.1 ps); no hold cell and no repeater; every signal wire routed again all the same (34847 nets; 31 min 46 s); 41 min in all
 cluster-signoff-14,mxu_cluster,signoff run (whole; -j 14; --record) on the hand-off of cluster-eco-11,+16.6 (SS func; u_ingress.word_done[0] to u_staging.u_activation_high.u_macro/wd_in[58]; +131.3 TT; +187.7 FF; shift +532.9 SS),0.0,+16.3 (FF; u_return.g_bank[2].u_data.q[126] to u_return.g_tile[1].u_response.q[126]; +29.8 TT; +37.2 SS),0,0,4892.2 (cell area),SIGNOFF PASS: 29 passed; port skew 33.0 ps (SS); clock-pin slew 24.3 ps (TT); insertion 467.4 ps (SS); IR 1.40% at 192.7 mW; 33419 placed cells; figures recorded in runs/signoff.csv; 16 min 39 s
 own-checks-14,both,OWN_CHECKS_ONLY=1 scripts/signoff.sh on the hand-offs of tile-eco-9 and cluster-eco-11 and the sign-off runs tile-signoff-12 and cluster-signoff-14,+8.1 (flat timing SS func),0,+10.2 (flat timing FF),not read,not read,not read,14 of 14 passed in 5 min 13 s; across the tiles' boundary setup +39.5 ps (SS) and hold +20.0 ps (FF); IR map sums 2.19% (VDD) and 2.21% (VSS) against 3%; accumulate loop +46.0 ps
+handoff-14,both,make -j4 handoff on the hand-offs of tile-eco-9 and cluster-eco-11,not read,not read,not read,not read,not read,not read,11 min 53 s; the cluster's LEF and its Liberty at SS/TT/FF (three sessions side by side) and each level's manifest of 11 files; the tile's views were already written (tile-views-10)

@@ -47,9 +47,9 @@ Rows that name tile-signoff-12 or cluster-signoff-14 come from the current flow 
 
 ## What is closed and what is open
 
-Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and both levels on the current flow. The tile was rebuilt from an empty build/ (hand-off 1 h 1 min after its synthesis started, views byte-identical to the committed ones) and signed off in tile-signoff-12. The cluster was built on the committed tile views and signed off in cluster-signoff-14. Both runs used `--record`, and the project's checks on both hand-offs passed (own-checks-14, 14 of 14, flat timing included). `signoff/pending` is empty. Every project check had been seen to fail on a planted fault (runs/own_checks.rst), and `scripts/throughput.sh` on a case with no stream file and on one with no figure (runs/throughput.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist. CI passed on commit 3d0f032 (9 of 9, 12 min 1 s).
+Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and both levels on the current flow. The tile was rebuilt from an empty build/ (hand-off 1 h 1 min after its synthesis started, views byte-identical to the committed ones) and signed off in tile-signoff-12. The cluster was built on the committed tile views and signed off in cluster-signoff-14. Both runs used `--record`, and the project's checks on both hand-offs passed (own-checks-14, 14 of 14, flat timing included). `signoff/pending` is empty. Every project check had been seen to fail on a planted fault (runs/own_checks.rst), and `scripts/throughput.sh` on a case with no stream file and on one with no figure (runs/throughput.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist. `make -j4 handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-14, 11 min 53 s). CI passed on commit 3d0f032 (9 of 9, 12 min 1 s).
 
-Open: one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and release 1.0 that rests on it. From the stage times of this build (runs/flow_time.rst) such a run should take about 3 h to the two sign-off runs on the 15-core 2.45 GHz machine, but none was made on the current flow. Two earlier attempts, on commits 66fa126 and 36c96d7, were cut off by a restart of the machine and by a machine with 2.0 GHz cores, on which the tile alone took 4 h 13 min (runs/tile_route.rst). `make handoff` (the cluster's own LEF and Liberty and each level's manifest) was not run on the current hand-offs; its last run is handoff-13 on the previous flow.
+Open: one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and release 1.0 that rests on it. From the stage times of this build (runs/flow_time.rst) such a run should take about 3 h to the two sign-off runs on the 15-core 2.45 GHz machine, but none was made on the current flow. Two earlier attempts, on commits 66fa126 and 36c96d7, were cut off by a restart of the machine and by a machine with 2.0 GHz cores, on which the tile alone took 4 h 13 min (runs/tile_route.rst).
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
