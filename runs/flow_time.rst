@@ -245,3 +245,15 @@ for nothing when no cell is added. The route ended with no marker. The
 cluster took about 2 h 10 min from synthesis to its hand-off in these steps,
 so with the tile beside it a `make signoff` from a clean checkout should need
 about 3 h to the two sign-off runs; no such run was made in this session.
+
+The clean run (clean-1)
+-----------------------
+
+`make signoff` from a clean clone of commit 5379957 with an empty build/ (the
+flow above, both levels side by side) ended with exit status 0 after 2 h 27 min
+11 s: the tile's sign-off passed after 17 min (started about 1 h 5 min in), the
+cluster's after 26 min at -j 10 (beside its views), and the tally read 16
+passed, 0 failed. The cluster's tree and global route repeated cluster-cts-17
+and cluster-grt-20 line for line where compared, its ECO made the same 96
+swaps with the same figures, and both final netlists are byte-identical to
+the step-wise build's. The two detailed routes overlapped for about 15 min.

@@ -4,7 +4,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status (commit d4f6873 and its successors): both levels pass the sign-off command on the current flow, each built from an empty build/ on the 15-core 2.45 GHz machine: the tile in tile-signoff-12 and the cluster in cluster-signoff-14 (SIGNOFF PASS, 29 checks each, figures recorded in runs/signoff.csv), and the project's own checks on those two hand-offs passed (own-checks-14, 14 of 14). The cluster was built in steps beside the tile, not by one `make signoff` from a clean checkout, so no release has been made.**
+**Status (commit 5379957 and its successors): signed off. One `make signoff` from a clean clone of commit 5379957 with an empty build/ rebuilt both levels to GDS and gave SIGNOFF PASS at both levels, and the project's own checks passed, 16 of 16 in its tally, in 2 h 27 min on the 15-core 2.45 GHz machine (run clean-1). Its final netlists are byte-identical to those of the step-wise build whose figures fill the table below (tile-signoff-12, cluster-signoff-14, own-checks-14). Release 1.0 (`signoff run --release` at each level) has not been made.**
 
 The cluster had not passed on this flow before: its one earlier build (on the views of tile-views-8) ended global route with hold at -75.2 ps into the BIST result bank and its ECO's route with markers. The cause read on the tree was that bank's single gated tree over 308 um, which arrived 112 ps after the other trees and set the balance target for all of them. The tree step now clones a clock gate whose registers span more than 200 um and feeds far single clock sinks through repeaters (commit f00e0e0, runs/cluster_clock_tree.rst). On the same placement, global route then ended at setup +20.8 ps and hold +1.5 ps on the repair's own figures, and the ECO needed no hold cell.
 
@@ -49,7 +49,9 @@ Rows that name tile-signoff-12 or cluster-signoff-14 come from the current flow 
 
 Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and both levels on the current flow. The tile was rebuilt from an empty build/ (hand-off 1 h 1 min after its synthesis started, views byte-identical to the committed ones) and signed off in tile-signoff-12. The cluster was built on the committed tile views and signed off in cluster-signoff-14. Both runs used `--record`, and the project's checks on both hand-offs passed (own-checks-14, 14 of 14, flat timing included). `signoff/pending` is empty. Every project check had been seen to fail on a planted fault (runs/own_checks.rst), and `scripts/throughput.sh` on a case with no stream file and on one with no figure (runs/throughput.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist. `make -j4 handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-14, 11 min 53 s). CI passed on commit 3d0f032 (9 of 9, 12 min 1 s).
 
-Open: one `make signoff` from a clean checkout and an empty build/ that rebuilds both levels to GDS and passes, and release 1.0 that rests on it. From the stage times of this build (runs/flow_time.rst) such a run should take about 3 h to the two sign-off runs on the 15-core 2.45 GHz machine, but none was made on the current flow. Two earlier attempts, on commits 66fa126 and 36c96d7, were cut off by a restart of the machine and by a machine with 2.0 GHz cores, on which the tile alone took 4 h 13 min (runs/tile_route.rst).
+Closed since: `make signoff` from a clean clone of commit 5379957 and an empty build/ passed at both levels with all project checks (run clean-1, 2 h 27 min). Two earlier attempts, on commits 66fa126 and 36c96d7, had been cut off by a restart of the machine and by a machine with 2.0 GHz cores, on which the tile alone took 4 h 13 min (runs/tile_route.rst).
+
+Open: release 1.0, which needs `signoff run --release` at each level on the hand-offs of a clean run and an entry under Releases; it was not run.
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
@@ -57,7 +59,7 @@ Weaknesses found and listed: the cluster's tree step balances its trees on place
 
 ## Releases
 
-None yet. Release 1.0 waits for a `make signoff` run from a clean checkout that passes at both levels, to be compared with this README. On the 15-core 2.45 GHz machine the tile took 1 h 1 min to its hand-off and 22 min for its sign-off, and the cluster, built beside it on the committed tile views, about 2 h 10 min from synthesis to its hand-off in steps and 17 min for its sign-off (runs/flow_time.rst), so such a run is expected to fit a working session; no run has shown it yet.
+None yet. Release 1.0 waits for `signoff run --release` at each level on the hand-offs of a clean `make signoff`. The clean run clean-1 (commit 5379957) passed in 2 h 27 min, so such a run fits a working session on the 15-core 2.45 GHz machine; the release bars were not run on it.
 
 ## Use
 
