@@ -126,4 +126,4 @@ cluster-eco-11,mxu_cluster,ECO (eco variant; 6_final),+16.2 (eco_setup on the le
 cluster-signoff-14,mxu_cluster,signoff run (whole; -j 14; --record) on the hand-off of cluster-eco-11,+16.6 (SS func; u_ingress.word_done[0] to u_staging.u_activation_high.u_macro/wd_in[58]; +131.3 TT; +187.7 FF; shift +532.9 SS),0.0,+16.3 (FF; u_return.g_bank[2].u_data.q[126] to u_return.g_tile[1].u_response.q[126]; +29.8 TT; +37.2 SS),0,0,4892.2 (cell area),SIGNOFF PASS: 29 passed; port skew 33.0 ps (SS); clock-pin slew 24.3 ps (TT); insertion 467.4 ps (SS); IR 1.40% at 192.7 mW; 33419 placed cells; figures recorded in runs/signoff.csv; 16 min 39 s
 own-checks-14,both,OWN_CHECKS_ONLY=1 scripts/signoff.sh on the hand-offs of tile-eco-9 and cluster-eco-11 and the sign-off runs tile-signoff-12 and cluster-signoff-14,+8.1 (flat timing SS func),0,+10.2 (flat timing FF),not read,not read,not read,14 of 14 passed in 5 min 13 s; across the tiles' boundary setup +39.5 ps (SS) and hold +20.0 ps (FF); IR map sums 2.19% (VDD) and 2.21% (VSS) against 3%; accumulate loop +46.0 ps
 handoff-14,both,make -j4 handoff on the hand-offs of tile-eco-9 and cluster-eco-11,not read,not read,not read,not read,not read,not read,11 min 53 s; the cluster's LEF and its Liberty at SS/TT/FF (three sessions side by side) and each level's manifest of 11 files; the tile's views were already written (tile-views-10)
-clean-1,both,make signoff from a clean clone of commit 5379957 with an empty build/,+16.6 (cluster SS; tile +8.1),0.0,+16.3 (cluster FF; tile +10.2),0,0,not read,2 h 27 min 11 s; SIGNOFF PASS at both levels (tile 17 min; cluster 26 min at -j 10) and 16 of 16 in the tally; both final netlists byte-identical to those of tile-eco-9 and cluster-eco-11; the same ECO figures (96 swaps; setup +16.2 ps; hold +16.3 ps)
+clean-1,both,make signoff from a clean clone of commit 5379957 with an empty build/,+16.6 (cluster SS; tile +8.1),0.0,+16.3 (cluster FF; tile +10.2),0,0,not read,2 h 27 min 11 s; SIGNOFF PASS at both levels (tile 17 min; cluster 26 min at -j 10) and 16 of 16 in the tally; both final netlists byte-identical to those of tile-eco-9 and cluster-eco-11; the same ECO figures (96 swaps; setup +16.2 ps; hold +16.3 ps); the lock check not applicable in the clone's folder

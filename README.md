@@ -4,7 +4,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status (commit 5379957 and its successors): signed off. One `make signoff` from a clean clone of commit 5379957 with an empty build/ rebuilt both levels to GDS and gave SIGNOFF PASS at both levels, and the project's own checks passed, 16 of 16 in its tally, in 2 h 27 min on the 15-core 2.45 GHz machine (run clean-1). Its final netlists are byte-identical to those of the step-wise build whose figures fill the table below (tile-signoff-12, cluster-signoff-14, own-checks-14). Release 1.0 (`signoff run --release` at each level) has not been made.**
+**Status (commit 5379957 and its successors): signed off. One `make signoff` from a clean clone of commit 5379957 with an empty build/ rebuilt both levels to GDS and gave SIGNOFF PASS at both levels, and the project's own checks passed, 16 of 16 in its tally, in 2 h 27 min on the 15-core 2.45 GHz machine (run clean-1). In that clone's folder the sign-off command's lock check found nothing to compare and was not applicable; it passed in tile-signoff-12 and cluster-signoff-14. Its final netlists are byte-identical to those of the step-wise build whose figures fill the table below (tile-signoff-12, cluster-signoff-14, own-checks-14). Release 1.0 (`signoff run --release` at each level) has not been made.**
 
 The cluster had not passed on this flow before: its one earlier build (on the views of tile-views-8) ended global route with hold at -75.2 ps into the BIST result bank and its ECO's route with markers. The cause read on the tree was that bank's single gated tree over 308 um, which arrived 112 ps after the other trees and set the balance target for all of them. The tree step now clones a clock gate whose registers span more than 200 um and feeds far single clock sinks through repeaters (commit f00e0e0, runs/cluster_clock_tree.rst). On the same placement, global route then ended at setup +20.8 ps and hold +1.5 ps on the repair's own figures, and the ECO needed no hold cell.
 
