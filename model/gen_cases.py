@@ -757,7 +757,8 @@ def throughput(name, seed, make_weights, groups, reuse, tiles=range(mxu.TILES), 
 
     Each tile's next block follows the second job of the block before it as one weight write, one activation
     write with one activation fill and then the index fill. With job_fills each job gets its own activation
-    write and fill right ahead of it instead. The figure leaves out the first and last six blocks.
+    write and fill right ahead of it instead, and the block's weight write and index fill follow the second job
+    of the block before it. The figure leaves out the first and last six blocks.
     """
     case = Case(name, seed)
     rng = case.rng
@@ -811,6 +812,20 @@ THROUGHPUT = [
     lambda: throughput("throughput_virus_one_group", 1104, virus_weights, 1, 3),
     lambda: throughput("throughput_virus_four_groups", 1105, virus_weights, 4, 2, job_fills=True),
     lambda: throughput("throughput_one_tile", 1106, dense_weights, 1, 3, tiles=[0]),
+    # each job with its own activation write and fill
+    lambda: throughput("throughput_job_activations_one_group_reuse_4", 1107, dense_weights, 1, 4, job_fills=True),
+    lambda: throughput("throughput_job_activations_one_group_reuse_5", 1108, dense_weights, 1, 5, job_fills=True),
+    lambda: throughput("throughput_job_activations_one_group_reuse_6", 1109, dense_weights, 1, 6, job_fills=True),
+    lambda: throughput("throughput_job_activations_virus_one_group_reuse_4", 1110, virus_weights, 1, 4,
+                       job_fills=True),
+    lambda: throughput("throughput_job_activations_virus_one_group_reuse_5", 1111, virus_weights, 1, 5,
+                       job_fills=True),
+    lambda: throughput("throughput_job_activations_two_groups", 1112, dense_weights, 2, 3, job_fills=True),
+    lambda: throughput("throughput_job_activations_three_groups", 1113, dense_weights, 3, 3, job_fills=True),
+    lambda: throughput("throughput_job_activations_four_groups", 1114, dense_weights, 4, 3, job_fills=True),
+    # the largest block at full density (240 of 256 words); 16 blocks keep it within the testbench's arrays
+    lambda: throughput("throughput_job_activations_eight_groups", 1115, dense_weights, 8, 3, job_fills=True,
+                       blocks=16),
 ]
 
 RUNS = [virus_workload, dense, lambda: sparse(1, False), lambda: sparse(2, True), contention, backpressure,
