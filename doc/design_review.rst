@@ -32,8 +32,8 @@ Bench runs are named by their plusargs, and the project's own checks by their pa
    * - R4
      - Four tiles at full rate read four staging words a cycle while the NoC brings two, so a new weight block for every job drops the cluster to about 80 cycles a group.
      - high
-     - The throughput target is stated for one-group blocks reused by four or more jobs and larger blocks by three or more, from a count of the ingress's cycles that takes in every head flit and both cycles of each activation flit (at 12 lanes and reuse 3, tile port 25% and banks 50%). A reuse of two does not hold it. SRAM power for IR stays at the fixed figures of the requirements.
-     - ``+test=virus_workload`` at reuse three prints ``group_cycles`` of at most 40, ``+test=dense`` records the NoC-bound rate as ``fresh_group_cycles``, and ``scripts/throughput.sh`` measures one-, two- and four-group blocks at reuses 2 to 4 (run throughput-1)
+     - The throughput target is stated for senders that send each job's activation groups in one activation write and one activation fill, of their own or shared, and use one-group blocks for five or more jobs (four or more when a block's activation groups come in one write and one fill) and larger blocks for three or more. It rests on a count of the ingress's cycles that takes in every head flit, both cycles of each activation flit, and a cycle for each further activation write, fill and odd write (at 12 lanes and reuse 3, tile port 25% and banks 50%). A reuse of two does not hold it. SRAM power for IR stays at the fixed figures of the requirements.
+     - ``+test=virus_workload`` at reuse three prints ``group_cycles`` of at most 40, ``+test=dense`` records the NoC-bound rate as ``fresh_group_cycles``, and ``scripts/throughput.sh`` measures one- to eight-group blocks at reuses 2 to 6, with activations written and filled once a block or once a job (run throughput-2)
    * - R5
      - The core raises its acknowledge and ``rst_n`` then falls. The ``reg_clk`` side still passes the acknowledge while the read data is being cleared, and a short reset can let the access be performed twice.
      - high

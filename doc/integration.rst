@@ -72,4 +72,5 @@ The block checks the hazards inside a tile itself. The sender must keep these ru
 To hold every tile at the throughput target, the sender should also keep these.
 
 - From a reuse of two, send each block's index fill after the second job of the block before it (F1 J1 J2 F2 J3 J4 J5 F3 and so on), so that the fill has two jobs' time. A fill sent later holds up the next job.
-- Use a one-group weight block for at least four jobs, and a larger block for at least three. A reuse of two, or a new block for every job, does not hold the target, because the NoC ingress then sets the rate.
+- Send each job's activation groups in one activation write and one activation fill, of their own or shared with other jobs, and split no job's groups over several writes or fills.
+- Use a one-group weight block for at least five jobs, and a larger block for at least three. A one-group block used by four jobs holds the target only when the activation groups of all four come in one write and one fill. A reuse of two, or a new block for every job, does not hold the target, because the NoC ingress then sets the rate. Each further activation write or fill costs the ingress a cycle, and a write of an odd number of groups one more (specification, Fill bandwidth).

@@ -285,51 +285,116 @@ The testbench measures the rate at the ports in ``+test=virus_workload`` and pri
 Fill bandwidth
 ~~~~~~~~~~~~~~
 
-A block of g groups at full density holds 30g index words, which the NoC ingress writes into staging before a tile's fill reads them out again. At the 40-cycle target and a reuse of k jobs a tile reads 30/k words a group, 3/(4k) word a cycle or 25% of its fill port at k = 3, and the tiles' reads with the ingress's writes make 6/k accesses a cycle over the four banks, 50% at k = 3. The ingress is the tighter resource, because it handles the flits one at a time (see NoC ingress). A head flit and a weight payload flit take one cycle each, and an activation payload flit takes two, since its two groups are written one after the other. A block of g groups for one tile, used by k jobs, with its weights in one write and its kg activation groups in one write and one fill, therefore costs the ingress
+A block of g groups at full density holds 30g index words, which the NoC ingress writes into staging before a tile's fill reads them out again. At the 40-cycle target and a reuse of k jobs a tile reads 30/k words a group, 3/(4k) word a cycle or 25% of its fill port at k = 3, and the tiles' reads with the ingress's writes make 6/k accesses a cycle over the four banks, 50% at k = 3. The ingress is the tighter resource, because it handles the flits one at a time (see NoC ingress). A head flit and a weight payload flit take one cycle each, and an activation payload flit takes two, since its two groups are written one after the other; a write of an odd number of groups still ends with a whole flit. A block of g groups for one tile, used by k jobs, with its weights in one write, and its kg activation groups in W activation writes, O of which carry an odd number of groups, and F activation fills, therefore costs the ingress
 
-   (1 + 15g) + (k + 2) + (1 + 2 ceil(kg/2)) cycles
+   (2 + 15g + k + kg) + W + F + O cycles
 
-for the weight head and payload, the command heads (index fill, activation fill and the k jobs), and the activation head and payload. The four tiles need four times that for their kg groups each, and bank waits come on top, since the ingress's weight writes meet the tiles' index fills at the banks. Run throughput-1 (``scripts/throughput.sh`` on the ``throughput_`` cases, RTL at 12 lanes, the NoC offering a flit in every cycle and ``res_out_ready`` high, runs/throughput.rst) measured, on the sender order below with each block's fills after its second job:
+for the weight head and payload, the heads of the index fill and the k jobs, the activation payload, and then one cycle for each activation write's head, for each activation fill's head and for the unused half of each odd write's last flit. Every further activation write or fill costs a cycle, and a write of an odd number of groups one more. Two sender forms stand at the ends:
+
+- the block's kg activation groups in one write and one fill: (2 + 15g + k + kg) + 2 + (kg mod 2) cycles, 27 for a one-group block at k = 4;
+- a write and a fill of its own for each job: (2 + 15g + k + kg) + 2k + k (g mod 2) cycles, 17 + 5k for a one-group block, 37 at k = 4 and 42 at k = 5.
+
+A sender whose every activation write and every activation fill carries whole jobs' groups, one or more jobs each, sends at most k writes and k fills and no more odd writes than the second form, so its count lies between the two. The four tiles need four times the count for their kg groups each, and bank waits come on top, since the ingress's weight writes meet the tiles' index fills at the banks. Run throughput-2 (``scripts/throughput.sh`` on the ``throughput_`` cases, RTL at 12 lanes, the NoC offering a flit in every cycle and ``res_out_ready`` high, runs/throughput.rst) measured, with each block's weight write and index fill after the second job of the block before it (the sender order below), and the activation writes and fills as the second column says:
 
 .. list-table::
    :header-rows: 1
 
    * - block
+     - activation writes and fills
      - reuse k
      - ingress cycles a tile and block
      - ingress bound, cycles a group
      - measured, cycles a group
    * - one group, full density
+     - one of each a block
      - 3
      - 26
      - 34.7
      - 41.7
    * - one group, full density
+     - one of each a block
      - 4
      - 27
      - 27.0
      - 34.0
    * - two groups, full density
+     - one of each a block
      - 3
      - 43
      - 28.7
      - 35.2
    * - one group, virus
+     - one of each a block
      - 3
      - 25.4
      - 33.9
      - 39.2
-   * - four groups, virus, an activation fill for each job
+   * - one group, full density
+     - one of each a job
+     - 4
+     - 37
+     - 37.0
+     - 41.8
+   * - one group, full density
+     - one of each a job
+     - 5
+     - 42
+     - 33.6
+     - 37.7
+   * - one group, full density
+     - one of each a job
+     - 6
+     - 47
+     - 31.3
+     - 34.5
+   * - one group, virus
+     - one of each a job
+     - 4
+     - 36.4
+     - 36.4
+     - 40.5
+   * - one group, virus
+     - one of each a job
+     - 5
+     - 41.4
+     - 33.1
+     - 36.8
+   * - two groups, full density
+     - one of each a job
+     - 3
+     - 47
+     - 31.3
+     - 38.5
+   * - three groups, full density
+     - one of each a job
+     - 3
+     - 68
+     - 30.2
+     - 37.0
+   * - four groups, full density
+     - one of each a job
+     - 3
+     - 83
+     - 27.7
+     - 35.6
+   * - eight groups, full density (the largest block)
+     - one of each a job
+     - 3
+     - 155
+     - 25.8
+     - 34.5
+   * - four groups, virus
+     - one of each a job
      - 2
      - 72.4
      - 36.2
      - 48.1
 
-The bank waits added 5 to 7 cycles a group to the ingress bound, and one tile alone on the one-group stream at reuse 3 read 32.7. The throughput target therefore holds for blocks reused by at least four jobs when they hold one group, and by at least three jobs when they hold two groups or more, since the ingress cycles a group fall as a block grows (27.6 at three groups and reuse 3). The sign-off bench's own streams, whose staging writes come in pieces between the jobs, read 32.9 cycles a group for three-group virus blocks at reuse 3 (``+test=virus_workload``), and 33.4 for three-group and 34.3 for one-group blocks at full density at reuses 3 and 6 (``+test=dense``, run cluster-signoff-14). The throughput target and the virus run are stated under that condition. A reuse of two does not hold the target, and one-group blocks at a reuse of three miss it by 1.7 cycles. With a new block for every job the count gives 72 cycles a group for three-group blocks at full density, and ``+test=dense`` records the rate as ``FIGURE fresh_group_cycles`` (79.4 in run cluster-signoff-14).
+At a reuse of three or more the bank waits added 3.2 to 8.7 cycles a group to the ingress bound, and one tile alone on the one-group stream with one write and one fill a block at reuse 3 read 32.7. The throughput target therefore holds on these streams when each job's activation groups go in one activation write and one activation fill, of their own or shared with other jobs, and each weight block is used by at least five jobs if it holds one group and by at least three if it holds more. A one-group block holds it from four jobs when the activation groups of all its jobs come in one write and one fill. Streams between the two forms were not measured: by the count they cost the ingress no more than a write and a fill a job, and their bank waits come from the same weight writes and index fills. Larger reuses were not measured either; the count a group falls as the reuse grows. The sign-off bench's own streams write each block's weights in as many pieces as it has jobs and the activations of all four tiles in shared pieces between the jobs, and send one activation fill a block; by the count they lie between the two forms. They read 32.9 cycles a group for three-group virus blocks at reuse 3 (``+test=virus_workload``), and 33.4 for three-group and 34.3 for one-group blocks at full density at reuses 3 and 6 (``+test=dense``, run cluster-signoff-14), both within the reuses of the condition. A reuse of two does not hold the target. One-group blocks miss it at a reuse of three by 1.7 cycles, and at a reuse of four with a write and a fill a job by 1.8 (0.5 for the virus). With a new block for every job the count gives 72 cycles a group for three-group blocks at full density, and ``+test=dense`` records the rate as ``FIGURE fresh_group_cycles`` (79.4 in run cluster-signoff-14).
 
 A tile's four credits allow at most four requests in every six cycles, because a credit returns with its response at edge 5 (see Fill latency) and is used again at edge 6. That is 67% of the port, more than the steady state needs, but a block is loaded as a burst. The W index words of a block take at least 1.5W cycles to load, while a job reads them in at least W + 1 cycles. A block therefore takes longer to load than one job takes to read it, and less long than two jobs.
 
-The tile runs commands in order, and a job waits for every fill before it, so the place of a fill in the command stream decides how much time it has. A fill that follows job n is dispatched at the earliest just after job n, which is when job n - 2 has issued its last read. It can start only when the buffer it fills has been freed by the last job of the block two back. Job n + 1 waits behind the fill and must be dispatched before job n issues its last read, or the reads stop. For a reuse of two or more, the index fill of block b + 1 with its activation fill is therefore best sent after the second job of block b or a later job of block b, where it loads while two jobs run. Right behind the first job of block b it has the time of one job only, which is less than it needs. With a reuse of three the sender order
+The tile runs commands in order, and a job waits for every fill before it, so the place of a fill in the command stream decides how much time it has. A fill that follows job n is dispatched at the earliest just after job n, which is when job n - 2 has issued its last read. It can start only when the buffer it fills has been freed by the last job of the block two back. Job n + 1 waits behind the fill and must be dispatched before job n issues its last read, or the reads stop. For a reuse of two or more, the index fill of block b + 1, with the block's activation fill where it has one for all its jobs, is therefore best sent after the second job of block b or a later job of block b, where it loads while two jobs run. Right behind the first job of block b it has the time of one job only, which is less than it needs. With a reuse of three the sender order
 
    F1 J1 J2 F2 J3(last) J4 J5 F3 J6(last) J7 J8 F4 ...
 
@@ -708,7 +773,7 @@ Budgets
      - 5 cycles planned, 6 allowed
      - ``scripts/fill_latency.sh``
    * - group throughput
-     - 40 cycles a group, one-group blocks reused by four or more jobs and larger blocks by three or more
+     - 40 cycles a group, with each job's activation groups in one activation write and one activation fill (of their own or shared), for one-group blocks used by five or more jobs (four or more when the block's activation groups come in one write and one fill) and larger blocks by three or more
      - both limits (``bench_group_cycles``)
    * - fill bandwidth at that reuse
      - tile port 25% and banks 50% at reuse 3 and 12 lanes; NoC ingress by its count of flit cycles (Fill bandwidth)
@@ -747,7 +812,7 @@ Figures and the runs that give them
    * - cycles a group, block reused three times
      - at most 40
      - ``+test=virus_workload`` (``FIGURE group_cycles``)
-   * - cycles a group under sender streams, one- to four-group blocks at reuses 2 to 4
+   * - cycles a group under sender streams, one- to eight-group blocks at reuses 2 to 6, activations written and filled once a block or once a job
      - at most 40 under the reuse condition, recorded otherwise
      - ``scripts/throughput.sh``
    * - cycles a group at full density

@@ -79,7 +79,7 @@ tile-grt-6,mxu_tile,global route (5_1_grt),+0.26 (flow's repair),0.0,+10.0 (flow
 tile-drt-6,mxu_tile,detailed route (5_route) and final (6_final),not read,not read,not read,0,0 after the router's last iteration (17702 after the first),not read,same run; 1 h 45 min 35 s on 10 threads
 tile-eco-6,mxu_tile,final after threshold-swap and hold ECO (eco/6_final),+5.7 (eco session),0.0,+8.1 (eco session; estimated on the 164 new nets),0,0 (router; 347 314 314 32 8 2 1 1 0),not read,same run; 100 cells RVT to LVT and 82 hold cells as in tile-eco-5; setup step after the route 0 swaps (+5.6 ps); final report +5.57 ps; 1 h 17 min
 tile-views-6,mxu_tile,timing views of tile-eco-6,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,flow of commit 3ea767b (check arcs derated and tabled over the pins' transitions); 706 arcs a corner; the derate alone +16.38 to +24.91 ps (SS) +12.01 to +17.56 (TT) +9.56 to +13.59 (FF); the search within 0.00002 ps of the model; 583 to 602 s a corner; three corners side by side (make -j4 NUM_CORES=3 views)
-cluster-grt-14,mxu_cluster,global route (5_1_grt; stopped),-40.3 (repair's own figure at u_egress.out_valid from res_out_ready after 1880 iterations),not read,not read,not read,not routed,not read,scratch build outside the flow on views of the tile's 4_cts written by the first form of the derate step (commit 27ebd5d); placement and tree in 40 min; stopped after 1 h 50 min in the repair, its views superseded and its repair not converging; its tree database gave the tile pins' transitions of runs/timing_views.rst
+cluster-grt-14,mxu_cluster,global route (5_1_grt; stopped),-40.3 (repair's own figure at u_egress.out_valid from res_out_ready after 1880 iterations),not read,not read,not read,not routed,not read,scratch build outside the flow on views of the tile's 4_cts written by the first form of the derate step (commit 27ebd5d); placement and tree in 40 min; stopped after 1 h 50 min in the repair; its views superseded and its repair not converging; its tree database gave the tile pins' transitions of runs/timing_views.rst
 tile-signoff-9,mxu_tile,signoff run (whole; -j 4; own --out) on the hand-off of tile-eco-6,+5.6 (SS),0.0,+8.0 (FF),0,0,6043.8 (cell area),SIGNOFF PASS: 29 passed; record 18 of 18 (the figures of runs/signoff.csv); 36.1 mW; 2234 s beside the cluster's floorplan placement and tree
 cluster-cts-12,mxu_cluster,clock tree (4_cts),-43.8 (repair's own figure at u_egress.sending from res_out_ready; 15 ps margin; 140 endpoints left),-3496.7 (repair's own),+10.0 (flow's repair margin),not routed,not routed,not read,make cluster-global-route from the cluster's synthesis (flow of commit 1d1fdab with the views of tile-views-6); registers 644.7 ps at SS with one tile delay cell (tile registers -8.0 ps from the top's); 383 leaves and 772 tree buffers; 155 delay buffers ahead of leaves and 393 ahead of gates; 3717 hold buffers reported; floorplan to tree 36 min
 cluster-grt-15,mxu_cluster,global route (5_1_grt; stopped by the end of the session),-8.7 (repair's own figure at u_egress.sending; 15 ps margin not met; 86 endpoints left),-182.6 (repair's own),-14.9 (hold repair's own figure at u_bist.u_result.q[69] against its 25 ps margin; 4319 endpoints at the start; unchanged from iteration 1340 to 3380),0 (before repair),not routed,not read,same run as cluster-cts-12; setup repair: 138 resized (72 threshold swaps) 13 buffers 11 clones; no overflow after the route (13.9% usage); the hold repair was still running 1 h 34 min into the stage and the session ended with it; no database written
@@ -90,7 +90,7 @@ cluster-eco-9,mxu_cluster,ECO (eco variant; 6_final),+14.4 (eco_setup on the lev
 flat-12,mxu_cluster,scripts/flat_timing.sh on the hand-offs of cluster-eco-9 and tile-eco-6,+4.3 (SS func),0,+3.2 (FF; +15.9 SS),not read,not read,not read,all passed in both modes at SS and FF; across the tiles' boundary setup +28.0 ps (SS) and hold +3.2 ps (FF)
 cluster-signoff-13,mxu_cluster,signoff run (whole; -j 14; --record) on the hand-off of cluster-eco-9,+10.3 (SS func; res_out_ready to u_egress.out_data[100]; +118.3 TT; +168.2 FF; shift +545.3 SS),0.0,+6.5 (FF; u_tile2 to u_bist.u_result.q[140]; +18.8 TT; +29.8 SS),0,0 judged (246 of 1230 windows),5015.7 (cell area),SIGNOFF PASS: 29 passed; clocks: port skew 30.8 ps and clock-pin slew 30.0 ps; mean clk arrival 554.6 ps (SS); IR 1.40% (8.82 mV); 193.1 mW; 35402 placed cells; worst slew 313.2 ps of 320; 39 min; figures recorded in runs/signoff.csv; signoff/pending emptied before the run (a pending row over a passing item fails)
 own-checks-13,both,OWN_CHECKS_ONLY=1 scripts/signoff.sh on the hand-offs of tile-eco-6 and cluster-eco-9 and the sign-off runs tile-signoff-9 and cluster-signoff-13,+4.3 (flat timing SS func),0,+3.2 (flat timing FF),not read,not read,not read,14 of 14 project checks pass in 10 min: four-state reset; fill latency; scan shift through every chain; flat timing; SLVT share 0.0%; utilization; channel 5.41 um; pin order and sides; IR maps 2.18% (VDD) and 2.21% (VSS) at 1.25 x; BIST and scan counts; accumulate loop
-handoff-13,both,make handoff (tile ECO database and tile views held by -o) on the ECO databases of tile-eco-6 and cluster-eco-9,not read,not read,not read,not read,not read,not read,hand-off names copied again; the cluster's LEF and its Liberty at SS, TT and FF written a corner a session; build/LEVEL/manifest.txt lists 11 files for each level (commit db8044f); 55 min beside CI
+handoff-13,both,make handoff (tile ECO database and tile views held by -o) on the ECO databases of tile-eco-6 and cluster-eco-9,not read,not read,not read,not read,not read,not read,hand-off names copied again; the cluster's LEF and its Liberty at SS; TT and FF written a corner a session; build/LEVEL/manifest.txt lists 11 files for each level (commit db8044f); 55 min beside CI
 cluster-cts-13,mxu_cluster,clock tree (4_cts),-51.3 (repair's own figure; placement parasitics),not read,+25 (tree's repair margin; 7265 hold endpoints),not routed,not routed,not read,flow of branch commit 0c99c46 (tree's hold repair to HOLD_SLACK_MARGIN 25 and the NoC inputs' 30 ps) on the views of tile-views-6 in a build of its own; repair 505 s; 17 delay cells; 15 min 16 s
 cluster-grt-17,mxu_cluster,global route (5_1_grt),-12.7 (repair's own figure at u_egress.out_data[107]),not read,-35.6 (hold repair's own figure at u_bist.u_result.q[74]; TNS -1616; 25 ps margin),0,not routed,not read,same run; 1898 hold endpoints (4319 in cluster-grt-16); hold repair 2078 s (4496 s); 181 hold buffers reported (RSZ-0032); 58 min 5 s against 1 h 47 min
 cluster-drt-6,mxu_cluster,detailed route (stopped),not read,not read,not read,0,16012 after the first iteration,not read,same run; 14 threads beside tile-drt-7; first iteration 39 min 14 s; stopped in the second by a replacement of the machine (build folder lost)
@@ -111,6 +111,7 @@ cluster-grt-18,mxu_cluster,global route (5_1_grt),-45.2 (setup repair's own figu
 cluster-drt-7,mxu_cluster,detailed route (5_route) and final (6_final),-63.3 (flow's final report; u_bist.u_result.q[162] from u_bist.tile_done[3]),-4979.5,-31.7 (scratch session on the extraction; FF; u_bist.u_result.q[149]),0,0 after the router's last iteration (17414 after the first),not read,same run; 40 min 30 s on 14 threads; 21.1 GB peak; final report 4 min 36 s
 cluster-eco-10,mxu_cluster,ECO (stopped in its route),-6.9 (eco session; estimate after 231 swaps; four repeaters; two leaves 15.8 ps later),not read,+8.0 (eco session; FF; 230 hold cells; new nets estimated),0,196 after the incremental route's 20 iterations; 197 where the whole route stalled,not read,same run; ECO from the routed database of cluster-drt-7; incremental route about 20 min then every signal wire (39385 nets) routed again from its guides: 17935 4056 3257 ... 197; no hand-off; stopped with the session
 throughput-1,mxu_cluster,RTL simulation (scripts/throughput.sh on the throughput_ cases),not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,commit 6b0c07a; cycles a group (worst tile) 41.67 one group at reuse 3; 34.01 one group at reuse 4; 35.17 two groups at reuse 3; 39.20 one virus group at reuse 3; 48.13 four virus groups at reuse 2; 32.67 one tile alone; runs/throughput.rst
+throughput-2,mxu_cluster,RTL simulation (scripts/throughput.sh on the throughput_ cases),not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,commit 26a8173; throughput-1's six cases repeated; each job with its own activation write and fill: one group 41.75 at reuse 4 37.70 at 5 34.50 at 6; one virus group 40.50 at 4 36.77 at 5; groups at reuse 3: 38.50 (two) 37.00 (three) 35.58 (four) 34.54 (eight); runs/throughput.rst
 tile-grt-10,mxu_tile,global route (5_1_grt),+18.7 (repair's own figure; hold repair's table),not read,+18.7 (hold repair's own figure at u_crossbar.sum_q[6]; 20 ps margin),0,not routed,+1.7% cell area,flow of commit 11450ad (the tile's flow files as in 93a9dda) from an empty build/ on a 15-core 2.45 GHz machine; synthesis to global route in about 25 min beside the cluster's runs; the same figures as tile-grt-9
 tile-drt-10,mxu_tile,detailed route (5_route) and final (6_final),-7.5 (eco session on the extraction),not read,+10.2 (eco session),0,0 after the router's last iteration,not read,same run; 32 min 34 s on 14 threads; 19.6 GB peak
 tile-eco-9,mxu_tile,final after threshold-swap ECO (eco/6_final),+8.1 (eco session; eco_setup +8.1),0.0,+10.2 (eco session; 8 ps margin met),0,0 (no hold cells; no route),not read,same run; 139 cells to LVT in two rounds (115; 24) as in tile-eco-8; hand-off 1 h 1 min after the start of synthesis

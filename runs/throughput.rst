@@ -115,3 +115,104 @@ Not measured
 - Other sender orders, gaps in ``noc_in_valid`` and stalls on ``res_out_ready``.
 
 The first form of the streams gave each tile two staging regions. With them the sender on the one-tile stream ran a block ahead and waited for a fill record before it could write the next block, so ``noc_in_valid`` was high in only 48% of the window, although the figure was the same. A window that started at the first job of a block read 41.89 on the one-group stream, because a block's jobs are not evenly spaced, so the figure now starts at a block's last job. The script was seen to fail (exit 1) on a case with no stream file and on a case with no ``group_cycles`` figure.
+
+Run throughput-2: an activation write and fill for each job
+-----------------------------------------------------------
+
+Run throughput-2 measured the same way on commit 26a8173, which adds nine cases to ``model/gen_cases.py`` in which each job has an activation write and an activation fill of its own, right ahead of the job, while each block's weight write and index fill follow the second job of the block before it (F1 J1 J2 F2 J3 J4(last) J5 J6 F3 ... at a reuse of four). The tiles take turns job by job as before. The eight-group case has 16 blocks, which keeps it within the testbench's arrays, so its window spans four blocks. The run repeated all fifteen cases, two cores beside a sign-off run::
+
+   python3 model/gen_cases.py                    7.5 s
+   taskset -c 12,13 scripts/throughput.sh        build 46 s, each case under 2 s
+
+The testbench printed BENCH PASS on every case, and ``noc_in_valid`` was high in every cycle of every window. The six cases of throughput-1 gave the same lines as there. The new lines::
+
+   throughput_job_activations_eight_groups: group_cycles 34.54 (FIGURE 34.5, tiles 34.54 34.54 34.54 34.54), in 3670 cycles a flit taken in 69% and offered in 100%, the ingress waiting for a bank in 23% and for a dispatch queue in 0%, 0 s
+   throughput_job_activations_four_groups: group_cycles 35.58 (FIGURE 35.6, tiles 35.58 35.58 35.58 35.58), in 7865 cycles a flit taken in 72% and offered in 100%, the ingress waiting for a bank in 21% and for a dispatch queue in 0%, 0 s
+   throughput_job_activations_one_group_reuse_4: group_cycles 41.75 (FIGURE 41.8, tiles 41.75 41.75 41.75 41.75), in 3054 cycles a flit taken in 79% and offered in 100%, the ingress waiting for a bank in 10% and for a dispatch queue in 0%, 1 s
+   throughput_job_activations_one_group_reuse_5: group_cycles 37.70 (FIGURE 37.7, tiles 37.70 37.70 37.70 37.70), in 3445 cycles a flit taken in 78% and offered in 100%, the ingress waiting for a bank in 9% and for a dispatch queue in 0%, 0 s
+   throughput_job_activations_one_group_reuse_6: group_cycles 34.50 (FIGURE 34.5, tiles 34.50 34.50 34.50 34.50), in 3774 cycles a flit taken in 79% and offered in 100%, the ingress waiting for a bank in 6% and for a dispatch queue in 0%, 0 s
+   throughput_job_activations_three_groups: group_cycles 37.00 (FIGURE 37.0, tiles 37.00 37.00 37.00 37.00), in 6130 cycles a flit taken in 74% and offered in 100%, the ingress waiting for a bank in 18% and for a dispatch queue in 0%, 1 s
+   throughput_job_activations_two_groups: group_cycles 38.50 (FIGURE 38.5, tiles 38.50 38.50 38.50 38.50), in 4252 cycles a flit taken in 76% and offered in 100%, the ingress waiting for a bank in 18% and for a dispatch queue in 0%, 0 s
+   throughput_job_activations_virus_one_group_reuse_4: group_cycles 40.50 (FIGURE 40.5, tiles 40.49 40.44 40.44 40.50), in 2960 cycles a flit taken in 80% and offered in 100%, the ingress waiting for a bank in 9% and for a dispatch queue in 0%, 0 s
+   throughput_job_activations_virus_one_group_reuse_5: group_cycles 36.77 (FIGURE 36.8, tiles 36.62 36.61 36.77 36.56), in 3341 cycles a flit taken in 79% and offered in 100%, the ingress waiting for a bank in 8% and for a dispatch queue in 0%, 1 s
+   THROUGHPUT PASS
+
+The ingress cycles below were counted from the cases' streams (heads one cycle, weight payload flits one, activation payload flits two), by a count that is not committed, and equal the specification's formula (2 + 15g + k + kg) + W + F + O at full density, with W = F = k writes and fills and O = k odd writes for odd g. For a one-group block at reuse 4 they are 16 for the weight head and payload, 5 for the heads of the index fill and the four jobs, and 4 x 4 for each job's activation head, payload flit of two cycles and fill head, 37 in all against 27 with the block's activations in one write and one fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - block, reuse
+     - ingress cycles a tile and block
+     - ingress bound, cycles a group
+     - measured, cycles a group
+     - above the bound
+     - ingress waiting for a bank
+   * - ``throughput_job_activations_one_group_reuse_4``
+     - one group at full density, 4
+     - 37
+     - 37.0
+     - 41.75
+     - 4.75
+     - 10%
+   * - ``throughput_job_activations_one_group_reuse_5``
+     - one group at full density, 5
+     - 42
+     - 33.6
+     - 37.70
+     - 4.10
+     - 9%
+   * - ``throughput_job_activations_one_group_reuse_6``
+     - one group at full density, 6
+     - 47
+     - 31.3
+     - 34.50
+     - 3.17
+     - 6%
+   * - ``throughput_job_activations_virus_one_group_reuse_4``
+     - one virus group, 4
+     - 36.4
+     - 36.4
+     - 40.50
+     - 4.11
+     - 9%
+   * - ``throughput_job_activations_virus_one_group_reuse_5``
+     - one virus group, 5
+     - 41.4
+     - 33.1
+     - 36.77
+     - 3.66
+     - 8%
+   * - ``throughput_job_activations_two_groups``
+     - two groups at full density, 3
+     - 47
+     - 31.3
+     - 38.50
+     - 7.17
+     - 18%
+   * - ``throughput_job_activations_three_groups``
+     - three groups at full density, 3
+     - 68
+     - 30.2
+     - 37.00
+     - 6.78
+     - 18%
+   * - ``throughput_job_activations_four_groups``
+     - four groups at full density, 3
+     - 83
+     - 27.7
+     - 35.58
+     - 7.91
+     - 21%
+   * - ``throughput_job_activations_eight_groups``
+     - eight groups at full density, 3
+     - 155
+     - 25.8
+     - 34.54
+     - 8.71
+     - 23%
+
+With an activation write and fill for each job, one-group blocks miss the target at a reuse of four, by 1.75 cycles at full density and 0.50 for the virus, and hold it from a reuse of five (37.70, virus 36.77). Blocks of two to eight groups hold it at a reuse of three, the two-group block with the least margin (38.50). The same one-group blocks at reuse 4 ran at 34.01 with their activations in one write and one fill (throughput-1), so the specification's reuse condition now names both forms: one-group blocks from five jobs when each job has its own activation write and fill, and from four only when a block's activations come in one of each. No RTL was changed.
+
+Not measured in throughput-2: senders between the two forms (for example one activation write a block and a fill a job), reuses above six, other random data (one seed a case; the virus figures depend on the data), lane counts other than 12, gaps in ``noc_in_valid`` and stalls on ``res_out_ready``.
