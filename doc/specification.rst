@@ -390,7 +390,7 @@ A sender whose every activation write and every activation fill carries whole jo
      - 36.2
      - 48.1
 
-At a reuse of three or more the bank waits added 3.2 to 8.7 cycles a group to the ingress bound, and one tile alone on the one-group stream with one write and one fill a block at reuse 3 read 32.7. The throughput target therefore holds on these streams when each job's activation groups go in one activation write and one activation fill, of their own or shared with other jobs, and each weight block is used by at least five jobs if it holds one group and by at least three if it holds more. A one-group block holds it from four jobs when the activation groups of all its jobs come in one write and one fill. Streams between the two forms were not measured: by the count they cost the ingress no more than a write and a fill a job, and their bank waits come from the same weight writes and index fills. Larger reuses were not measured either; the count a group falls as the reuse grows. The sign-off bench's own streams write each block's weights in as many pieces as it has jobs and the activations of all four tiles in shared pieces between the jobs, and send one activation fill a block; by the count they lie between the two forms. They read 32.9 cycles a group for three-group virus blocks at reuse 3 (``+test=virus_workload``), and 33.4 for three-group and 34.3 for one-group blocks at full density at reuses 3 and 6 (``+test=dense``, run cluster-signoff-14), both within the reuses of the condition. A reuse of two does not hold the target. One-group blocks miss it at a reuse of three by 1.7 cycles, and at a reuse of four with a write and a fill a job by 1.8 (0.5 for the virus). With a new block for every job the count gives 72 cycles a group for three-group blocks at full density, and ``+test=dense`` records the rate as ``FIGURE fresh_group_cycles`` (79.4 in run cluster-signoff-14).
+At a reuse of three or more the bank waits added 3.2 to 8.7 cycles a group to the ingress bound, and one tile alone on the one-group stream with one write and one fill a block at reuse 3 read 32.7. The throughput target therefore holds on these streams when each job's activation groups go in one activation write and one activation fill, of their own or shared with other jobs, and each weight block is used by at least five jobs if it holds one group and by at least three if it holds more. A one-group block holds it from four jobs when the activation groups of all its jobs come in one write and one fill. Streams between the two forms were not measured: by the count they cost the ingress no more than a write and a fill a job, and their bank waits come from the same weight writes and index fills. Larger reuses were not measured either; the count a group falls as the reuse grows. The sign-off bench's own streams write each block's weights in as many pieces as it has jobs and the activations of all four tiles in shared pieces between the jobs, and send one activation fill a block; counted the same way, with a head for each weight piece, they lie between the two forms. They read 32.9 cycles a group for three-group virus blocks at reuse 3 (``+test=virus_workload``), and 33.4 for three-group and 34.3 for one-group blocks at full density at reuses 3 and 6 (``+test=dense``, run cluster-signoff-14), both within the reuses of the condition. A reuse of two does not hold the target. One-group blocks miss it at a reuse of three by 1.7 cycles with one write and one fill a block, and at a reuse of four with a write and a fill a job by 1.8 (0.5 for the virus). With a new block for every job the count gives 72 cycles a group for three-group blocks at full density, and ``+test=dense`` records the rate as ``FIGURE fresh_group_cycles`` (79.4 in run cluster-signoff-14).
 
 A tile's four credits allow at most four requests in every six cycles, because a credit returns with its response at edge 5 (see Fill latency) and is used again at edge 6. That is 67% of the port, more than the steady state needs, but a block is loaded as a burst. The W index words of a block take at least 1.5W cycles to load, while a job reads them in at least W + 1 cycles. A block therefore takes longer to load than one job takes to read it, and less long than two jobs.
 
