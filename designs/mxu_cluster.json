@@ -79,6 +79,7 @@
       "+test=backpressure",
       "+test=registers",
       "+test=bist",
+      "+test=bist_fault +sram_fault",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=ordering",

@@ -582,6 +582,27 @@ def bist():
     return case
 
 
+def bist_fault():
+    """BIST on the SRAM models' faults, a run with +sram_fault.
+
+    Every macro reads a wrong value first at row 0x5A and last at row 0xC3 (tb/models), so each result must
+    hold the failed bit and row 0x5A, from an idle start and again from a second start. A core reset then
+    clears the results. One job on tile 0 comes first, on rows below the faulty ones in every macro.
+    """
+    case = Case("bist_fault", 616)
+    rng = case.rng
+    load_block(case, 0, 0, sparse_weights(rng, 1))
+    job_with_activations(case, Rings(), 0, 1, True)
+    case.bist(HOOK_BIST_IDLE)
+    case.bist(HOOK_BIST_IDLE)
+    case.hook(HOOK_SETTLE)
+    case.write_weights(0, mxu.block_words(sparse_weights(rng, 1)))
+    case.mark_core_reset()
+    case.hook(HOOK_BIST_CLEARED)
+    case.end()
+    return case
+
+
 def reset_core():
     case = Case("reset_core", 707)
     rng = case.rng
@@ -829,7 +850,7 @@ THROUGHPUT = [
 ]
 
 RUNS = [virus_workload, dense, lambda: sparse(1, False), lambda: sparse(2, True), contention, backpressure,
-        registers, bist, reset_core, reset_reg, ordering, boundaries] + THROUGHPUT
+        registers, bist, bist_fault, reset_core, reset_reg, ordering, boundaries] + THROUGHPUT
 
 
 def main():

@@ -74,6 +74,11 @@ module mxu_cluster_tb;
     int gap_percent = 0;
     int ready_mode = 0;
     bit trace = 1'b0;
+
+    // +sram_fault turns on the memory faults of the SRAM models (tb/models) in every macro; March C- then
+    // reads its first wrong value at row 0x5A, which every BIST result must hold
+    bit sram_fault = 1'b0;
+    localparam logic [7:0] FAULT_FIRST_ROW = 8'h5A;
     logic [31:0] random_state = 32'h1234_5678;
 
     // stimulus and expected records
@@ -644,7 +649,7 @@ module mxu_cluster_tb;
 
     task automatic bist_results();
         for (int m = 0; m < MACROS; m++) begin
-            reg_read_check(REG_BIST_RESULT + 8'(m), 32'h0000_0200);
+            reg_read_check(REG_BIST_RESULT + 8'(m), sram_fault ? {22'd0, 2'b11, FAULT_FIRST_ROW} : 32'h0000_0200);
         end
     endtask
 
@@ -670,7 +675,7 @@ module mxu_cluster_tb;
         if (idle_start && cycle - started > BIST_MAX_CYCLES) begin
             fail($sformatf("BIST done after %0d cycles from an idle start", cycle - started));
         end
-        if (idle_start ? status !== 32'h0000_021F : status[31:8] !== 24'h000002) begin
+        if (idle_start ? status !== {21'd0, sram_fault, 10'h21F} : status[31:8] !== {21'd0, sram_fault, 2'b10}) begin
             fail($sformatf("STATUS %08x after BIST", status));
         end
         $display("bench: BIST done within %0d cycles", cycle - started);
@@ -908,7 +913,7 @@ module mxu_cluster_tb;
         if (in_record) begin
             fail("a record is not finished");
         end
-        reg_read_check(REG_STATUS, {21'd0, 1'b0, bist_done_expected, 1'b0, 8'h1F});
+        reg_read_check(REG_STATUS, {21'd0, bist_done_expected & sram_fault, bist_done_expected, 1'b0, 8'h1F});
         check_errors(data_of(index)[31:0], data_of(index)[63:32] + 32'(drops_after_reset));
     endtask
 
@@ -964,6 +969,7 @@ module mxu_cluster_tb;
             seed = 1;
         end
         trace = $test$plusargs("trace");
+        sram_fault = $test$plusargs("sram_fault");
         random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ 32'(test_name.len() * 7919);
         case (test_name)
             "sparse": begin

@@ -11,6 +11,22 @@ module fakeram_256x128 (
 
     integer row;
 
+    // Memory faults for the BIST test, only in a run with +sram_fault, in every
+    // instance alike: bit 0 of row 0xC3 reads as 1 (stuck-at-1), and a write
+    // that takes bit 0 of row 0x21 from 0 to 1 inverts bit 0 of row 0x5A (an
+    // inversion coupling fault). March C- first reads a wrong value at row 0x5A
+    // (read 0 up, after row 0x21 was written 1) and last at row 0xC3 (read 0
+    // down), so the first failing row that BIST records is 0x5A.
+    localparam [7:0] STUCK_ROW = 8'hC3;
+    localparam [7:0] AGGRESSOR_ROW = 8'h21;
+    localparam [7:0] VICTIM_ROW = 8'h5A;
+
+    reg faulty = 1'b0;
+
+    initial begin
+        faulty = $test$plusargs("sram_fault");
+    end
+
     // a write replaces the word, and a read returns the word before the write
     always @(posedge clk) begin
         if (ce_in) begin
@@ -20,8 +36,11 @@ module fakeram_256x128 (
                 end
             end else if (we_in) begin
                 mem[addr_in] <= wd_in;
+                if (faulty && addr_in == AGGRESSOR_ROW && !mem[AGGRESSOR_ROW][0] && wd_in[0]) begin
+                    mem[VICTIM_ROW][0] <= ~mem[VICTIM_ROW][0];
+                end
             end
-            rd_out <= mem[addr_in];
+            rd_out <= mem[addr_in] | {{127{1'b0}}, faulty && addr_in == STUCK_ROW};
         end else begin
             rd_out <= {128{1'bx}};
         end
