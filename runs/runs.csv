@@ -128,3 +128,6 @@ cluster-signoff-14,mxu_cluster,signoff run (whole; -j 14; --record) on the hand-
 own-checks-14,both,OWN_CHECKS_ONLY=1 scripts/signoff.sh on the hand-offs of tile-eco-9 and cluster-eco-11 and the sign-off runs tile-signoff-12 and cluster-signoff-14,+8.1 (flat timing SS func),0,+10.2 (flat timing FF),not read,not read,not read,14 of 14 passed in 5 min 13 s; across the tiles' boundary setup +39.5 ps (SS) and hold +20.0 ps (FF); IR map sums 2.19% (VDD) and 2.21% (VSS) against 3%; accumulate loop +46.0 ps
 handoff-14,both,make -j4 handoff on the hand-offs of tile-eco-9 and cluster-eco-11,not read,not read,not read,not read,not read,not read,11 min 53 s; the cluster's LEF and its Liberty at SS/TT/FF (three sessions side by side) and each level's manifest of 11 files; the tile's views were already written (tile-views-10)
 clean-1,both,make signoff from a clean clone of commit 5379957 with an empty build/,+16.6 (cluster SS; tile +8.1),0.0,+16.3 (cluster FF; tile +10.2),0,0,not read,2 h 27 min 11 s; SIGNOFF PASS at both levels (tile 17 min; cluster 26 min at -j 10) and 16 of 16 in the tally; both final netlists byte-identical to those of tile-eco-9 and cluster-eco-11; the same ECO figures (96 swaps; setup +16.2 ps; hold +16.3 ps); the lock check not applicable in the clone's folder
+release-1,both,signoff run --release on the hand-offs of clean-1,+8.1 (tile) +16.6 (cluster),not applicable,+10.2 (tile) +16.3 (cluster),not applicable,pass,6209.4 (tile) 4892.2 (cluster),commit 925ec46 in a clone of its own with build/ holding clean-1's results (design files equal to 5379957); SIGNOFF PASS at both levels (30 passed each); tile 14 min 49 s on -j 4 and cluster 26 min 11 s on -j 8 side by side
+release-2,both,signoff run --release on the hand-offs of clean-1,+8.1 (tile) +16.6 (cluster),not applicable,+10.2 (tile) +16.3 (cluster),not applicable,pass,6209.4 (tile) 4892.2 (cluster),commit 84c09f3 (documents and throughput cases after release-1); SIGNOFF PASS at both levels (30 passed each); tile 15 min 48 s and cluster 27 min 18 s; survivors tile 10 12 20 97 100 106 and cluster 3 5 29 100 (runs/mutants.rst)
+mutants-1,both,signoff run --only bench coverage mutants gatesim,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,commit 183fecb (+test=bist_fault); bench 16 and 17 runs pass; gatesim 26 of 26 each; coverage 100% lines and branches at both levels; mutants 28 of 30 and 17 of 20 (tile) and 28 of 30 and 20 of 20 (cluster); runs/mutants.rst

@@ -36,18 +36,18 @@ Rows that name tile-signoff-12 or cluster-signoff-14 come from the current flow 
 | full scan | every flip-flop on a chain, synchronizers aside | tile 6,439 of 6,440 (99.98%; the tile's reset register is kept off); top 5,202 of 5,214 (12 synchronizer stages off); chains of 1,609 and 1,610 in the tile, 1,292 to 1,293 and 33 at the top | met | `scripts/dft_report.py` on both final netlists |
 | clock gating | registers behind a clock gate | tile 4,270 of 6,440 (66.3%, 70 gates); top 4,507 of 5,214 (86.4%, 53 gates, three of them the result bank's gate and its two clones; none on `reg_clk`) | recorded | `scripts/dft_report.py`, own-checks-14 |
 | scan shift through every chain | no wrong bit | tile: four chains; cluster: all 21 chains | met | `scripts/scan_shift.sh` on both final netlists |
-| memory BIST on the final netlists | all 22 macros collared and reached by the BIST engine and controller | 22 collars connected, 4 in each tile and 6 at the top; the bench's BIST test passes on both final netlists (gate-level items final/test=bist), with results in the cluster's u_bist.u_result and each tile's bist_fail | met | `scripts/dft_report.py`; `signoff` gatesim, tile-signoff-12 and cluster-signoff-14 |
+| memory BIST on the final netlists | all 22 macros collared and reached by the BIST engine and controller | 22 collars connected, 4 in each tile and 6 at the top; the bench's BIST test passes on both final netlists (gate-level items final/test=bist), with results in the cluster's u_bist.u_result and each tile's bist_fail; with the SRAM models' faults on (`+test=bist_fault`), every macro reports failed with its first failing row, at RTL and on both netlists | met | `scripts/dft_report.py`; `signoff` gatesim, tile-signoff-12 and cluster-signoff-14; bist_fault in run mutants-1 |
 | channel between tiles | at most 12 um | 5.41 um at the end | met | `scripts/channel_width.tcl` |
 | tile cells | 52,000 planned (26,000 estimated); the size check allows 78,000 synthesized logic cells | 35,430 synthesized logic cells (39,064 cells with buffers and ties), 44,429 placed at the end | met | `signoff` size and placement, tile-signoff-12 |
 | top cells of its own | 32,000 planned (16,000 estimated); the size check allows 48,000 synthesized logic cells | 20,606 synthesized logic cells (22,611 with buffers and ties), 33,419 placed at the end (8,298 LVT, 25,121 RVT) | size met; final count recorded | `signoff` size, cluster-signoff-14; `scripts/slvt_share.py` |
 | power on the virus workload (SS) | none set | tile 36.2 mW; cluster 192.7 mW, of which its macros (the four tiles, each counted with the 36.21 mW of the tile's own run, and the six staging SRAMs) 182.7 mW | recorded | `signoff` power, tile-signoff-12 and cluster-signoff-14 |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 (cluster), 27 of 30 and 17 of 20 (tile) | met | `signoff` mutants, tile-signoff-12 and cluster-signoff-14 |
-| coverage | 90% of lines and branches | 99.8% and 99.7% (cluster), 99.7% and 99.6% (tile) | met | `signoff` coverage, in CI |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 (cluster), 28 of 30 and 17 of 20 (tile); the seven survivors, with what each changes and why the bench does not see it, in runs/mutants.rst | met | `signoff` mutants, run mutants-1 (commit 183fecb) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | met | `signoff` coverage, run mutants-1; in CI |
 | project checks seen to fail | each on a planted fault | 13 of 13 caught | met | `scripts/check_faults.sh`, runs/own_checks.rst |
 
 ## What is closed and what is open
 
-Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs, mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and both levels on the current flow. The tile was rebuilt from an empty build/ (hand-off 1 h 1 min after its synthesis started, views byte-identical to the committed ones) and signed off in tile-signoff-12. The cluster was built on the committed tile views and signed off in cluster-signoff-14. Both runs used `--record`, and the project's checks on both hand-offs passed (own-checks-14, 14 of 14, flat timing included). `signoff/pending` is empty. Every project check had been seen to fail on a planted fault (runs/own_checks.rst), and `scripts/throughput.sh` on a case with no stream file and on one with no figure (runs/throughput.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist. `make -j4 handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-14, 11 min 53 s). CI passed on commit 3d0f032 (9 of 9, 12 min 1 s).
+Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its thirteen runs (one of them BIST on faulty macros), mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and both levels on the current flow. The tile was rebuilt from an empty build/ (hand-off 1 h 1 min after its synthesis started, views byte-identical to the committed ones) and signed off in tile-signoff-12. The cluster was built on the committed tile views and signed off in cluster-signoff-14. Both runs used `--record`, and the project's checks on both hand-offs passed (own-checks-14, 14 of 14, flat timing included). `signoff/pending` is empty. Every project check had been seen to fail on a planted fault (runs/own_checks.rst), and `scripts/throughput.sh` on a case with no stream file and on one with no figure (runs/throughput.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist. `make -j4 handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-14, 11 min 53 s). CI passed on commit 3d0f032 (9 of 9, 12 min 1 s).
 
 Closed since: `make signoff` from a clean clone of commit 5379957 and an empty build/ passed at both levels with all project checks (run clean-1, 2 h 27 min). Two earlier attempts, on commits 66fa126 and 36c96d7, had been cut off by a restart of the machine and by a machine with 2.0 GHz cores, on which the tile alone took 4 h 13 min (runs/tile_route.rst).
 
@@ -55,7 +55,7 @@ Open: release 1.0, which needs `signoff run --release` at each level on the hand
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
-Weaknesses found and listed: the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines. The tile's views give the delay arcs from the clock pin to the outputs as the model writer wrote them, at an ideal transition on the clock pin: at the tile's 4_cts a 100 ps edge there made every output 12.6 to 15.6 ps later at SS, so setup out of a tile is read about 0.16 ps better than flat timing for each ps of transition at its clock pin, and only flat timing judges it; a first attempt at tables for those arcs read hold 3.8 ps better than flat timing on the small block and was not kept (runs/timing_views.rst). Writing the three views with their check tables takes about 10 minutes a corner at the tile. The resizer's hold repair backs out a buffer that grows its driver's slew by a fifth or moves the design's worst setup slack while below the setup margin, and its pass limit is read only after a whole sweep of the endpoints, so the repair after global route ends after one sweep (82 min in cluster-grt-16) with u_bist.u_result.q[69] at -14.9 ps; `flow/hold_mend.tcl` mends such endpoints in the ECO by hand, and was run only on a scratch copy of the tile (the ECO of cluster-eco-8 met its margin without it). The useful-skew step of the ECO bounds a buffer's shift by 20 ps ahead of measuring it, since taking a clock buffer out again broke the timer; on the extraction of cluster-drt-5 that bound held back leaves that a measured shift of 16 to 20 ps would have let through. The ECO's repeater step places a repeater halfway between a driver and its far loads, or at the nearest edge of a macro under that point, and keeps it on an estimate of its two nets; in cluster-eco-9 it took a second repeater out again, and the one kept gave +14.3 ps on that estimate and +10.3 ps at sign-off. The port delays count from the register that at_mean_arrival finds nearest the mean, so the choice moves with the parasitics in the session: a flow step that sources the constraints before its extraction times the NoC ports against another register than sign-off does (16.5 ps apart in cluster-eco-8). The cluster's ECO routes every signal wire again even when it adds no cell (cluster-eco-11: 96 threshold swaps, no cell, 32 min of route), since ECO_REROUTE_ALL = 1 does not look at what changed, although a swap between flavors keeps footprint and pins. The markers that the ECO's route left after 230 hold cells in cluster-eco-10 were never read; cluster-eco-11 added no cell and routed clean, so their cause stays unknown. The tree step clones only gates whose registers span more than 200 um, which is the result bank's alone; the egress queue and register port gates span up to 163 um and keep one tree each. Its repeaters serve a far sink that is a net's only sink or a split group's buffer, not a far sink among several, and the builder's own leaves stand up to 113 um from their parent buffer (cluster-cts-15).
+Weaknesses found and listed: seven mutants survive the bench (five at the tile, two at the cluster; runs/mutants.rst gives each with what it changes and why the bench at the ports does not see it), and none of them was answered by a test; until commit 183fecb the bench had never given BIST a faulty macro, and three survivors of the release runs lay in the fail recording of the collars. The throughput condition rests on measured streams of two sender forms (run throughput-2); streams between them and reuses above six were not measured. the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines. The tile's views give the delay arcs from the clock pin to the outputs as the model writer wrote them, at an ideal transition on the clock pin: at the tile's 4_cts a 100 ps edge there made every output 12.6 to 15.6 ps later at SS, so setup out of a tile is read about 0.16 ps better than flat timing for each ps of transition at its clock pin, and only flat timing judges it; a first attempt at tables for those arcs read hold 3.8 ps better than flat timing on the small block and was not kept (runs/timing_views.rst). Writing the three views with their check tables takes about 10 minutes a corner at the tile. The resizer's hold repair backs out a buffer that grows its driver's slew by a fifth or moves the design's worst setup slack while below the setup margin, and its pass limit is read only after a whole sweep of the endpoints, so the repair after global route ends after one sweep (82 min in cluster-grt-16) with u_bist.u_result.q[69] at -14.9 ps; `flow/hold_mend.tcl` mends such endpoints in the ECO by hand, and was run only on a scratch copy of the tile (the ECO of cluster-eco-8 met its margin without it). The useful-skew step of the ECO bounds a buffer's shift by 20 ps ahead of measuring it, since taking a clock buffer out again broke the timer; on the extraction of cluster-drt-5 that bound held back leaves that a measured shift of 16 to 20 ps would have let through. The ECO's repeater step places a repeater halfway between a driver and its far loads, or at the nearest edge of a macro under that point, and keeps it on an estimate of its two nets; in cluster-eco-9 it took a second repeater out again, and the one kept gave +14.3 ps on that estimate and +10.3 ps at sign-off. The port delays count from the register that at_mean_arrival finds nearest the mean, so the choice moves with the parasitics in the session: a flow step that sources the constraints before its extraction times the NoC ports against another register than sign-off does (16.5 ps apart in cluster-eco-8). The cluster's ECO routes every signal wire again even when it adds no cell (cluster-eco-11: 96 threshold swaps, no cell, 32 min of route), since ECO_REROUTE_ALL = 1 does not look at what changed, although a swap between flavors keeps footprint and pins. The markers that the ECO's route left after 230 hold cells in cluster-eco-10 were never read; cluster-eco-11 added no cell and routed clean, so their cause stays unknown. The tree step clones only gates whose registers span more than 200 um, which is the result bank's alone; the egress queue and register port gates span up to 163 um and keep one tree each. Its repeaters serve a far sink that is a net's only sink or a split group's buffer, not a far sink among several, and the builder's own leaves stand up to 113 um from their parent buffer (cluster-cts-15).
 
 ## Releases
 
