@@ -67,8 +67,7 @@
       "+test=contention",
       "+test=backpressure",
       "+test=registers",
-      "+test=bist",
-      "+test=bist_fault +sram_fault",
+      "+test=bist +sram_fault",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=ordering",

@@ -555,6 +555,11 @@ def registers():
 
 
 def bist():
+    """BIST from idle and in traffic, then a core reset that clears the results.
+
+    The run carries +sram_fault: the macros of tiles 1 and 3 then fail BIST with first failing row 0xF8
+    (tb/models), and the other macros pass. The traffic uses rows below 0xF0 in every macro.
+    """
     case = Case("bist", 606)
     rng = case.rng
     rings = Rings()
@@ -577,27 +582,6 @@ def bist():
     case.mark_core_reset()
     rings = Rings()
     traffic(1)
-    case.hook(HOOK_BIST_CLEARED)
-    case.end()
-    return case
-
-
-def bist_fault():
-    """BIST on the SRAM models' faults, a run with +sram_fault.
-
-    Every macro reads a wrong value first at row 0x5A and last at row 0xC3 (tb/models), so each result must
-    hold the failed bit and row 0x5A, from an idle start and again from a second start. A core reset then
-    clears the results. One job on tile 0 comes first, on rows below the faulty ones in every macro.
-    """
-    case = Case("bist_fault", 616)
-    rng = case.rng
-    load_block(case, 0, 0, sparse_weights(rng, 1))
-    job_with_activations(case, Rings(), 0, 1, True)
-    case.bist(HOOK_BIST_IDLE)
-    case.bist(HOOK_BIST_IDLE)
-    case.hook(HOOK_SETTLE)
-    case.write_weights(0, mxu.block_words(sparse_weights(rng, 1)))
-    case.mark_core_reset()
     case.hook(HOOK_BIST_CLEARED)
     case.end()
     return case
@@ -850,7 +834,7 @@ THROUGHPUT = [
 ]
 
 RUNS = [virus_workload, dense, lambda: sparse(1, False), lambda: sparse(2, True), contention, backpressure,
-        registers, bist, bist_fault, reset_core, reset_reg, ordering, boundaries] + THROUGHPUT
+        registers, bist, reset_core, reset_reg, ordering, boundaries] + THROUGHPUT
 
 
 def main():

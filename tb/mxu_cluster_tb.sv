@@ -75,10 +75,15 @@ module mxu_cluster_tb;
     int ready_mode = 0;
     bit trace = 1'b0;
 
-    // +sram_fault turns on the memory faults of the SRAM models (tb/models) in every macro; March C- then
-    // reads its first wrong value at row 0x5A, which every BIST result must hold
+    // +sram_fault turns on the memory faults of the SRAM models (tb/models) in the macros of tiles 1 and 3
+    // (macros 10 to 13 and 18 to 21); March C- then reads its first wrong value at row 0xF8, which their BIST
+    // results must hold, while the other macros must pass
     bit sram_fault = 1'b0;
-    localparam logic [7:0] FAULT_FIRST_ROW = 8'h5A;
+    localparam logic [7:0] FAULT_FIRST_ROW = 8'hF8;
+
+    function automatic bit macro_faulty(input int m);
+        return sram_fault && (m >= 6) && (((m - 6) / 4) % 2 == 1);
+    endfunction
     logic [31:0] random_state = 32'h1234_5678;
 
     // stimulus and expected records
@@ -649,7 +654,7 @@ module mxu_cluster_tb;
 
     task automatic bist_results();
         for (int m = 0; m < MACROS; m++) begin
-            reg_read_check(REG_BIST_RESULT + 8'(m), sram_fault ? {22'd0, 2'b11, FAULT_FIRST_ROW} : 32'h0000_0200);
+            reg_read_check(REG_BIST_RESULT + 8'(m), macro_faulty(m) ? {22'd0, 2'b11, FAULT_FIRST_ROW} : 32'h0000_0200);
         end
     endtask
 

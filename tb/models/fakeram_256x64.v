@@ -11,20 +11,30 @@ module fakeram_256x64 (
 
     integer row;
 
-    // Memory faults for the BIST test, only in a run with +sram_fault, in every
-    // instance alike: bit 0 of row 0xC3 reads as 1 (stuck-at-1), and a write
-    // that takes bit 0 of row 0x21 from 0 to 1 inverts bit 0 of row 0x5A (an
-    // inversion coupling fault). March C- first reads a wrong value at row 0x5A
-    // (read 0 up, after row 0x21 was written 1) and last at row 0xC3 (read 0
-    // down), so the first failing row that BIST records is 0x5A.
-    localparam [7:0] STUCK_ROW = 8'hC3;
-    localparam [7:0] AGGRESSOR_ROW = 8'h21;
-    localparam [7:0] VICTIM_ROW = 8'h5A;
+    // Memory faults for the BIST run, only with +sram_fault and only in the
+    // macros of tiles 1 and 3 (an instance path that holds u_tile1 or u_tile3):
+    // bit 0 of row 0xFE reads as 1 (stuck-at-1), and a write that takes bit 0
+    // of row 0xF0 from 0 to 1 inverts bit 0 of row 0xF8 (an inversion coupling
+    // fault). March C- first reads a wrong value at row 0xF8 (read 0 up, after
+    // row 0xF0 was written 1) and last at row 0xFE (read 0 down), so the first
+    // failing row that BIST records is 0xF8.
+    localparam [7:0] STUCK_ROW = 8'hFE;
+    localparam [7:0] AGGRESSOR_ROW = 8'hF0;
+    localparam [7:0] VICTIM_ROW = 8'hF8;
 
     reg faulty = 1'b0;
 
+    function automatic bit in_faulty_tile(input string path);
+        for (int i = 0; i + 7 <= path.len(); i++) begin
+            if (path.substr(i, i + 6) == "u_tile1" || path.substr(i, i + 6) == "u_tile3") begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     initial begin
-        faulty = $test$plusargs("sram_fault");
+        faulty = $test$plusargs("sram_fault") && in_faulty_tile($sformatf("%m"));
     end
 
     // a write replaces the word, and a read returns the word before the write
