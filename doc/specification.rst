@@ -630,7 +630,7 @@ The collar compares each BIST read in slices of one byte. For a read issued with
 
 One engine on each level runs March C- (write 0 up, read 0 write 1 up, read 1 write 0 up, read 0 write 1 down, read 1 write 0 down, read 0 down) on 256 rows at one operation a cycle, broadcast to all collars of its level. That is 10 x 256 = 2,560 operations. Counting the edge that takes the start as edge 0, the first operation is on the pins after edge 1 and the last after edge 2,560. The engine holds busy for two cycles after its last operation, until the collars have recorded that read, and done rises at edge 2,563, about 2.3 us after the start. The top's engine and the four tile engines run in parallel under the BIST controller (see Top), which is started and read through the register port (``BIST_CTRL``, ``BIST_RESULT``).
 
-The testbench's ``+test=bist_fault`` run (with ``+sram_fault``) gives BIST a faulty macro at every place: the project's SRAM models then hold bit 0 of row 0xC3 at 1 and invert bit 0 of row 0x5A when a write takes bit 0 of row 0x21 from 0 to 1. March C- reads its first wrong value at row 0x5A and its last at row 0xC3, and every macro must report failed with first failing row 0x5A, and STATUS bit 10 must read 1.
+The testbench's BIST run (``+test=bist +sram_fault``) gives BIST faulty macros: with ``+sram_fault`` the project's SRAM models in tiles 1 and 3 hold bit 0 of row 0xFE at 1 and invert bit 0 of row 0xF8 when a write takes bit 0 of row 0xF0 from 0 to 1. March C- reads its first wrong value at row 0xF8 and its last at row 0xFE, so those eight macros must report failed with first failing row 0xF8, the other fourteen must pass, and STATUS bit 10 must read 1.
 
 Floorplan
 ---------

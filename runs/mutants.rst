@@ -6,7 +6,7 @@ The sign-off command draws 30 mutants over all modules and 20 more in control lo
 Before the BIST fault test
 --------------------------
 
-The release runs of this session on commits 925ec46 and 84c09f3 (release-1, release-2; hand-offs of run clean-1) caught 27 of 30 and 17 of 20 at the tile and 27 of 30 and 19 of 20 at the cluster, the figures of tile-signoff-12 and cluster-signoff-14. Three of the survivors lay in the BIST collars' fail recording: the bench had never given BIST a faulty macro, so the compare, the fail flag and the first failing row were never seen to fail.
+The release runs release-1 and release-2 on commits 925ec46 and 84c09f3 (hand-offs of run clean-1) caught 27 of 30 and 17 of 20 at the tile and 27 of 30 and 19 of 20 at the cluster, the figures of tile-signoff-12 and cluster-signoff-14. Three of the survivors lay in the BIST collars' fail recording: the bench had never given BIST a faulty macro, so the compare, the fail flag and the first failing row were never seen to fail.
 
 - tile 10: ``mxu_sram_collar.v:75``, ``compare_pending`` held at 0 in ``u_activation0`` (BIST never sees a mismatch there);
 - cluster 5: ``mxu_sram_collar.v:99``, ``!rst_n`` inverted in the logic of ``fail_addr`` in ``u_tile3.u_activation1`` (the row is cleared in every cycle out of reset);
@@ -15,16 +15,18 @@ The release runs of this session on commits 925ec46 and 84c09f3 (release-1, rele
 The BIST fault test
 -------------------
 
-``+test=bist_fault +sram_fault`` (commit 183fecb) turns on a fault mode of the project's SRAM models in ``tb/models``, in every macro alike: bit 0 of row 0xC3 reads as 1, and a write that takes bit 0 of row 0x21 from 0 to 1 inverts bit 0 of row 0x5A. Under March C- the first wrong value is read at row 0x5A (read 0 up, after row 0x21 was written 1), and later ones at row 0xC3 (read 0 up and down) and again at row 0x5A (read 1 down), the last at row 0xC3. The case (``model/gen_cases.py``, ``bist_fault``) runs one job on tile 0 on rows below the faulty ones, BIST twice from idle, then a core reset. The bench expects each of the 22 BIST_RESULT registers to read 0x35A (done, failed, row 0x5A) after each BIST and zero after the reset, and STATUS bit 10 to be set after BIST.
+The project's SRAM models in ``tb/models`` have a fault mode, turned on by ``+sram_fault`` and active only in the macros of tiles 1 and 3 (an instance path that holds ``u_tile1`` or ``u_tile3``): bit 0 of row 0xFE reads as 1, and a write that takes bit 0 of row 0xF0 from 0 to 1 inverts bit 0 of row 0xF8. Under March C- the first wrong value is read at row 0xF8 (read 0 up, after row 0xF0 was written 1), later ones at row 0xFE (read 0 up and down) and again at row 0xF8 (read 1 down), and the last at row 0xFE. The bench's BIST run is ``+test=bist +sram_fault``: its stream is unchanged, and its traffic uses rows below 0xF0 in every macro. After each BIST, from idle and in traffic, the bench expects BIST_RESULT 0x3F8 (done, failed, row 0xF8) for macros 10 to 13 and 18 to 21, 0x200 for the other 14, and STATUS bit 10 set; after the core reset, zero.
 
-Run mutants-1: ``signoff run signoff/LEVEL.toml --only bench,coverage,mutants,gatesim`` at both levels on commit 183fecb (the hand-offs of the step-wise build for gatesim)::
+A first form of the test (commit 183fecb) was a thirteenth bench run, ``+test=bist_fault``, with faults in all 22 macros at rows 0x21, 0x5A and 0xC3. Run mutants-1 (``--only bench,coverage,mutants,gatesim``) passed with it, but the release run on commit 7134216 (release-3), which adds only documents to it, failed the design check, which allows at most 12 bench runs. The faults therefore moved into the existing BIST run (commit aa118ab), to rows above the traffic and to half of the tiles, so that the same run also holds the other macros to a pass.
 
-   mxu_tile     bench 16 of 16, coverage lines 100% (638 of 638) and branches 100% (253 of 253), gatesim 26 of 26,
-                mutants 28 of 30 (all) and 17 of 20 (control)
-   mxu_cluster  bench 17 of 17, coverage lines 100% (901 of 901) and branches 100% (394 of 394), gatesim 26 of 26,
-                mutants 28 of 30 (all, 2 more proved equivalent) and 20 of 20 (control, 2 more proved equivalent)
+Run mutants-2: ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants,gatesim`` at both levels on the tree of commit aa118ab (the hand-offs of the step-wise build for gatesim)::
 
-The new run failed on all three survivors above, so it was seen to fail on a bad design. The mutant table names it also for ten further mutants, five at each level, in the BIST engine, the collars and the controller, which the release runs had caught with ``+test=bist``. It passes on both netlists in gatesim. The bench with the new run was also run on its own (``--only bench``) before the mutants.
+   mxu_tile     design 14 of 14, bench 15 of 15, coverage lines 100% (638 of 638) and branches 100% (253 of 253),
+                gatesim 24 of 24, mutants 28 of 30 (all) and 17 of 20 (control)
+   mxu_cluster  design 14 of 14, bench 16 of 16, coverage lines 100% (901 of 901) and branches 100% (394 of 394),
+                gatesim 24 of 24, mutants 28 of 30 (all, 2 more proved equivalent) and 20 of 20 (control, 2 more proved equivalent)
+
+The BIST run with faults caught all three survivors above (tile 10, cluster 5 and 100), so it was seen to fail on a bad design, and it passes on both netlists in gatesim, where a fault mode that missed its macros would have read 0x200 and failed. Mutants-1 gave the same counts with the first form.
 
 Survivors that stay
 -------------------

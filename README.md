@@ -36,18 +36,18 @@ Rows that name tile-signoff-12 or cluster-signoff-14 come from the current flow 
 | full scan | every flip-flop on a chain, synchronizers aside | tile 6,439 of 6,440 (99.98%; the tile's reset register is kept off); top 5,202 of 5,214 (12 synchronizer stages off); chains of 1,609 and 1,610 in the tile, 1,292 to 1,293 and 33 at the top | met | `scripts/dft_report.py` on both final netlists |
 | clock gating | registers behind a clock gate | tile 4,270 of 6,440 (66.3%, 70 gates); top 4,507 of 5,214 (86.4%, 53 gates, three of them the result bank's gate and its two clones; none on `reg_clk`) | recorded | `scripts/dft_report.py`, own-checks-14 |
 | scan shift through every chain | no wrong bit | tile: four chains; cluster: all 21 chains | met | `scripts/scan_shift.sh` on both final netlists |
-| memory BIST on the final netlists | all 22 macros collared and reached by the BIST engine and controller | 22 collars connected, 4 in each tile and 6 at the top; the bench's BIST test passes on both final netlists (gate-level items final/test=bist), with results in the cluster's u_bist.u_result and each tile's bist_fail; with the SRAM models' faults on (`+test=bist_fault`), every macro reports failed with its first failing row, at RTL and on both netlists | met | `scripts/dft_report.py`; `signoff` gatesim, tile-signoff-12 and cluster-signoff-14; bist_fault in run mutants-1 |
+| memory BIST on the final netlists | all 22 macros collared and reached by the BIST engine and controller | 22 collars connected, 4 in each tile and 6 at the top; the bench's BIST test passes on both final netlists (gate-level items final/test=bist), with results in the cluster's u_bist.u_result and each tile's bist_fail; the BIST run carries the SRAM models' faults (`+test=bist +sram_fault`): the eight macros of tiles 1 and 3 report failed with their first failing row and the other 14 pass, at RTL and on both netlists | met | `scripts/dft_report.py`; `signoff` gatesim, tile-signoff-12 and cluster-signoff-14, and with the faults run mutants-2 |
 | channel between tiles | at most 12 um | 5.41 um at the end | met | `scripts/channel_width.tcl` |
 | tile cells | 52,000 planned (26,000 estimated); the size check allows 78,000 synthesized logic cells | 35,430 synthesized logic cells (39,064 cells with buffers and ties), 44,429 placed at the end | met | `signoff` size and placement, tile-signoff-12 |
 | top cells of its own | 32,000 planned (16,000 estimated); the size check allows 48,000 synthesized logic cells | 20,606 synthesized logic cells (22,611 with buffers and ties), 33,419 placed at the end (8,298 LVT, 25,121 RVT) | size met; final count recorded | `signoff` size, cluster-signoff-14; `scripts/slvt_share.py` |
 | power on the virus workload (SS) | none set | tile 36.2 mW; cluster 192.7 mW, of which its macros (the four tiles, each counted with the 36.21 mW of the tile's own run, and the six staging SRAMs) 182.7 mW | recorded | `signoff` power, tile-signoff-12 and cluster-signoff-14 |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 (cluster), 28 of 30 and 17 of 20 (tile); the seven survivors, with what each changes and why the bench does not see it, in runs/mutants.rst | met | `signoff` mutants, run mutants-1 (commit 183fecb) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | met | `signoff` coverage, run mutants-1; in CI |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 (cluster), 28 of 30 and 17 of 20 (tile); the seven survivors, with what each changes and why the bench does not see it, in runs/mutants.rst | met | `signoff` mutants, run mutants-2 (commit aa118ab) |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | met | `signoff` coverage, run mutants-2; in CI |
 | project checks seen to fail | each on a planted fault | 13 of 13 caught | met | `scripts/check_faults.sh`, runs/own_checks.rst |
 
 ## What is closed and what is open
 
-Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its thirteen runs (one of them BIST on faulty macros), mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and both levels on the current flow. The tile was rebuilt from an empty build/ (hand-off 1 h 1 min after its synthesis started, views byte-identical to the committed ones) and signed off in tile-signoff-12. The cluster was built on the committed tile views and signed off in cluster-signoff-14. Both runs used `--record`, and the project's checks on both hand-offs passed (own-checks-14, 14 of 14, flat timing included). `signoff/pending` is empty. Every project check had been seen to fail on a planted fault (runs/own_checks.rst), and `scripts/throughput.sh` on a case with no stream file and on one with no figure (runs/throughput.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist. `make -j4 handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-14, 11 min 53 s). CI passed on commit 3d0f032 (9 of 9, 12 min 1 s).
+Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs (the BIST run on faulty macros in tiles 1 and 3), mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and both levels on the current flow. The tile was rebuilt from an empty build/ (hand-off 1 h 1 min after its synthesis started, views byte-identical to the committed ones) and signed off in tile-signoff-12. The cluster was built on the committed tile views and signed off in cluster-signoff-14. Both runs used `--record`, and the project's checks on both hand-offs passed (own-checks-14, 14 of 14, flat timing included). `signoff/pending` is empty. Every project check had been seen to fail on a planted fault (runs/own_checks.rst), and `scripts/throughput.sh` on a case with no stream file and on one with no figure (runs/throughput.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist. `make -j4 handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-14, 11 min 53 s). CI passed on commit 3d0f032 (9 of 9, 12 min 1 s).
 
 Closed since: `make signoff` from a clean clone of commit 5379957 and an empty build/ passed at both levels with all project checks (run clean-1, 2 h 27 min). Two earlier attempts, on commits 66fa126 and 36c96d7, had been cut off by a restart of the machine and by a machine with 2.0 GHz cores, on which the tile alone took 4 h 13 min (runs/tile_route.rst).
 
