@@ -4,7 +4,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status (commit 5379957 and its successors): signed off. One `make signoff` from a clean clone of commit 5379957 with an empty build/ rebuilt both levels to GDS and gave SIGNOFF PASS at both levels, and the project's own checks passed, 16 of 16 in its tally, in 2 h 27 min on the 15-core 2.45 GHz machine (run clean-1). In that clone's folder the sign-off command's lock check found nothing to compare and was not applicable; it passed in tile-signoff-12 and cluster-signoff-14. Its final netlists are byte-identical to those of the step-wise build whose figures fill the table below (tile-signoff-12, cluster-signoff-14, own-checks-14). Release 1.0 (`signoff run --release` at each level) has not been made.**
+**Status (commit 5379957 and its successors): signed off. One `make signoff` from a clean clone of commit 5379957 with an empty build/ rebuilt both levels to GDS and gave SIGNOFF PASS at both levels, and the project's own checks passed, 16 of 16 in its tally, in 2 h 27 min on the 15-core 2.45 GHz machine (run clean-1). In that clone's folder the sign-off command's lock check found nothing to compare and was not applicable; it passed in tile-signoff-12 and cluster-signoff-14. Its final netlists are byte-identical to those of the step-wise build whose figures fill the table below (tile-signoff-12, cluster-signoff-14, own-checks-14). Released as 1.0: `signoff run --release` passed at both levels on commit a1464ad with the hand-offs of clean-1 (run release-4, runs/release.rst); no design, constraint, flow, view or sign-off file changed between 5379957 and a1464ad.**
 
 The cluster had not passed on this flow before: its one earlier build (on the views of tile-views-8) ended global route with hold at -75.2 ps into the BIST result bank and its ECO's route with markers. The cause read on the tree was that bank's single gated tree over 308 um, which arrived 112 ps after the other trees and set the balance target for all of them. The tree step now clones a clock gate whose registers span more than 200 um and feeds far single clock sinks through repeaters (commit f00e0e0, runs/cluster_clock_tree.rst). On the same placement, global route then ended at setup +20.8 ps and hold +1.5 ps on the repair's own figures, and the ECO needed no hold cell.
 
@@ -51,7 +51,7 @@ Closed: the interface and specification, the reference model, the RTL of both le
 
 Closed since: `make signoff` from a clean clone of commit 5379957 and an empty build/ passed at both levels with all project checks (run clean-1, 2 h 27 min). Two earlier attempts, on commits 66fa126 and 36c96d7, had been cut off by a restart of the machine and by a machine with 2.0 GHz cores, on which the tile alone took 4 h 13 min (runs/tile_route.rst).
 
-Open: release 1.0, which needs `signoff run --release` at each level on the hand-offs of a clean run and an entry under Releases; it was not run.
+Closed since: release 1.0 (below). Open: no target; the weaknesses listed below stand, among them seven mutant survivors that no test answers.
 
 The clock tree's row has left `signoff/pending`. The builder's tree missed both limits (51.8 ps of port skew at SS, 174.3 ps of clock-pin slew at TT; cluster-signoff-4), and three designed trees for the 51 clock gates each missed. The cause read on it was leaf buffers legalized off the staging SRAMs up to 135 um from their registers, and registers paired by grid point rather than by place. The tree step (`flow/mxu_cluster/clock_trees.tcl`) now builds the free register tree and the 12 gated trees over 45 ps again below the builder, halving registers by place to equal depth, keeping buffers off macros, balancing leaves within each tree and every tree to the latest, and takes out the builder's 67 balancing buffers. Routed, it passes sign-off's check: 29.3 ps of port skew (limit 44.4) and 25.2 ps of clock-pin slew (limit 60), with 504.5 ps of insertion at SS against 693 (cluster-clocks-7; runs/cluster_clock_tree.rst records each step's estimate and its global route).
 
@@ -59,7 +59,13 @@ Weaknesses found and listed: seven mutants survive the bench (five at the tile, 
 
 ## Releases
 
-None yet. Release 1.0 waits for `signoff run --release` at each level on the hand-offs of a clean `make signoff`. The clean run clean-1 (commit 5379957) passed in 2 h 27 min, so such a run fits a working session on the 15-core 2.45 GHz machine; the release bars were not run on it.
+### 1.0, 2026-12-26, commit a1464ad
+
+- Layout: the hand-offs of run clean-1, `make signoff` from a clean clone of commit 5379957 with an empty build/ (2 h 27 min 11 s on the 15-core 2.45 GHz machine). No file under rtl/, constraints/, flow/, views/ or signoff/ changed from 5379957 to a1464ad.
+- `signoff run signoff/mxu_tile.toml --release`: SIGNOFF PASS, 30 checks passed, not applicable: frozen, antenna, levels, faults; 16 min 48 s.
+- `signoff run signoff/mxu_cluster.toml --release`: SIGNOFF PASS, 30 checks passed, not applicable: frozen, antenna, rebuilt, faults; 27 min 38 s.
+- Figures of those runs: setup +8.1 ps (tile) and +16.6 ps (cluster), hold +10.2 ps and +16.3 ps; 36.2 mW and 192.75 mW on the virus workload; 39,064 and 22,611 synthesized cells; mutants 28 of 30 and 17 of 20 (tile), 28 of 30 and 20 of 20 (cluster), with the seven survivors of runs/mutants.rst.
+- Run release-4; the check lines are in runs/release.rst.
 
 ## Use
 
