@@ -23,18 +23,19 @@ module fakeram_256x128 (
     localparam [7:0] VICTIM_ROW = 8'hF8;
 
     reg faulty = 1'b0;
+    reg [8*256-1:0] path;
+    integer place;
 
-    function automatic bit in_faulty_tile(input string path);
-        for (int i = 0; i + 7 <= path.len(); i++) begin
-            if (path.substr(i, i + 6) == "u_tile1" || path.substr(i, i + 6) == "u_tile3") begin
-                return 1'b1;
+    // plain Verilog, since Icarus reads these models too (scripts/xcheck.sh, scripts/fill_latency.sh)
+    initial begin
+        if ($test$plusargs("sram_fault")) begin
+            $sformat(path, "%m");
+            for (place = 0; place + 7 <= 256; place = place + 1) begin
+                if (path[8*place +: 56] == "u_tile1" || path[8*place +: 56] == "u_tile3") begin
+                    faulty = 1'b1;
+                end
             end
         end
-        return 1'b0;
-    endfunction
-
-    initial begin
-        faulty = $test$plusargs("sram_fault") && in_faulty_tile($sformatf("%m"));
     end
 
     // a write replaces the word, and a read returns the word before the write
