@@ -28,6 +28,8 @@ Run mutants-2: ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverag
 
 The BIST run with faults caught all three survivors above (tile 10, cluster 5 and 100), so it was seen to fail on a bad design, and it passes on both netlists in gatesim, where a fault mode that missed its macros would have read 0x200 and failed. Mutants-1 gave the same counts with the first form.
 
+The fault mode's instance match was first written with a SystemVerilog string function, which Icarus does not read, and ``scripts/xcheck.sh`` and ``scripts/fill_latency.sh`` (Icarus) stopped on it in CI. Commit 17cefb2 writes it in plain Verilog; run mutants-3, the same checks on that tree, gave the same figures as mutants-2, with the same three survivors caught by the BIST run, and both Icarus checks pass again.
+
 Survivors that stay
 -------------------
 

@@ -133,4 +133,7 @@ release-2,both,signoff run --release on the hand-offs of clean-1,+8.1 (tile) +16
 mutants-1,both,signoff run --only bench coverage mutants gatesim,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,commit 183fecb (+test=bist_fault); bench 16 and 17 runs pass; gatesim 26 of 26 each; coverage 100% lines and branches at both levels; mutants 28 of 30 and 17 of 20 (tile) and 28 of 30 and 20 of 20 (cluster); runs/mutants.rst
 release-3,both,signoff run --release on the hand-offs of clean-1,+8.1 (tile) +16.6 (cluster),not applicable,+10.2 (tile) +16.3 (cluster),not applicable,pass,6209.4 (tile) 4892.2 (cluster),commit 7134216; SIGNOFF FAIL at both levels on the design check alone (13 bench runs; at most 12 allowed) with the other 29 checks passed; the thirteenth run's faults moved into the BIST run (commit aa118ab)
 mutants-2,both,signoff run --only lock design bench coverage mutants gatesim,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,commit aa118ab (faults in the BIST run); design 14 of 14 each; bench 15 and 16 runs pass; gatesim 24 of 24 each; coverage 100% lines and branches; mutants 28 of 30 and 17 of 20 (tile) and 28 of 30 and 20 of 20 (cluster); runs/mutants.rst
-release-4,both,signoff run --release on the hand-offs of clean-1,+8.1 (tile) +16.6 (cluster),not applicable,+10.2 (tile) +16.3 (cluster),not applicable,pass,6209.4 (tile) 4892.2 (cluster),commit a1464ad; release 1.0; SIGNOFF PASS at both levels (30 passed each); tile 16 min 48 s on -j 4 and cluster 27 min 38 s on -j 8 side by side; runs/release.rst
+release-4,both,signoff run --release on the hand-offs of clean-1,+8.1 (tile) +16.6 (cluster),not applicable,+10.2 (tile) +16.3 (cluster),not applicable,pass,6209.4 (tile) 4892.2 (cluster),commit a1464ad; SIGNOFF PASS at both levels (30 passed each; 16 min 48 s and 27 min 38 s); that commit's SRAM models failed the Icarus checks in CI (scripts/xcheck.sh and scripts/fill_latency.sh); superseded by release-5
+mutants-3,both,signoff run --only lock design bench coverage mutants gatesim,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,commit 17cefb2 (fault mode in plain Verilog); the same figures as mutants-2
+own-checks-15,both,OWN_CHECKS_ONLY=1 scripts/signoff.sh on the hand-offs and sign-off runs of clean-1,not read,not read,not read,not read,not read,not read,commit 17cefb2; 14 of 14 passed in 5 min 30 s
+release-5,both,signoff run --release on the hand-offs of clean-1,+8.1 (tile) +16.6 (cluster),not applicable,+10.2 (tile) +16.3 (cluster),not applicable,pass,6209.4 (tile) 4892.2 (cluster),commit 17cefb2; release 1.0; SIGNOFF PASS at both levels (30 passed each); tile 16 min 11 s on -j 4 and cluster 27 min 40 s on -j 8 side by side; .ci/run on 17cefb2 9 of 9 in 8 min 34 s; runs/release.rst

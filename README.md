@@ -4,7 +4,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status (commit 5379957 and its successors): signed off. One `make signoff` from a clean clone of commit 5379957 with an empty build/ rebuilt both levels to GDS and gave SIGNOFF PASS at both levels, and the project's own checks passed, 16 of 16 in its tally, in 2 h 27 min on the 15-core 2.45 GHz machine (run clean-1). In that clone's folder the sign-off command's lock check found nothing to compare and was not applicable; it passed in tile-signoff-12 and cluster-signoff-14. Its final netlists are byte-identical to those of the step-wise build whose figures fill the table below (tile-signoff-12, cluster-signoff-14, own-checks-14). Released as 1.0: `signoff run --release` passed at both levels on commit a1464ad with the hand-offs of clean-1 (run release-4, runs/release.rst); no design, constraint, flow, view or sign-off file changed between 5379957 and a1464ad.**
+**Status (commit 5379957 and its successors): signed off. One `make signoff` from a clean clone of commit 5379957 with an empty build/ rebuilt both levels to GDS and gave SIGNOFF PASS at both levels, and the project's own checks passed, 16 of 16 in its tally, in 2 h 27 min on the 15-core 2.45 GHz machine (run clean-1). In that clone's folder the sign-off command's lock check found nothing to compare and was not applicable; it passed in tile-signoff-12 and cluster-signoff-14. Its final netlists are byte-identical to those of the step-wise build whose figures fill the table below (tile-signoff-12, cluster-signoff-14, own-checks-14). Released as 1.0: `signoff run --release` passed at both levels on commit 17cefb2 with the hand-offs of clean-1 (run release-5, runs/release.rst); no design, constraint, flow, view or sign-off file changed between 5379957 and 17cefb2.**
 
 The cluster had not passed on this flow before: its one earlier build (on the views of tile-views-8) ended global route with hold at -75.2 ps into the BIST result bank and its ECO's route with markers. The cause read on the tree was that bank's single gated tree over 308 um, which arrived 112 ps after the other trees and set the balance target for all of them. The tree step now clones a clock gate whose registers span more than 200 um and feeds far single clock sinks through repeaters (commit f00e0e0, runs/cluster_clock_tree.rst). On the same placement, global route then ended at setup +20.8 ps and hold +1.5 ps on the repair's own figures, and the ECO needed no hold cell.
 
@@ -47,7 +47,7 @@ Rows that name tile-signoff-12 or cluster-signoff-14 come from the current flow 
 
 ## What is closed and what is open
 
-Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs (the BIST run on faulty macros in tiles 1 and 3), mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and both levels on the current flow. The tile was rebuilt from an empty build/ (hand-off 1 h 1 min after its synthesis started, views byte-identical to the committed ones) and signed off in tile-signoff-12. The cluster was built on the committed tile views and signed off in cluster-signoff-14. Both runs used `--record`, and the project's checks on both hand-offs passed (own-checks-14, 14 of 14, flat timing included). `signoff/pending` is empty. Every project check had been seen to fail on a planted fault (runs/own_checks.rst), and `scripts/throughput.sh` on a case with no stream file and on one with no figure (runs/throughput.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist. `make -j4 handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-14, 11 min 53 s). CI passed on commit 3d0f032 (9 of 9, 12 min 1 s).
+Closed: the interface and specification, the reference model, the RTL of both levels at full size (frozen at commit 7b45d06), the testbench with its twelve runs (the BIST run on faulty macros in tiles 1 and 3), mutants and coverage at both levels (coverage runs in CI), the four-state reset check, the fill-latency probe, constraints for `func` and `shift`, scan stitching with every chain shifted through both final netlists, and both levels on the current flow. The tile was rebuilt from an empty build/ (hand-off 1 h 1 min after its synthesis started, views byte-identical to the committed ones) and signed off in tile-signoff-12. The cluster was built on the committed tile views and signed off in cluster-signoff-14. Both runs used `--record`, and the project's checks on both hand-offs passed (own-checks-14, 14 of 14, flat timing included). `signoff/pending` is empty. Every project check had been seen to fail on a planted fault (runs/own_checks.rst), and `scripts/throughput.sh` on a case with no stream file and on one with no figure (runs/throughput.rst); `scripts/cell_growth.py` is a record, not a check, and was seen to stop on an empty netlist. `make -j4 handoff` on those hand-offs wrote the cluster's LEF and Liberty views and each level's manifest of 11 files (run handoff-14, 11 min 53 s). CI passed on commit 3d0f032 (9 of 9, 12 min 1 s), and `.ci/run` in a clean clone of commit 17cefb2 with an empty HOME passed 9 of 9 in 8 min 34 s.
 
 Closed since: `make signoff` from a clean clone of commit 5379957 and an empty build/ passed at both levels with all project checks (run clean-1, 2 h 27 min). Two earlier attempts, on commits 66fa126 and 36c96d7, had been cut off by a restart of the machine and by a machine with 2.0 GHz cores, on which the tile alone took 4 h 13 min (runs/tile_route.rst).
 
@@ -59,13 +59,13 @@ Weaknesses found and listed: seven mutants survive the bench (five at the tile, 
 
 ## Releases
 
-### 1.0, 2026-12-26, commit a1464ad
+### 1.0, 2026-12-26, commit 17cefb2
 
-- Layout: the hand-offs of run clean-1, `make signoff` from a clean clone of commit 5379957 with an empty build/ (2 h 27 min 11 s on the 15-core 2.45 GHz machine). No file under rtl/, constraints/, flow/, views/ or signoff/ changed from 5379957 to a1464ad.
-- `signoff run signoff/mxu_tile.toml --release`: SIGNOFF PASS, 30 checks passed, not applicable: frozen, antenna, levels, faults; 16 min 48 s.
-- `signoff run signoff/mxu_cluster.toml --release`: SIGNOFF PASS, 30 checks passed, not applicable: frozen, antenna, rebuilt, faults; 27 min 38 s.
+- Layout: the hand-offs of run clean-1, `make signoff` from a clean clone of commit 5379957 with an empty build/ (2 h 27 min 11 s on the 15-core 2.45 GHz machine). No file under rtl/, constraints/, flow/, views/ or signoff/ changed from 5379957 to 17cefb2. The project's checks passed on the same tree and hand-offs (own-checks-15, 14 of 14), and `.ci/run` passed on 17cefb2 (9 of 9, 8 min 34 s).
+- `signoff run signoff/mxu_tile.toml --release`: SIGNOFF PASS, 30 checks passed, not applicable: frozen, antenna, levels, faults; 16 min 11 s.
+- `signoff run signoff/mxu_cluster.toml --release`: SIGNOFF PASS, 30 checks passed, not applicable: frozen, antenna, rebuilt, faults; 27 min 40 s.
 - Figures of those runs: setup +8.1 ps (tile) and +16.6 ps (cluster), hold +10.2 ps and +16.3 ps; 36.2 mW and 192.75 mW on the virus workload; 39,064 and 22,611 synthesized cells; mutants 28 of 30 and 17 of 20 (tile), 28 of 30 and 20 of 20 (cluster), with the seven survivors of runs/mutants.rst.
-- Run release-4; the check lines are in runs/release.rst.
+- Run release-5; the check lines are in runs/release.rst.
 
 ## Use
 
