@@ -47,7 +47,9 @@ foreach name $listed {
   }
 }
 
-# north edge: M7 tracks outside the strap pairs that pdn.tcl draws
+# north edge: M7 tracks outside the strap pairs that pdn.tcl draws; the pins
+# are drawn at M7's minimum width, the width of a wire on the track, since
+# M7.W.3 bars any width of an even number of minimum widths below 0.641 um
 set pitch 0.064
 set offset 0.016
 set strap_pair [expr {2 * $::env(M7_STRAP_WIDTH) + $::env(M7_STRAP_SPACING)}]
@@ -72,7 +74,7 @@ set count [llength $north]
 for {set i 0} {$i < $count} {incr i} {
   set track [lindex $usable [expr {round(double($i) * ([llength $usable] - 1) / ($count - 1))}]]
   place_pin -pin_name [lindex $north $i] -layer M7 -location [list [expr {$offset + $track * $pitch}] $top] \
-    -pin_size {0.064 0.4} -force_to_die_boundary
+    -pin_size {0.032 0.4} -force_to_die_boundary
 }
 
 # west edge: M4 tracks across the spine, from south to north; the pins are
