@@ -167,9 +167,11 @@ $(eval $(call eco,mxu_cluster,cluster))
 
 # hand-off: the final layout, netlists, parasitics and SDC under the names that
 # signoff/ reads, and the views that a level above reads (the cluster's are
-# written the same way as the tile's, from its final database)
+# written the same way as the tile's, from its final database); final.gds is
+# the flow's stream, which the cluster's GDS merges, and layout.gds the
+# hand-off layout that flow/gds_pads.py writes from it
 define handoff
-$(2)-handoff: build/$(1)/final.gds
+$(2)-handoff: build/$(1)/final.gds build/$(1)/layout.gds
 build/$(1)/final.gds: $(call final_results,$(1))/6_final.odb
 	mkdir -p build/$(1)
 	cp $(call results,$(1))/1_2_yosys.v build/$(1)/synth.v
@@ -188,8 +190,15 @@ $(eval $(call handoff,mxu_cluster,cluster))
 handoff: tile-handoff cluster-handoff tile-views cluster-views
 	$(PYTHON_EXE) scripts/manifest.py
 
-# the cluster's GDS merges the tile's hand-off layout
+# the cluster's GDS merges the tile's stream
 $(BUILD)/hash/mxu_cluster.final.sha: | build/mxu_tile/final.gds
+
+# the hand-off layouts: the supply grid's M3 via-array pads made 38 nm tall,
+# in the tile and, within the cluster's layout, in the cluster and its tiles
+build/mxu_tile/layout.gds: build/mxu_tile/final.gds flow/gds_pads.py
+	$(PYTHON_EXE) flow/gds_pads.py $< $@ mxu_tile
+build/mxu_cluster/layout.gds: build/mxu_cluster/final.gds flow/gds_pads.py
+	$(PYTHON_EXE) flow/gds_pads.py $< $@ mxu_cluster mxu_tile
 
 build/mxu_cluster/views/mxu_cluster.lef: $(call final_results,mxu_cluster)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)

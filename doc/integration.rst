@@ -15,8 +15,8 @@ Views
      - file
      - note
    * - layout
-     - ``final.gds``
-     - the routed block; the cluster's holds the tiles' layout
+     - ``layout.gds``
+     - the routed block; the cluster's holds the tiles' layout. It is the flow's stream of the final database (``final.gds``, also delivered) with the supply grid's M3 via-array pads made 38 nm tall by ``flow/gds_pads.py``, as extra shapes on each pad's own net that the database does not hold; a layout streamed again from the database lacks them and breaks M3.S.2 beside those pads
    * - abstract
      - ``views/LEVEL.lef``
      - pins, obstructions and the power pins on the top supply layer

@@ -41,11 +41,12 @@ cluster_lane() {
     check fill_latency scripts/fill_latency.sh
     check view_checks scripts/view_checks_test.sh
     check layout_gaps scripts/layout_gaps_test.sh
+    check gds_pads scripts/gds_pads_test.sh
     check cluster_synth make cluster-synth-view || return 1
     signoff_check early_cluster signoff/mxu_cluster.toml --early build/mxu_cluster/synth.v
 }
 
-names="function_cluster function_tile tile_global_place early_tile reset_xcheck fill_latency view_checks layout_gaps cluster_synth early_cluster"
+names="function_cluster function_tile tile_global_place early_tile reset_xcheck fill_latency view_checks layout_gaps gds_pads cluster_synth early_cluster"
 rm -f "$out"/*.verdict
 
 function_lane &

@@ -15,8 +15,10 @@ gaps     the spacing rules that the manual sets by the length of the edges that
          face each other, where one or both are short edges (line ends, short
          jogs, pin and via pads). The deck's filters drop every marker that
          touches a long edge, so it never reports a short edge facing a long
-         one, whatever the gap. Measured here with the Euclidean metric
-         between facing edges (those at less than 90 degrees to each other):
+         one, whatever the gap. Measured here between edges that face each
+         other over a common stretch (projection metric), since the manual
+         gives corners that face each other a rule of their own (S.6 on M1
+         to M3, 20 nm, which the deck reads):
            M2, M3  short edge <= 36 nm, long > 36 nm
                    S.2 short facing long       25 nm
                    S.3 both short, 24 to 36 nm 27 nm
@@ -77,9 +79,13 @@ class CannotRun(Exception):
 
 
 def places(edge_pairs, dbu, count):
+    """The first places of a rule's markers, in um."""
     found = []
     for pair in edge_pairs.each():
-        box = pair.bbox()
+        # the middle of the shorter edge, since the other is whole and may be
+        # shared by many pairs
+        edge = min(pair.first, pair.second, key=lambda each: each.length())
+        box = edge.bbox()
         found.append(f"({box.center().x * dbu:.3f}, {box.center().y * dbu:.3f})")
         if len(found) >= count:
             break
@@ -153,7 +159,7 @@ def main():
     for name, (gds_layer, short, rules, ) in GAPS.items():
         shapes = region(gds_layer)
         widest = max(gap for _, _, _, gap in rules)
-        pairs = shapes.space_check(nm(widest), True, db.Metrics.Euclidian)
+        pairs = shapes.space_check(nm(widest), True, db.Metrics.Projection)
         # with_length: at least one edge in [low, high); with_length_both:
         # both edges in it (its inverse keeps pairs with neither edge in it)
         short_long = pairs.with_length(0, nm(short), False).with_length(nm(short), None, False)

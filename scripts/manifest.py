@@ -7,7 +7,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # hand-off files of a level: path under build/LEVEL, kind, corner, mode
 FILES = [
-    ("final.gds", "layout", "-", "-"),
+    ("layout.gds", "layout (hand-off: the flow's stream with the grid's M3 via-array pads 38 nm tall)", "-", "-"),
+    ("final.gds", "the flow's stream of the final database (merged into the cluster's)", "-", "-"),
     ("views/{level}.lef", "abstract", "-", "-"),
     ("views/{level}_slow.lib", "timing view", "SS", "func"),
     ("views/{level}_typ.lib", "timing view", "TT", "func"),

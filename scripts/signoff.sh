@@ -101,8 +101,8 @@ openroad_check pins_cluster PIN_ODB build/mxu_cluster/final.odb scripts/pin_chec
 check ir_maps scripts/ir_maps.sh
 check dft_report python3 scripts/dft_report.py build/mxu_tile/final.v build/mxu_cluster/final.v
 check accumulate_loop sta -no_init -no_splash -exit scripts/accumulate_loop.tcl
-check layout_gaps_tile "${PYTHON_EXE:-python3}" scripts/layout_gaps.py build/mxu_tile/final.gds --threads 4
-check layout_gaps_cluster "${PYTHON_EXE:-python3}" scripts/layout_gaps.py build/mxu_cluster/final.gds --threads 4
+check layout_gaps_tile "${PYTHON_EXE:-python3}" scripts/layout_gaps.py build/mxu_tile/layout.gds --threads 4
+check layout_gaps_cluster "${PYTHON_EXE:-python3}" scripts/layout_gaps.py build/mxu_cluster/layout.gds --threads 4
 
 passed=$(cat "$out"/*.verdict | grep -c '^PASS')
 failed=$(cat "$out"/*.verdict | grep -c '^FAIL')

@@ -6,7 +6,7 @@ patience = 4
 [files]
 synth = "build/mxu_cluster/synth.v"
 odb = "build/mxu_cluster/final.odb"
-gds = "build/mxu_cluster/final.gds"
+gds = "build/mxu_cluster/layout.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +27,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "mxu_tile"
 lef = "views/mxu_tile/mxu_tile.lef"
-gds = "build/mxu_tile/final.gds"
+gds = "build/mxu_tile/layout.gds"
 lib = { slow = "views/mxu_tile/mxu_tile_slow.lib", typical = "views/mxu_tile/mxu_tile_typ.lib", fast = "views/mxu_tile/mxu_tile_fast.lib" }
 
 [[inserted]]

@@ -4,7 +4,7 @@ design = "designs/mxu_tile.json"
 [files]
 synth = "build/mxu_tile/synth.v"
 odb = "build/mxu_tile/final.odb"
-gds = "build/mxu_tile/final.gds"
+gds = "build/mxu_tile/layout.gds"
 
 [[mode]]
 name = "func"

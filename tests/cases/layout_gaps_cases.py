@@ -6,6 +6,8 @@ smallest legal size or gap. Usage: layout_gaps_cases.py FOLDER
 
 Expected in bad.gds, one marker each: M4.W.3 M5.W.3 M6.W.3 M7.W.3 M2.S.2
 M2.S.3 M2.S.4 M2.S.3-4 M3.S.2 M8.S.2 M8.S.3 M9.S.2 M9.S.3; in good.gds none.
+Both also hold two tips on neighbouring tracks that face each other over no
+common stretch, which no rule measured here may flag.
 """
 
 import os
@@ -67,6 +69,12 @@ def write(path, bad):
     x = 39000
     box("M9", x, 0, x + 40, 1000)
     box("M9", x, 1045 + step, x + 40, 2000)
+    # in both cases: the tips of two wires on neighbouring M2 tracks, 20 nm
+    # apart along the track (27 nm corner to corner), which face each other
+    # over no common stretch and so fall under the corner rule (S.6, 20 nm)
+    y = 14000
+    box("M2", 0, y, 500, y + 18)
+    box("M2", 520, y + 36, 1000, y + 54)
     layout.write(path)
 
 
