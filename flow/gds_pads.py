@@ -14,7 +14,8 @@ Each pad grows by 4 nm in all, split between its bottom and top in the first of
 clearance above and below it and 18 nm all round to every other M3 shape; a pad
 for which none does is left as it is and counted. The new boxes go into the
 cell whose pads they widen, so that a block's cell carries its own pads into a
-top's layout. A pad is an M3 box of at least 37 nm in x and under 37 nm in y
+top's layout; a named cell is widened before any named cell that holds it, so
+that the top's pass finds the block's pads already 38 nm tall. A pad is an M3 box of at least 37 nm in x and under 37 nm in y
 that holds two or more V2 cuts; single-cut vias belong to the router.
 
 The database is not changed: signoff allows extra shapes in the GDS alone, and
@@ -148,12 +149,24 @@ def main():
             print(f"gds_pads: {source} has {len(tops)} top cells")
             return 2
         names = [tops[0].name]
-    left = 0
+    cells = []
     for name in names:
         cell = layout.cell(name)
         if cell is None:
             print(f"gds_pads: {source} has no cell {name}")
             return 2
+        cells.append(cell)
+    # a cell before any cell that holds it, so that a block's pads are widened
+    # in its own cell and are already 38 nm tall when the top is read
+    ordered = []
+    for cell in cells:
+        place = len(ordered)
+        for index, other in enumerate(ordered):
+            if cell.cell_index() in set(other.called_cells()):
+                place = min(place, index)
+        ordered.insert(place, cell)
+    left = 0
+    for cell in ordered:
         left += widen(layout, cell)
     layout.write(target)
     return 1 if left else 0

@@ -60,6 +60,51 @@ openroad_edit() {
   env "$@" openroad -no_init -no_splash -exit "$script" > "$script.log" 2>&1 || stop "$script failed, see $script.log"
 }
 
+layout_faults() {
+  # one cluster north pin drawn 0.064 um wide again, and on the tile an M2 wire's
+  # tip 20 nm from a wide shape's side, beside the die's south-west corner
+  fresh layout_gaps
+  "${PYTHON_EXE:-python3}" - build/mxu_cluster/layout.gds $faults/layout_gaps/cluster.gds \
+      build/mxu_tile/layout.gds $faults/layout_gaps/tile.gds <<'PLANT' || stop "cannot plant the layout faults"
+import sys
+import klayout.db as db
+cluster_in, cluster_out, tile_in, tile_out = sys.argv[1:5]
+layout = db.Layout()
+layout.read(cluster_in)
+top = layout.top_cells()[0]
+nm = lambda value: int(round(value / 1000.0 / layout.dbu))
+m7 = top.shapes(layout.layer(70, 0))
+top_y = top.bbox().top
+pins = [shape.box for shape in m7.each() if shape.is_box() and shape.box.width() == nm(32) and shape.box.top == top_y]
+if not pins:
+    sys.exit("no 32 nm M7 pin at the cluster's north edge")
+pin = pins[0]
+m7.insert(db.Box(pin.left - nm(16), pin.bottom, pin.right + nm(16), pin.top))
+layout.write(cluster_out)
+layout = db.Layout()
+layout.read(tile_in)
+top = layout.top_cells()[0]
+nm = lambda value: int(round(value / 1000.0 / layout.dbu))
+m2 = top.shapes(layout.layer(20, 0))
+x, y = top.bbox().left - nm(2000), top.bbox().bottom - nm(2000)
+m2.insert(db.Box(x, y, x + nm(500), y + nm(18)))
+m2.insert(db.Box(x + nm(520), y - nm(200), x + nm(700), y + nm(200)))
+layout.write(tile_out)
+PLANT
+  run_check layout_gaps_cluster '^FAIL M7\.W\.3 1 ' \
+    "${PYTHON_EXE:-python3}" scripts/layout_gaps.py $faults/layout_gaps/cluster.gds --threads 4
+  run_check layout_gaps_tile '^FAIL M2\.S\.2 1 ' \
+    "${PYTHON_EXE:-python3}" scripts/layout_gaps.py $faults/layout_gaps/tile.gds --threads 4
+}
+
+# CHECK_FAULTS_ONLY=layout plants and runs the layout faults alone, on the
+# hand-off layouts, without copying the other inputs
+if [ "${CHECK_FAULTS_ONLY:-}" = layout ]; then
+  layout_faults
+  [ $missed -eq 0 ]
+  exit
+fi
+
 # inputs, copied once, since a running flow may replace them
 fresh inputs
 for level in mxu_tile mxu_cluster; do
@@ -261,39 +306,6 @@ run_check accumulate_loop '^accumulate loop: slack .*FAIL$' \
   env LOOP_SDC=$faults/accumulate_loop/mxu_tile_func.sdc LOOP_REPORTS=$PWD/$faults/accumulate_loop/reports \
   TILE_NETLIST=$tile_netlist TILE_SPEF=$tile_spef sta -no_init -no_splash -exit scripts/accumulate_loop.tcl
 
-# one cluster north pin drawn 0.064 um wide again, and on the tile an M2 wire's
-# tip 20 nm from a wide shape's side, beside the die's south-west corner
-fresh layout_gaps
-"${PYTHON_EXE:-python3}" - build/mxu_cluster/layout.gds $faults/layout_gaps/cluster.gds \
-    build/mxu_tile/layout.gds $faults/layout_gaps/tile.gds <<'PLANT' || stop "cannot plant the layout faults"
-import sys
-import klayout.db as db
-cluster_in, cluster_out, tile_in, tile_out = sys.argv[1:5]
-layout = db.Layout()
-layout.read(cluster_in)
-top = layout.top_cells()[0]
-nm = lambda value: int(round(value / 1000.0 / layout.dbu))
-m7 = top.shapes(layout.layer(70, 0))
-top_y = top.bbox().top
-pins = [shape.box for shape in m7.each() if shape.is_box() and shape.box.width() == nm(32) and shape.box.top == top_y]
-if not pins:
-    sys.exit("no 32 nm M7 pin at the cluster's north edge")
-pin = pins[0]
-m7.insert(db.Box(pin.left - nm(16), pin.bottom, pin.right + nm(16), pin.top))
-layout.write(cluster_out)
-layout = db.Layout()
-layout.read(tile_in)
-top = layout.top_cells()[0]
-nm = lambda value: int(round(value / 1000.0 / layout.dbu))
-m2 = top.shapes(layout.layer(20, 0))
-x, y = top.bbox().left - nm(2000), top.bbox().bottom - nm(2000)
-m2.insert(db.Box(x, y, x + nm(500), y + nm(18)))
-m2.insert(db.Box(x + nm(520), y - nm(200), x + nm(700), y + nm(200)))
-layout.write(tile_out)
-PLANT
-run_check layout_gaps_cluster '^FAIL M7\.W\.3 1 ' \
-  "${PYTHON_EXE:-python3}" scripts/layout_gaps.py $faults/layout_gaps/cluster.gds --threads 4
-run_check layout_gaps_tile '^FAIL M2\.S\.2 [1-9]' \
-  "${PYTHON_EXE:-python3}" scripts/layout_gaps.py $faults/layout_gaps/tile.gds --threads 4
+layout_faults
 
 [ $missed -eq 0 ]

@@ -2,7 +2,8 @@
 # the test of flow/gds_pads.py on the layouts of tests/cases/gds_pads_cases.py:
 # each pad case breaks M3.S.2 before and passes scripts/layout_gaps.py after,
 # but for the boxed pad, which must be left, reported and fail; a router's
-# single-cut via must not be touched; a missing input must not pass
+# single-cut via must not be touched; a block's pads grow in its own cell and
+# the top's pass does not see them again; a missing input must not pass
 set -u
 cd "$(dirname "$0")/.."
 python=${PYTHON_EXE:-python3}
@@ -43,6 +44,13 @@ grep -q '0 made 38 nm tall ; 1 left' $dir/boxed.log || fail "boxed.gds: the pad 
 "$python" flow/gds_pads.py $dir/single.gds $dir/single_out.gds | tee $dir/single.log
 [ "${PIPESTATUS[0]}" = 0 ] || fail "single.gds: exit not 0"
 grep -q ': 0 via-array pads' $dir/single.log || fail "single.gds: a single-cut via is no grid pad"
+
+"$python" flow/gds_pads.py $dir/hier.gds $dir/hier_out.gds top block | tee $dir/hier.log
+[ "${PIPESTATUS[0]}" = 0 ] || fail "hier.gds: exit not 0"
+[ "$(sed -n 1p $dir/hier.log | cut -d: -f2)" = " block" ] || fail "hier.gds: the block should be widened first"
+grep -q '^gds_pads: block: 1 via-array pads .* 1 made' $dir/hier.log || fail "hier.gds: the block's pad should grow in its cell"
+grep -q '^gds_pads: top: 1 via-array pads .* 1 made' $dir/hier.log || fail "hier.gds: the top should find only its own pad"
+[ "$(gaps $dir/hier_out.gds)" = 0 ] || fail "hier.gds: the result should pass layout_gaps"
 
 "$python" flow/gds_pads.py $dir/none.gds $dir/none_out.gds > $dir/none.log 2>&1
 [ $? = 2 ] || fail "a missing input should exit 2"

@@ -8,6 +8,8 @@ free.gds     two pads with room above and below: both grow by 2 nm each way
 one_side.gds a pad with a wire's tip 26 nm above it: it grows 3 nm down, 1 up
 boxed.gds    a pad with wires' tips 24 nm above and below: it stays 34 nm tall
 single.gds   a 90 x 34 nm M3 box over one V2 cut, a router's via: not touched
+hier.gds     a top with a pad and an instance of a block cell with a pad: the
+             block's pad grows in the block's cell, the top's in the top's
 """
 
 import os
@@ -50,6 +52,19 @@ def main():
     write(folder, "boxed.gds", lambda t, l, u: (pad(t, l, u, 0, 0), tip(t, l, u, 0, 34 + 24, 600),
                                                 tip(t, l, u, 0, -600, -24)))
     write(folder, "single.gds", lambda t, l, u: pad(t, l, u, 0, 0, cuts=1))
+
+    # a top cell with a pad of its own and an instance of a block cell that
+    # holds another pad, named top first on the command line
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    unit = int(round(0.001 / layout.dbu))
+    block = layout.create_cell("block")
+    pad(block, layout, unit, 0, 0)
+    top = layout.create_cell("top")
+    top.shapes(layout.layer(20, 0)).insert(db.Box(0, -5000 * unit, 1000 * unit, -4982 * unit))
+    pad(top, layout, unit, 3000, 0)
+    top.insert(db.CellInstArray(block.cell_index(), db.Trans(db.Point(0, 2000 * unit))))
+    layout.write(os.path.join(folder, "hier.gds"))
 
 
 if __name__ == "__main__":
