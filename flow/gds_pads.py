@@ -30,6 +30,7 @@ import sys
 import klayout.db as db
 
 M3 = (30, 0)
+PIN_DATATYPE = 251
 V2 = (25, 0)
 TARGET = 38  # nm, the pad's height after the change
 OPTIONS = [(2, 2), (1, 3), (3, 1), (0, 4), (4, 0)]  # (bottom, top) nm for 34 nm pads
@@ -48,6 +49,9 @@ def widen(layout, cell):
     if m3_index is None or v2_index is None:
         raise RuntimeError(f"{cell.name}: no M3 or V2 layer")
     m3 = db.Region(cell.begin_shapes_rec(m3_index))
+    pin_index = layout.find_layer(M3[0], PIN_DATATYPE)
+    if pin_index is not None:  # pins are metal too, clearances count to them
+        m3 += db.Region(cell.begin_shapes_rec(pin_index))
     m3.merged_semantics = True
     shapes = m3.merged()
     cuts = db.Region(cell.begin_shapes_rec(v2_index))
@@ -168,7 +172,9 @@ def main():
     left = 0
     for cell in ordered:
         left += widen(layout, cell)
-    layout.write(target)
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False  # the same input gives the same bytes
+    layout.write(target, options)
     return 1 if left else 0
 
 

@@ -73,13 +73,14 @@ layout = db.Layout()
 layout.read(cluster_in)
 top = layout.top_cells()[0]
 nm = lambda value: int(round(value / 1000.0 / layout.dbu))
-m7 = top.shapes(layout.layer(70, 0))
+# the pins' shapes lie on M7's pin datatype, 70/251
+pin_shapes = top.shapes(layout.layer(70, 251))
 top_y = top.bbox().top
-pins = [shape.box for shape in m7.each() if shape.is_box() and shape.box.width() == nm(32) and shape.box.top == top_y]
+pins = [shape for shape in pin_shapes.each() if shape.is_box() and shape.box.width() == nm(32) and shape.box.top == top_y]
 if not pins:
     sys.exit("no 32 nm M7 pin at the cluster's north edge")
-pin = pins[0]
-m7.insert(db.Box(pin.left - nm(16), pin.bottom, pin.right + nm(16), pin.top))
+pin = pins[0].box
+pins[0].box = db.Box(pin.left - nm(16), pin.bottom, pin.right + nm(16), pin.top)
 layout.write(cluster_out)
 layout = db.Layout()
 layout.read(tile_in)

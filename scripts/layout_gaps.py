@@ -45,7 +45,9 @@ import time
 
 import klayout.db as db
 
-# layer name: GDS layer (datatype 0, as the deck reads), minimum width (nm),
+PIN_DATATYPE = 251  # pin shapes, metal like the drawing on datatype 0
+
+# layer name: GDS layer (datatypes 0 and 251), minimum width (nm),
 # maximum width (nm), the direction in which the width is measured
 WIDTHS = {
     "M4": (40, 24, 480, "vertical"),
@@ -129,13 +131,19 @@ def main():
     absent = []
 
     def region(gds_layer):
+        # a layer's metal is its drawing (datatype 0) and its pins (251), as
+        # the flow's layer map streams them
         index = layout.find_layer(gds_layer, 0)
         if index is None:
             if gds_layer == 20:
                 raise CannotRun(f"{args.gds} has no layer 20/0 (M2)")
             absent.append(f"{gds_layer}/0")
-            return db.Region()
-        shapes = db.Region(top.begin_shapes_rec(index), store)
+            shapes = db.Region()
+        else:
+            shapes = db.Region(top.begin_shapes_rec(index), store)
+        pins = layout.find_layer(gds_layer, PIN_DATATYPE)
+        if pins is not None:
+            shapes += db.Region(top.begin_shapes_rec(pins), store)
         shapes.merged_semantics = True
         return shapes
 

@@ -29,7 +29,8 @@ def write(path, bad):
 
     step = 0 if bad else 1  # a nanometre more gap in the good case
     # widths: an even number of minimum widths in the bad case, an odd one in the good
-    box("M7", 0, 0, 64 if bad else 32, 400)  # a pin, 400 nm long
+    # a pin, 400 nm long, drawn on M7's pin datatype
+    top.shapes(layout.layer(LAYERS["M7"], 251)).insert(db.Box(0, 0, (64 if bad else 32) * unit, 400 * unit))
     box("M5", 1000, 0, 1000 + (48 if bad else 72), 2000)  # a long wire, measured whatever its length
     box("M6", 2000, 0, 4000, 128 if bad else 96)
     box("M4", 5000, 0, 7000, 48 if bad else 24)
