@@ -67,6 +67,23 @@ The test of the views' check arcs (``scripts/view_checks_test.sh``, in CI) was s
      - the step's tables filled with the model's own figure, in a copy of the flow
      - ``view checks test: data load 0 fF, clock load 0 fF: max slack on the view 781.70 ps, flat 774.66 ps, the model's own 781.70 ps FAIL``
 
+The layout faults were added with ``scripts/layout_gaps.py`` and were run alone, as ``CHECK_FAULTS_ONLY=layout scripts/check_faults.sh``, on the hand-off layouts of run clean-2; the rest of the script was not run again then. Both were caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault
+     - failing line
+   * - layout_gaps.py, cluster
+     - the first 0.032 um north pin shape (M7, pin datatype 251) widened to 0.064 um in a copy of ``build/mxu_cluster/layout.gds``
+     - ``FAIL M7.W.3 1 pieces of a width of an even number of 32 nm minimum widths across horizontally: (372.528, 297.610)``
+   * - layout_gaps.py, tile
+     - an M2 wire 18 nm wide whose tip stands 20 nm from the side of a wide M2 shape, 2 um beyond the die's south-west corner, in a copy of ``build/mxu_tile/layout.gds``
+     - ``FAIL M2.S.2 1 gaps under 25 nm between a short edge (under 37 nm) facing a long one: (-1.500, -1.991)``
+
+The script's own test (``scripts/layout_gaps_test.sh``, in CI) fails it on 13 planted rule breaks in a generated layout (runs/layout_rules.rst).
+
 Notes on the catches
 --------------------
 

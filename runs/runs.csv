@@ -137,3 +137,9 @@ release-4,both,signoff run --release on the hand-offs of clean-1,+8.1 (tile) +16
 mutants-3,both,signoff run --only lock design bench coverage mutants gatesim,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,commit 17cefb2 (fault mode in plain Verilog); the same figures as mutants-2
 own-checks-15,both,OWN_CHECKS_ONLY=1 scripts/signoff.sh on the hand-offs and sign-off runs of clean-1,not read,not read,not read,not read,not read,not read,commit 17cefb2; 14 of 14 passed in 5 min 30 s
 release-5,both,signoff run --release on the hand-offs of clean-1,+8.1 (tile) +16.6 (cluster),not applicable,+10.2 (tile) +16.3 (cluster),not applicable,pass,6209.4 (tile) 4892.2 (cluster),commit 17cefb2; release 1.0; SIGNOFF PASS at both levels (30 passed each); tile 16 min 11 s on -j 4 and cluster 27 min 40 s on -j 8 side by side; .ci/run on 17cefb2 9 of 9 in 8 min 34 s; runs/release.rst
+gcd-ref-1,gcd,the flow's own gcd design on ASAP7 (stock configuration) through 6_final.gds,not read,not read,not read,not read,not judged,not read,reference for the layout measurement: scripts/layout_gaps.py found 8 M3.S.2 markers beside 56 grid pads of 90 x 34 nm and 0 after flow/gds_pads.py; no other marker
+clean-2,both,make signoff from an empty build/ (stages kept across one stop and one rerun of the cluster's ECO),+15.0 (cluster SS; tile +8.1),0.0,+17.1 (cluster FF; tile +10.2),0,0,6209.4 (tile) 4892.2 (cluster),commits 6582b75 to 76ef888 on the 2.6 GHz machine; tile hand-off 1 h 35 min after synthesis with views byte-identical to the committed ones; cluster ECO 94 swaps and no cell; the first ECO was killed by memory exhaustion from two whole-deck probes beside it and was run again; SIGNOFF PASS on layout.gds at both levels (tile 1521 s; cluster 2122 s); runs/layout_rules.rst
+layout-gaps-1,both,scripts/layout_gaps.py over the whole die of final.gds and layout.gds,not applicable,not applicable,not applicable,not applicable,M3.S.2: 1555 (tile stream) 8035 (cluster stream); 0 on both hand-off layouts,not applicable,hand-offs of clean-2; pins counted as metal; M7.W.3 0 on the cluster with 0.032 um pins; tile 47 s and cluster 157 s in own-checks-16
+check-faults-layout-1,both,CHECK_FAULTS_ONLY=layout scripts/check_faults.sh on the hand-off layouts of clean-2,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,both planted faults caught: FAIL M7.W.3 1 (cluster pin widened to 0.064 um) and FAIL M2.S.2 1 (tile tip 20 nm from a side); runs/own_checks.rst
+own-checks-16,both,scripts/signoff.sh own on the hand-offs and sign-off runs of clean-2,+8.1 (flat SS),not read,+10.2 (flat FF),not applicable,0 (layout_gaps),not read,18 of 18 in the tally (both levels' verdicts and 16 project checks); IR sums 2.19% and 2.21%
+ci-clean-3,both,.ci/run in a clean clone of commit 4114b03 with an empty HOME,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,11 of 11 passed in 914 s beside two sign-off runs
