@@ -143,3 +143,4 @@ layout-gaps-1,both,scripts/layout_gaps.py over the whole die of final.gds and la
 check-faults-layout-1,both,CHECK_FAULTS_ONLY=layout scripts/check_faults.sh on the hand-off layouts of clean-2,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,both planted faults caught: FAIL M7.W.3 1 (cluster pin widened to 0.064 um) and FAIL M2.S.2 1 (tile tip 20 nm from a side); runs/own_checks.rst
 own-checks-16,both,scripts/signoff.sh own on the hand-offs and sign-off runs of clean-2,+8.1 (flat SS),not read,+10.2 (flat FF),not applicable,0 (layout_gaps),not read,18 of 18 in the tally (both levels' verdicts and 16 project checks); IR sums 2.19% and 2.21%
 ci-clean-3,both,.ci/run in a clean clone of commit 4114b03 with an empty HOME,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,11 of 11 passed in 914 s beside two sign-off runs
+release-6,both,signoff run --release on the hand-offs of clean-2 (layout.gds),+8.1 (tile) +15.0 (cluster),not applicable,+10.2 (tile) +17.1 (cluster),not applicable,pass,6209.4 (tile) 4892.2 (cluster),release 1.1; tile on commit f9ccfb7 (about 21 min on -j 4) and cluster on commit 76ef888 (about 46 min on -j 8 beside other runs); SIGNOFF PASS at both levels (30 passed each); nothing failed under the tool: rows of drc; runs/release.rst

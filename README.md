@@ -4,7 +4,7 @@ Lagos-MXU is one matrix cluster of a data-center inference accelerator, built fo
 
 ![routed cluster](runs/mxu_cluster_routed.png)
 
-**Status (figures from run clean-2, on commits 6582b75 to 76ef888): signed off at both levels, with the layout's rules over the whole die judged by the project's own check where the sign-off deck does not read them (two `tool:` rows in `signoff/pending`). Release 1.0 is withdrawn: its layout broke the kit's rules where sign-off did not look. Each of the cluster's 390 north pins was drawn 0.064 um wide on M7, two minimum widths, which M7.W.3 bars; they lay outside the 246 of 1,230 windows that the deck read. Beside the supply grid's M3 via-array pads (9,584 in a tile, 19,482 at the top), the router ran wires 21 nm from the pads' 34 nm sides, where M3.S.2 asks 25 nm; the deck's filter never reports that pair. The pins are now 0.032 um wide (commit 6582b75). The hand-off layout `build/LEVEL/layout.gds` is the flow's stream with every such pad 38 nm tall (`flow/gds_pads.py`), and `scripts/layout_gaps.py` finds no W.3 width on M4 to M7 and no short-edge gap on M2, M3, M8 or M9 in either level's layout over the whole die (runs/layout_rules.rst). Run clean-2 rebuilt both levels from an empty build/ and gave SIGNOFF PASS at both levels on the hand-off layouts (tile 25 min, cluster 35 min; the tile's views came out byte-identical to the committed ones). It was not one uninterrupted make run: it was stopped once to add the hand-off layout and restarted from its saved stages, the cluster's ECO was killed once by a memory exhaustion that two probe runs beside it caused and was run again, and the cluster's sign-off and the project's checks were then run by `scripts/signoff.sh` as `make signoff` runs them. No release has been made from these hand-offs yet.**
+**Status (figures from run clean-2, on commits 6582b75 to 76ef888): signed off at both levels, with the layout's rules over the whole die judged by the project's own check where the sign-off deck does not read them (two `tool:` rows in `signoff/pending`). Release 1.0 is withdrawn: its layout broke the kit's rules where sign-off did not look. Each of the cluster's 390 north pins was drawn 0.064 um wide on M7, two minimum widths, which M7.W.3 bars; the deck, on its sample of 246 of the die's 1,230 windows, reported none of them. Beside the supply grid's M3 via-array pads (9,584 in a tile, 19,482 at the top), the router ran wires 21 nm from the pads' 34 nm sides, where M3.S.2 asks 25 nm; the deck's filter never reports that pair. The pins are now 0.032 um wide (commit 6582b75). The hand-off layout `build/LEVEL/layout.gds` is the flow's stream with every such pad 38 nm tall (`flow/gds_pads.py`), and `scripts/layout_gaps.py` finds no W.3 width on M4 to M7 and no short-edge gap on M2, M3, M8 or M9 in either level's layout over the whole die (runs/layout_rules.rst). Run clean-2 rebuilt both levels from an empty build/ and gave SIGNOFF PASS at both levels on the hand-off layouts (tile 25 min, cluster 35 min; the tile's views came out byte-identical to the committed ones). It was not one uninterrupted make run: it was stopped once to add the hand-off layout and restarted from its saved stages, the cluster's ECO was killed once by a memory exhaustion that two probe runs beside it caused and was run again, and the cluster's sign-off and the project's checks were then run by `scripts/signoff.sh` as `make signoff` runs them. Released as 1.1: `signoff run --release` passed at both levels on these hand-offs (run release-6, runs/release.rst).**
 
 The cluster had not passed on this flow before: its one earlier build (on the views of tile-views-8) ended global route with hold at -75.2 ps into the BIST result bank and its ECO's route with markers. The cause read on the tree was that bank's single gated tree over 308 um, which arrived 112 ps after the other trees and set the balance target for all of them. The tree step now clones a clock gate whose registers span more than 200 um and feeds far single clock sinks through repeaters (commit f00e0e0, runs/cluster_clock_tree.rst). On the same placement, global route then ended at setup +20.8 ps and hold +1.5 ps on the repair's own figures, and the ECO needed no hold cell.
 
@@ -63,6 +63,15 @@ The clock tree's row has left `signoff/pending`. The builder's tree missed both 
 Weaknesses found and listed: the wider M3 pads exist in the hand-off layout alone, not in the database, so a layout streamed again from `final.odb` breaks M3.S.2 beside them, and the extraction does not see the 4 nm of metal; `scripts/layout_gaps.py` does not measure M1, the tip and run-length rules of M4 to M7 (S.3 to S.5), which the router also breaks in the flow's own gcd design, or spacing between two long edges outside the deck's windows; a run of the flow's whole deck over the tile's die was stopped unfinished (runs/layout_rules.rst), so other rules outside the windows are unjudged; the manual names no rule for two short edges of which one is under 24 nm and the other 24 to 36 nm, and the check applies 27 nm (S.3) there. seven mutants survive the bench (five at the tile, two at the cluster; runs/mutants.rst gives each with what it changes and why the bench at the ports does not see it), and none of them was answered by a test; until commit 183fecb the bench had never given BIST a faulty macro, and three survivors of the release runs lay in the fail recording of the collars. The throughput condition rests on measured streams of two sender forms (run throughput-2); streams between them and reuses above six were not measured. the cluster's tree step balances its trees on placement parasitics with the flow's M5 clock-wire setting, which read the worst port register 28.6 ps from the mean where the global route of the same tree read 51.7 ps (cluster-cts-9, cluster-grt-11), so a balanced tree is judged only after global route; halving the register skew did not lower the hold buffers the tree step places (3,587 and 3,346 against 3,343): nine in ten sit on scan links between two clock leaves, since the chains are stitched before the tree (`scripts/hold_buffer_links.tcl`), and a trial that ordered the chains by leaf (`scripts/scan_reorder_trial.tcl`, runs cluster-cts-11 and cluster-grt-13) cut them to 1,051 after the tree but left 7,937 hold cells after global route against 8,099, because the repair there, at its 25 ps hold margin, needs a cell on most scan links inside a leaf as well; the hold cells are thus set by the margin that covers the up to 30 ps by which hold moves between global route and extraction, whose cause was not read. A database written by the session that had extracted it failed sign-off's routing check with some 28,000 markers and lost 8 shapes from its GDS (cluster-eco-6), so the setup step after the ECO extracts in a session of its own; what the extraction changed in the database was not read. The repair after global route reports far fewer hold buffers (RSZ-0032: 14) than it places (4,753 in cluster-grt-12, counted in the database); the records count them in the database. scripts/signoff.sh counted a level as passed on the sign-off command's exit status, which is 0 on SIGNOFF OPEN too, so the tally of the cluster-signoff-4 run read 16 of 16 passed with the cluster open; it now needs a last line of SIGNOFF PASS (runs/cluster_route.rst). The ECO's incremental detailed route on the cluster left 573 markers on clock nets where the tile's same step routed clean, and its cause was not found; the cluster's ECO now routes the whole level again instead. The repair after global route stalls on the egress output register (u_egress.out_data[101], +4.5 ps against its margin), whose res_out_ready input also carries the NoC inputs' extra 30 ps. The global router shuts the top routing layer over a block that obstructs the layer below, which the cluster works round by giving it M8 at no capacity (runs/cluster_route.rst); the sign-off IR solver draws a hardened block's whole current at the middle of each of its supply-pin shapes, so the top's grid is sized for that model (runs/cluster_ir.rst); the cluster carried 7,712 hold cells on the earlier tree, 59% of what the flow added, most of them set by the hold margin of the repair after global route (above); the ID register's lane field comes from a parameter that must equal the tile's LANES; signoff's mutant flow misreads writes through a variable indexed part-select, so the RTL avoids that construct; on a machine with 2.0 GHz cores a build of both levels from a clean checkout takes longer than a working session (the tile alone 4 h 13 min), and the router's time for the same input varied from 43 min to 1 h 55 min between machines. The tile's views give the delay arcs from the clock pin to the outputs as the model writer wrote them, at an ideal transition on the clock pin: at the tile's 4_cts a 100 ps edge there made every output 12.6 to 15.6 ps later at SS, so setup out of a tile is read about 0.16 ps better than flat timing for each ps of transition at its clock pin, and only flat timing judges it; a first attempt at tables for those arcs read hold 3.8 ps better than flat timing on the small block and was not kept (runs/timing_views.rst). Writing the three views with their check tables takes about 10 minutes a corner at the tile. The resizer's hold repair backs out a buffer that grows its driver's slew by a fifth or moves the design's worst setup slack while below the setup margin, and its pass limit is read only after a whole sweep of the endpoints, so the repair after global route ends after one sweep (82 min in cluster-grt-16) with u_bist.u_result.q[69] at -14.9 ps; `flow/hold_mend.tcl` mends such endpoints in the ECO by hand, and was run only on a scratch copy of the tile (the ECO of cluster-eco-8 met its margin without it). The useful-skew step of the ECO bounds a buffer's shift by 20 ps ahead of measuring it, since taking a clock buffer out again broke the timer; on the extraction of cluster-drt-5 that bound held back leaves that a measured shift of 16 to 20 ps would have let through. The ECO's repeater step places a repeater halfway between a driver and its far loads, or at the nearest edge of a macro under that point, and keeps it on an estimate of its two nets; in cluster-eco-9 it took a second repeater out again, and the one kept gave +14.3 ps on that estimate and +10.3 ps at sign-off. The port delays count from the register that at_mean_arrival finds nearest the mean, so the choice moves with the parasitics in the session: a flow step that sources the constraints before its extraction times the NoC ports against another register than sign-off does (16.5 ps apart in cluster-eco-8). The cluster's ECO routes every signal wire again even when it adds no cell (cluster-eco-11: 96 threshold swaps, no cell, 32 min of route), since ECO_REROUTE_ALL = 1 does not look at what changed, although a swap between flavors keeps footprint and pins. The markers that the ECO's route left after 230 hold cells in cluster-eco-10 were never read; cluster-eco-11 added no cell and routed clean, so their cause stays unknown. The tree step clones only gates whose registers span more than 200 um, which is the result bank's alone; the egress queue and register port gates span up to 163 um and keep one tree each. Its repeaters serve a far sink that is a net's only sink or a split group's buffer, not a far sink among several, and the builder's own leaves stand up to 113 um from their parent buffer (cluster-cts-15).
 
 ## Releases
+
+### 1.1, 2026-12-26, the commit that records it (tile run on f9ccfb7, cluster run on 76ef888)
+
+- Layout: the hand-offs of run clean-2 (commits 6582b75 to 76ef888), with the hand-off layouts `build/LEVEL/layout.gds`: the cluster's north pins 0.032 um wide and the supply grid's M3 pads 38 nm tall. `scripts/layout_gaps.py` finds no marker in either layout over the whole die. The project's checks passed on them (own-checks-16, 18 of 18), and `.ci/run` passed on 4114b03 (11 of 11).
+- `signoff run signoff/mxu_tile.toml --release`: SIGNOFF PASS, 30 checks passed, not applicable: frozen, antenna, levels, faults; about 21 min.
+- `signoff run signoff/mxu_cluster.toml --release`: SIGNOFF PASS, 30 checks passed, not applicable: frozen, antenna, rebuilt, faults; about 46 min beside other runs.
+- Figures of those runs: setup +8.1 ps (tile) and +15.0 ps (cluster), hold +10.2 ps and +17.1 ps; 36.2 mW and 192.7 mW on the virus workload; 39,064 and 22,611 synthesized cells; mutants 28 of 30 and 17 of 20 (tile), 28 of 30 and 20 of 20 (cluster), with the seven survivors of runs/mutants.rst.
+- The `drc` check of each level has a `tool:` row in `signoff/pending`, under which nothing failed; the deck read 44 of the tile's 220 windows and 246 of the cluster's 1,230.
+- Run release-6; the check lines are in runs/release.rst.
 
 ### 1.0, 2026-12-26, commit 17cefb2 (withdrawn)
 
