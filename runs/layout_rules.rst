@@ -58,3 +58,4 @@ Run clean-2
 - ``signoff run signoff/mxu_tile.toml`` on ``build/mxu_tile/layout.gds``: SIGNOFF PASS in 1,521 s (setup +8.1 ps at SS, hold +10.2 ps at FF, 0 judged DRC markers on 44 of 220 windows), the same figures as tile-signoff-12.
 - ``signoff run signoff/mxu_cluster.toml`` on ``build/mxu_cluster/layout.gds``: SIGNOFF PASS in 2,122 s (setup +15.0 ps at SS, hold +17.1 ps at FF, port skew 32.6 ps, clock-pin slew 23.6 ps, IR 1.40%, 0 judged DRC markers on 246 of 1,230 windows). Each level's notes say that nothing fails under its ``tool:`` row of ``drc``.
 - ``scripts/layout_gaps.py``: 0 markers on both hand-off layouts; 1,555 (tile) and 8,035 (cluster) M3.S.2 markers on the flow's streams, and no other.
+- ``signoff run signoff/mxu_cluster.toml --only drc --seed 4 --out build/probe/drc_seed4`` on the cluster's hand-off layout (run drc-seed4-1): drc passed, 3 of 3 items, on 246 windows, in 4,618 s beside other runs. Which windows that seed draws was not read, so whether they hold the place of the first M7.W.3 marker at (4.176, 297.810) um was not checked here.

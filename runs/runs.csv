@@ -144,3 +144,4 @@ check-faults-layout-1,both,CHECK_FAULTS_ONLY=layout scripts/check_faults.sh on t
 own-checks-16,both,scripts/signoff.sh own on the hand-offs and sign-off runs of clean-2,+8.1 (flat SS),not read,+10.2 (flat FF),not applicable,0 (layout_gaps),not read,18 of 18 in the tally (both levels' verdicts and 16 project checks); IR sums 2.19% and 2.21%
 ci-clean-3,both,.ci/run in a clean clone of commit 4114b03 with an empty HOME,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable,11 of 11 passed in 914 s beside two sign-off runs
 release-6,both,signoff run --release on the hand-offs of clean-2 (layout.gds),+8.1 (tile) +15.0 (cluster),not applicable,+10.2 (tile) +17.1 (cluster),not applicable,pass,6209.4 (tile) 4892.2 (cluster),release 1.1; tile on commit f9ccfb7 (about 21 min on -j 4) and cluster on commit 76ef888 (about 46 min on -j 8 beside other runs); SIGNOFF PASS at both levels (30 passed each); nothing failed under the tool: rows of drc; runs/release.rst
+drc-seed4-1,mxu_cluster,signoff run --only drc --seed 4 on the cluster's hand-off layout of clean-2,not applicable,not applicable,not applicable,not applicable,0 judged (182273 stock markers),not applicable,246 of 1230 windows; 3 of 3 items passed in 4618 s beside other runs; SIGNOFF PARTIAL as --only gives; which windows the seed draws was not read

@@ -64,13 +64,13 @@ Weaknesses found and listed: the wider M3 pads exist in the hand-off layout alon
 
 ## Releases
 
-### 1.1, 2026-12-26, the commit that records it (tile run on f9ccfb7, cluster run on 76ef888)
+### 1.1, 2026-12-26, commit 909c28d (tile run on f9ccfb7, cluster run on 76ef888)
 
 - Layout: the hand-offs of run clean-2 (commits 6582b75 to 76ef888), with the hand-off layouts `build/LEVEL/layout.gds`: the cluster's north pins 0.032 um wide and the supply grid's M3 pads 38 nm tall. `scripts/layout_gaps.py` finds no marker in either layout over the whole die. The project's checks passed on them (own-checks-16, 18 of 18), and `.ci/run` passed on 4114b03 (11 of 11).
 - `signoff run signoff/mxu_tile.toml --release`: SIGNOFF PASS, 30 checks passed, not applicable: frozen, antenna, levels, faults; about 21 min.
 - `signoff run signoff/mxu_cluster.toml --release`: SIGNOFF PASS, 30 checks passed, not applicable: frozen, antenna, rebuilt, faults; about 46 min beside other runs.
 - Figures of those runs: setup +8.1 ps (tile) and +15.0 ps (cluster), hold +10.2 ps and +17.1 ps; 36.2 mW and 192.7 mW on the virus workload; 39,064 and 22,611 synthesized cells; mutants 28 of 30 and 17 of 20 (tile), 28 of 30 and 20 of 20 (cluster), with the seven survivors of runs/mutants.rst.
-- The `drc` check of each level has a `tool:` row in `signoff/pending`, under which nothing failed; the deck read 44 of the tile's 220 windows and 246 of the cluster's 1,230.
+- The `drc` check of each level has a `tool:` row in `signoff/pending`, under which nothing failed; the deck read 44 of the tile's 220 windows and 246 of the cluster's 1,230. `signoff run signoff/mxu_cluster.toml --only drc --seed 4` on the same cluster layout also passed (run drc-seed4-1: 3 of 3 items, 246 windows, 4,618 s beside other runs); which windows that seed draws was not read.
 - Run release-6; the check lines are in runs/release.rst.
 
 ### 1.0, 2026-12-26, commit 17cefb2 (withdrawn)
